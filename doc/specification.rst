@@ -1,0 +1,240 @@
+..
+   ===========================================================================
+   specification.rst
+   Fellah-CPE block specification and plan
+   ===========================================================================
+
+=================================
+Fellah-CPE Block Specification
+=================================
+
+1 Design
+========
+
+Fellah-CPE evaluates predicates on dictionary-coded Parquet column chunks for a
+storage-networking DPU, which carries two engines, one per storage port pair.
+What is seen at the block's ports is given in the Fellah-CPE Interface
+Specification. This document gives the structure behind it: the levels, the
+partition ports, the pipelines, the memories, the floorplan and the clocking.
+
+The design has three levels. Their names are used unchanged for the modules,
+the sign-off configurations, the design files and the build folders, as
+listed in the following table.
+
+================  ===========================  ==============  ========================
+Level             Instances                    Planned cells   SRAMs
+================  ===========================  ==============  ========================
+``cpe_lane``      4 (``u_lane0`` to ``u_lane3``)  21,000 each  4 x ``fakeram_256x64`` each
+``cpe_combiner``  1 (``u_combiner``)           20,000          4 x ``fakeregfile_128x64``
+``cpe_top``       1                            11,000 own      none
+================  ===========================  ==============  ========================
+
+The lane parameter ``CODES_PER_CYCLE`` sets the codes looked up per cycle and
+the number of bitmap copies in a lane. It is held in the package ``cpe_pkg``,
+because a hardened block is instantiated without parameter overrides.
+
+2 Top level
+===========
+
+The top holds the ingress register, the parser, one queue of four 256-bit
+beats for each lane, four width converters, the lane port slices, the
+station on ``u_lane3``'s lane port, the link and credit stations, the register
+port crossing, the core-domain register file, the reset synchronizers and the
+scan ports.
+
+The parser takes one ingress beat a cycle. It checks each header, writes a
+64-bit lane header into the queue of the lane that the chunk names, and
+writes the payload beats after it. It writes fill headers (zero pages) into
+lane queues where the interface specification asks for zero fill, one a
+cycle. It sends group records to the combiner. Each lane's width converter
+reads its queue and sends the lane header and the payload to the lane over
+the 64-bit lane port.
+
+3 Partition ports
+=================
+
+3.1 Lane port
+-------------
+
+The lane port runs from the top to each lane. A beat is transferred on a
+``clk_core`` edge where ``in_valid`` and ``in_ready`` are both 1. Every hop of
+it (the top's slice, the station and the lane's input register) is a register
+slice with a two-entry skid buffer whose ``in_ready`` comes straight from a
+flop.
+
+==================  =====  ========================================================
+Port                Dir    Function
+==================  =====  ========================================================
+``in_data[63:0]``   in     lane header or payload bytes
+``in_valid``        in     beat valid
+``in_ready``        out    beat accepted, from a flop
+``in_header``       in     the beat is a lane header
+``in_last``         in     last payload beat of a chunk
+``in_bytes[2:0]``   in     valid payload bytes minus one, from byte 0
+==================  =====  ========================================================
+
+A chunk for a lane is one header beat followed by its payload beats, the last
+with ``in_last``. A header with ``in_last`` set has no payload. The lane header
+is given in the following table.
+
+=========  ============  ===============================================================
+Bits       Field         Meaning
+=========  ============  ===============================================================
+[1:0]      kind          0 page, 1 bitmap load, 2 zero page (no payload)
+[2]        last          the page ends at its group's last row
+[7:4]      width         code width of a page, 1 to 10
+[20:8]     row_count     rows of a page or zero page, 1 to 4,096
+[63:32]    row_base      first row of a page or zero page
+[23:8]     mask          predicate mask of a bitmap load (overlaps row_count)
+[24]       invert        invert flag of a bitmap load
+=========  ============  ===============================================================
+
+A bitmap load carries 256 payload beats of 8 bytes, and beat ``a`` is written
+to address ``a`` of every bitmap copy. A page or a zero page gives exactly its
+row count of rows. After a page with ``last``, the lane's next word starts at
+the next page's row_base. Otherwise the next page continues the current word.
+
+3.2 Selection link
+------------------
+
+Each lane sends 64-row selection words to the combiner under credit. A word is
+sent in a cycle with ``sel_valid`` 1, and only while the lane holds a credit.
+The lane starts with 128 credits after reset. The combiner returns one credit
+with a one-cycle ``sel_credit`` pulse for each word that it reads from the
+lane's buffer.
+
+================  =====  ==============================================================
+Port              Dir    Function
+================  =====  ==============================================================
+``sel_valid``     out    word valid
+``sel_last``      out    last word of the lane's part of a group
+``sel_word[63:0]`` out   selection bits, bit ``b`` for row ``sel_row + b``
+``sel_row[31:0]`` out    row of bit 0
+``sel_error``     out    with ``sel_last``: a page of the group had a decoding error
+``sel_credit``    in     one credit returned
+================  =====  ==============================================================
+
+The combiner has these ports once for each lane, packed as buses indexed by
+lane (``sel_word[64*i+63:64*i]`` for lane ``i``).
+
+The credit loop holds these register stages: lane output, forward station,
+combiner input, buffer write, credit register, return station, lane credit
+input and credit counter. That is 8 cycles, within the limit of 8.
+
+3.3 Group records
+-----------------
+
+The parser sends two records for each group to the combiner over a valid and
+ready port: an open record when the group chunk passes its checks, and a
+close record when the group closes.
+
+=====================  =====  =========================================================
+Port                   Dir    Function
+=====================  =====  =========================================================
+``grp_valid``          in     record valid
+``grp_ready``          out    record accepted
+``grp_close``          in     0 open record, 1 close record
+``grp_row[31:0]``      in     open: row_base
+``grp_count[31:0]``    in     open: row_count
+``grp_lanes[3:0]``     in     open: enabled lanes
+``grp_mode``           in     open: 0 bitmap, 1 row ID
+``grp_flags[3:0]``     in     close: rejected, filled, no_bitmap, length (bits 0 to 3)
+=====================  =====  =========================================================
+
+The combiner writes the descriptor when it starts a group's words, and the
+trailer after the group's last word and its close record.
+
+3.4 Other partition ports
+-------------------------
+
+Every partition has ``clk_core``, ``rst_core_n`` (synchronized in the top and
+registered once inside), ``scan_en``, ``test_mode``, ``scan_in[1:0]`` and
+``scan_out[1:0]``. Events leave partitions as one-cycle pulses on ``stat_*``:
+``stat_decode_error`` from a lane, and ``stat_packet_done`` and
+``stat_lane_error`` from the combiner. The combiner drives the ``egress_*``
+ports of the top directly.
+
+4 Lane pipeline
+===============
+
+The lane pipeline is given in the following table.
+
+=======  ==============================================================================
+Stage    Work
+=======  ==============================================================================
+L0       input register with a two-entry skid buffer, ``in_ready`` from a flop
+L1       128-bit window and bit offset. A run header is decoded at the offset, and
+         the offset advances by the consumed bits: 8 x (header bytes + value bytes)
+         for a header, and min(CODES_PER_CYCLE, codes left in the run) x width in
+         a bit-packed run. This add and the header length select form the lane's
+         one-cycle loop.
+L2       code extraction from the aligned bits, with the row position
+L3       SRAM address registers, one copy for each code. A repeated run uses copy 0
+L4       SRAM read, captured in the next cycle. The 16-bit slice chosen by
+         ``code[1:0]`` is masked, reduced and optionally inverted
+L5       word builder. Selection bits, or a run's fill of up to 64 rows, land in a
+         128-bit staging register at the row offset. A run of more than 64 rows
+         takes a cycle for each 64-row word
+L6       link output register and credit counter
+=======  ==============================================================================
+
+5 Combiner pipeline
+===================
+
+=======  ==============================================================================
+Stage    Work
+=======  ==============================================================================
+C0       link input registers, row continuity check
+C1       buffer write, one ``fakeregfile_128x64`` for each lane
+C2       when every enabled lane has a word at its head and C3 has room, all heads
+         are read and their credits returned
+C3       heads captured and ANDed. A disabled lane counts as all ones
+C4       bitmap packing (four words a beat) or row-ID compaction (eight IDs a beat,
+         by a two-stage prefix count)
+C5       egress register with a two-entry skid buffer
+=======  ==============================================================================
+
+6 Memories
+==========
+
+The SRAMs are the kit's fakeram macros, each behind a wrapper, as listed in the
+following table.
+
+===========================  ==================  =============  =====  =================================
+Use                          Macro               Size (um)      Count  Timing
+===========================  ==================  =============  =====  =================================
+Lane bitmap copies           ``fakeram_256x64``  16.72 x 42.0   16     clock to output 218 ps
+Combiner lane buffers        ``fakeregfile_128x64``  8.36 x 33.6  4    read and write clocks on clk_core
+===========================  ==================  =============  =====  =================================
+
+The kit's behavioural model of ``fakeram_256x64`` ORs each write into the
+memory, and that of ``fakeregfile_128x64`` has a single port, so the project
+keeps its own models of both, with plain overwrite, for every simulation.
+Read data is valid only in the cycle after a read.
+
+7 Clocks, resets and modes
+==========================
+
+============  ==================  ============  =====================================
+Clock         Functional period   Shift period  Contents
+============  ==================  ============  =====================================
+``clk_core``  0.9434 ns           10 ns         parser, lanes, combiner, registers
+``clk_reg``   5.0 ns              10 ns         register port crossing only
+============  ==================  ============  =====================================
+
+The clocks are asynchronous to each other. Setup is closed at SS (0.63 V,
+100 C) and hold at FF, with extracted parasitics, 5% OCV derates and an
+uncertainty of 28 ps for setup and 8 ps for hold in every mode.
+
+Each reset is synchronized on both edges by a two-stage synchronizer
+(``cpe_reset_sync``), which ``test_mode`` bypasses. Its output clears the
+port flops (``ingress_tready``, the egress valid and ``reg_ack``) one cycle
+before a further register stage resets the rest of the domain, so that no
+port accepts a transfer while the logic behind it is in reset. All flops use
+a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+
+Clock gates (``cpe_clock_gate``) are ICG cells whose enable is ORed with the
+domain's reset, and whose test enable is ``scan_en`` or ``test_mode``.
+
+Modes are ``func`` (``scan_en`` and ``test_mode`` 0) and ``shift`` (both 1,
+both clocks at 100 MHz).
