@@ -145,8 +145,13 @@ in the lane's bitmap.
 
 A page decoding error is one of these:
 
-- the payload ends (``tlast``) before the row count is reached,
+- the payload ends (``tlast``) before the row count is reached, an empty
+  payload included,
 - a run header is longer than three bytes.
+
+A bit-packed code counts as given only when all its bits are in the payload,
+and a repeated run only when its whole value is. The value bytes follow a
+repeated run of zero rows too.
 
 The page then still produces exactly its row count of rows. Every row that
 the payload did not give is 0, and the rest of the payload is discarded.
@@ -180,14 +185,18 @@ Code    Check                Fails when
 Code 11 is found at the chunk's end, after its beats have reached the lane.
 Ingress accepts one beat a cycle, so a chunk of any length is always drained.
 
+Every chunk that is not discarded while hunting (section 6.1) counts exactly
+once, in ``CHUNK_COUNT`` or in ``REJECT_COUNT``. A bitmap chunk is counted at
+its end. A page for a lane without a valid bitmap counts as passed.
+
 3.4 Bitmap validity
 -------------------
 
 Each lane has a bitmap-valid bit, readable in ``BITMAP_VALID``. It is cleared
 by reset, when a bitmap load for the lane starts, and when a bitmap chunk for
-the lane is rejected. A rejected chunk whose sync, kind or lane field fails
-(codes 1, 2 and 4 on a bitmap chunk) clears all four bits, because its lane
-is not known. The bit is set only after a bitmap chunk with exactly 64 full
+the lane is rejected. A chunk rejected with code 1 or 2, and a bitmap chunk
+rejected with code 4, clear all four bits, because the lane that they were
+meant for is not known. Code 11 clears the chunk's own lane. The bit is set only after a bitmap chunk with exactly 64 full
 beats ends. A page for a lane whose bit is clear passes its checks but is not
 decoded. Its rows are 0, its payload is discarded, and its group's trailer
 gets the ``no_bitmap`` flag.
@@ -207,10 +216,10 @@ group in order.
 
 - A page whose row_base lies above its lane's next row first fills the gap.
 - The page rule holds each page within 4,096 rows of the least advanced
-  enabled lane. A page whose last row lies more than 4,096 rows beyond the
-  smallest next row of the enabled lanes first fills every enabled lane whose
-  next row is lower than the page's last row plus one minus 4,096 up to that
-  row.
+  enabled lane. With ``E = row_base + row_count``, a page for which
+  ``E - N > 4096``, where ``N`` is the smallest next row of the enabled lanes,
+  first fills every enabled lane whose next row is below ``E - 4096`` up to
+  row ``E - 4096``.
 
 A zero-filled row is 0 in the result, and the group's trailer gets the
 ``filled`` flag. Filling never blocks the ingress for longer than one cycle
@@ -223,8 +232,14 @@ different lanes may be interleaved in any order that keeps the page rule. To
 keep all four lanes busy at their full rate, the pages of the enabled lanes
 should be sent in rotation, each at most 4 payload beats long.
 
-The payload length of a page is checked against ``payload_bytes``. A
-mismatch gives the trailer the ``length`` flag and does not reject the page.
+The payload length of a page is checked against ``payload_bytes``, also for
+a page that is not decoded. A mismatch gives the trailer the ``length`` flag
+and does not reject the page. The flags of the page that closes a group go
+into that group's trailer.
+
+Because a group closes by itself once every enabled lane has reached its end,
+an end chunk sent after that finds no open group and is rejected with code 6.
+A source sends an end chunk only for a group that it ends early.
 
 4 Egress packets
 ================
@@ -366,7 +381,9 @@ length is 16 ``clk_core`` cycles and 4 ``clk_reg`` cycles.
 - The state of every chunk, row group and packet is lost. After the reset the
   parser takes a beat as a header only when it carries the sync field and
   passes the header checks of section 3.3, and otherwise discards beats up to
-  the next ``tlast`` without counting them. Bitmap-valid bits are 0, and the
+  the next ``tlast``. A beat discarded so changes no counter, flag or
+bitmap-valid bit. Hunting ends at the first header that passes checks 1 to
+10. Bitmap-valid bits are 0, and the
   first egress beat is the abort marker.
 - Registers return to their reset values. An access in progress, or one that
   starts while the core is in reset, ends with ``reg_error`` 1, from the third

@@ -1,0 +1,97 @@
+# ============================================================================
+# config.mk
+# ORFS settings for cpe_top, the assembled block
+# ============================================================================
+
+PROJECT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export TOP_SCRIPTS = $(PROJECT)/flow/top_scripts
+
+export DESIGN_NAME     = cpe_top
+export DESIGN_NICKNAME = cpe_top
+export PLATFORM        = asap7
+
+# ============================================================================
+# Partition views
+# ============================================================================
+
+# Abstract LEF and Liberty of cpe_lane and cpe_combiner. A slow and a fast
+# view are used where they exist, otherwise the typical one at both corners.
+PARTITION_VIEWS ?= $(PROJECT)/build/views
+
+view_at = $(firstword $(wildcard $(PARTITION_VIEWS)/$(1)_$(2).lib $(PARTITION_VIEWS)/$(1)_typ.lib $(PARTITION_VIEWS)/$(1).lib))
+
+PARTITION_SLOW_LIBS = $(call view_at,cpe_lane,slow) $(call view_at,cpe_combiner,slow)
+PARTITION_FAST_LIBS = $(call view_at,cpe_lane,fast) $(call view_at,cpe_combiner,fast)
+
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/cpe_lane.lef $(PARTITION_VIEWS)/cpe_combiner.lef
+export ADDITIONAL_LIBS += $(PARTITION_SLOW_LIBS)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(shell python3 $(TOP_SCRIPTS)/top_rtl_files.py $(PROJECT)/rtl)
+export SYNTH_BLACKBOXES   = cpe_lane cpe_combiner
+export SDC_FILE           = $(PROJECT)/constraints/cpe_top_func.sdc
+
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 943.4
+
+# The lane queues are flops by design, well above the default memory limit
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# DFFHQx4 has no scan twin. The platform sets this list after the design,
+# so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The L-shaped outline, partition origins and channels are derived from the
+# partitions' LEF outlines (Fellah-CPE top floorplan, section 2).
+TOP_OUTLINE ?= polygon
+PARTITION_LEFS = $(PARTITION_VIEWS)/cpe_lane.lef $(PARTITION_VIEWS)/cpe_combiner.lef
+
+export DIE_AREA  := $(shell python3 $(TOP_SCRIPTS)/derive_plan.py die $(TOP_OUTLINE) $(PARTITION_LEFS))
+export CORE_AREA := $(shell python3 $(TOP_SCRIPTS)/derive_plan.py core $(TOP_OUTLINE) $(PARTITION_LEFS))
+ifeq ($(strip $(DIE_AREA)),)
+$(error derive_plan.py found no partition outlines in $(PARTITION_VIEWS))
+endif
+export TOP_OUTLINE
+
+export FOOTPRINT_TCL      = $(TOP_SCRIPTS)/floorplan.tcl
+export PDN_TCL            = $(TOP_SCRIPTS)/pdn.tcl
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY       = 0.55
+export GPL_TIMING_DRIVEN   = 1
+export TNS_END_PERCENT     = 100
+export SETUP_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN   = 10
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1

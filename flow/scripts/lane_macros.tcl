@@ -1,0 +1,49 @@
+# ============================================================================
+# lane_macros.tcl
+# Places the four bitmap SRAMs of cpe_lane
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# Bitmap copies in name order
+set named {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend named [list [$inst getName] $inst]
+  }
+}
+if {[llength $named] != 4} {
+  utl::error FLW 921 "lane_macros: [llength $named] fakeram_256x64, 4 expected"
+}
+set srams {}
+foreach pair [lsort -dictionary -index 0 $named] {
+  lappend srams [lindex $pair 1]
+}
+
+set master [[lindex $srams 0] getMaster]
+set width  [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+
+# Two stacks of two, centred in height. The west stack is mirrored and the
+# east one is not, so that every pin edge faces the logic in the middle.
+set row_height 0.27
+set stack_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - 2 * $height) / 2 / $row_height) * $row_height}]
+
+set sites [list \
+  [list $core_x0                      $stack_y                       MY] \
+  [list $core_x0                      [expr {$stack_y + $height}]    MY] \
+  [list [expr {$core_x1 - $width}]    $stack_y                       R0] \
+  [list [expr {$core_x1 - $width}]    [expr {$stack_y + $height}]    R0]]
+
+foreach sram $srams site $sites {
+  lassign $site x y orient
+  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient
+  $sram setPlacementStatus FIRM
+}

@@ -1,0 +1,100 @@
+# ============================================================================
+# floorplan.tcl
+# cpe_top partitions, channel blockages and pins
+# ============================================================================
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Plan
+# ============================================================================
+
+set lane_lef     [lindex [lsearch -all -inline $::env(ADDITIONAL_LEFS) */cpe_lane.lef] 0]
+set combiner_lef [lindex [lsearch -all -inline $::env(ADDITIONAL_LEFS) */cpe_combiner.lef] 0]
+set plan [exec python3 $::env(TOP_SCRIPTS)/derive_plan.py tcl $lane_lef $combiner_lef]
+puts "Plan: $plan"
+
+set width   [dict get $plan width]
+set height  [dict get $plan height]
+set notch_x [dict get $plan notch_x]
+set notch_y [dict get $plan notch_y]
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+set planned [dict keys [dict get $plan places]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $planned [$inst getName]] < 0} {
+    utl::error FLW 901 "[$inst getName] ([[$inst getMaster] getName]) has no place in the plan"
+  }
+}
+
+dict for {name place} [dict get $plan places] {
+  lassign $place x y orient
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    utl::error FLW 902 "the plan places $name, which the netlist does not hold"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  set box [$inst getBBox]
+  puts [format "Placed %-10s %-12s %s at (%.3f, %.3f) to (%.3f, %.3f)" $name \
+    [[$inst getMaster] getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+    [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
+}
+
+# ============================================================================
+# Rectangle fallback
+# ============================================================================
+
+# On the rectangular outline the notch belongs to the DMA's memory, so it is
+# closed to cells, signal routing and the grid alike.
+if {$::env(TOP_OUTLINE) eq "rectangle"} {
+  set notch [list [expr {round($notch_x * $units)}] [expr {round($notch_y * $units)}] \
+    [expr {round($width * $units)}] [expr {round($height * $units)}]]
+  odb::dbBlockage_create $block {*}$notch
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" || [$layer getType] eq "CUT"} {
+      odb::dbObstruction_create $block $layer {*}$notch
+    }
+  }
+}
+
+# ============================================================================
+# Channels
+# ============================================================================
+
+# Cells in the channels are held to half density, so the wires that cross
+# a channel keep their tracks.
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach first $boxes {
+  foreach second $boxes {
+    lassign $first ax0 ay0 ax1 ay1
+    lassign $second bx0 by0 bx1 by1
+    set gap_y [expr {min($ay1, $by1) > max($ay0, $by0)}]
+    set gap_x [expr {min($ax1, $bx1) > max($ax0, $bx0)}]
+    if {$gap_y && $bx0 > $ax1 && $bx0 - $ax1 < 13 * $units} {
+      set channel [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+    } elseif {$gap_x && $by0 > $ay1 && $by0 - $ay1 < 13 * $units} {
+      set channel [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+    } else {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block {*}$channel]
+    $blockage setMaxDensity 50
+  }
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+source $::env(TOP_SCRIPTS)/pins.tcl

@@ -1,0 +1,101 @@
+// ============================================================================
+// cpe_beat_queue.sv
+// Lane beat queue with clock-gated entries
+// ============================================================================
+
+module cpe_beat_queue #(
+  parameter int DEPTH = cpe_pkg::LANE_QUEUE_BEATS
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_enable,
+
+  // Write side, entry {bytes, beats, last, header, data}
+  input  logic         write,
+  input  logic [262:0] write_entry,
+  output logic         full,
+
+  // Head entry, read one 64-bit part at a time
+  output logic         out_valid,
+  input  logic         out_pop,
+  input  logic [1:0]   out_part,
+  output logic [63:0]  out_word,
+  output logic         out_header,
+  output logic         out_last,
+  output logic [1:0]   out_beats,
+  output logic [2:0]   out_bytes
+);
+
+  // One-hot pointers, so that entry enables need no decoder
+  logic [DEPTH-1:0] write_ptr;
+  logic [DEPTH-1:0] read_ptr;
+  logic [DEPTH-1:0] used;
+  logic [262:0]     entry_data [DEPTH];
+
+  assign full      = |(used & write_ptr);
+  assign out_valid = |(used & read_ptr);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= {{(DEPTH-1){1'b0}}, 1'b1};
+      read_ptr  <= {{(DEPTH-1){1'b0}}, 1'b1};
+      used      <= '0;
+    end else begin
+      if (write) begin
+        write_ptr <= {write_ptr[DEPTH-2:0], write_ptr[DEPTH-1]};
+      end
+      if (out_pop) begin
+        read_ptr <= {read_ptr[DEPTH-2:0], read_ptr[DEPTH-1]};
+      end
+      used <= (used & ~(read_ptr & {DEPTH{out_pop}})) | (write_ptr & {DEPTH{write}});
+    end
+  end
+
+  // Entry storage
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic         entry_clk;
+    logic [262:0] stored;
+
+    cpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write & write_ptr[e]),
+      .rst         (rst),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= write_entry;
+    end
+
+    assign entry_data[e] = stored;
+  end
+
+  // Head select
+  logic [255:0] head_data;
+  logic [6:0]   head_control;
+
+  always_comb begin
+    head_data    = '0;
+    head_control = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_data    = head_data | (entry_data[e][255:0] & {256{read_ptr[e]}});
+      head_control = head_control | (entry_data[e][262:256] & {7{read_ptr[e]}});
+    end
+  end
+
+  always_comb begin
+    case (out_part)
+      2'd0:    out_word = head_data[63:0];
+      2'd1:    out_word = head_data[127:64];
+      2'd2:    out_word = head_data[191:128];
+      default: out_word = head_data[255:192];
+    endcase
+  end
+
+  assign out_header = head_control[0];
+  assign out_last   = head_control[1];
+  assign out_beats  = head_control[3:2];
+  assign out_bytes  = head_control[6:4];
+
+endmodule

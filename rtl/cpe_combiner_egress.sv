@@ -1,0 +1,92 @@
+// ============================================================================
+// cpe_combiner_egress.sv
+// Egress beat select and skid register stage
+// ============================================================================
+
+module cpe_combiner_egress (
+  input  logic         clk,
+  input  logic         port_rst,
+  input  logic         header_valid,
+  input  logic [255:0] header_data,
+  input  logic [31:0]  header_keep,
+  input  logic         header_last,
+  input  logic         beat_valid,
+  input  logic [255:0] beat_data,
+  input  logic [31:0]  beat_keep,
+  output logic         in_ready,
+  output logic [255:0] egress_tdata,
+  output logic [31:0]  egress_tkeep,
+  output logic         egress_tlast,
+  output logic         egress_tvalid,
+  input  logic         egress_tready
+);
+
+  // Header and data beats never compete, the sequencer offers a header only
+  // while no word is between the buffers and this stage
+  logic         in_valid;
+  logic [255:0] in_data;
+  logic [31:0]  in_keep;
+  logic         in_last;
+
+  assign in_valid = header_valid | beat_valid;
+  assign in_data  = header_valid ? header_data : beat_data;
+  assign in_keep  = header_valid ? header_keep : beat_keep;
+  assign in_last  = header_valid & header_last;
+
+  // --------------------------------------------------------------------------
+  // C5 skid register
+  // --------------------------------------------------------------------------
+
+  // Same handshake as cpe_skid. It is repeated here because tkeep and tlast
+  // must be reset, and the valid flops take the port reset, one cycle ahead
+  // of the rest of the partition.
+  logic         skid_valid;
+  logic [255:0] skid_data;
+  logic [31:0]  skid_keep;
+  logic         skid_last;
+
+  assign in_ready = ~skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      egress_tvalid <= 1'b0;
+      egress_tkeep  <= 32'd0;
+      egress_tlast  <= 1'b0;
+      skid_valid    <= 1'b0;
+    end else if (egress_tready | ~egress_tvalid) begin
+      if (skid_valid) begin
+        egress_tvalid <= 1'b1;
+        egress_tkeep  <= skid_keep;
+        egress_tlast  <= skid_last;
+        skid_valid    <= 1'b0;
+      end else begin
+        egress_tvalid <= in_valid;
+        if (in_valid) begin
+          egress_tkeep <= in_keep;
+          egress_tlast <= in_last;
+        end
+      end
+    end else if (in_valid & ~skid_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (egress_tready | ~egress_tvalid) begin
+      if (skid_valid) begin
+        egress_tdata <= skid_data;
+      end else if (in_valid) begin
+        egress_tdata <= in_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid & ~skid_valid & egress_tvalid & ~egress_tready) begin
+      skid_data <= in_data;
+      skid_keep <= in_keep;
+      skid_last <= in_last;
+    end
+  end
+
+endmodule
