@@ -21,7 +21,7 @@ all: place
 # ----------------------------------------------------------------------------
 
 model:
-	$(PYTHON) -m unittest discover -s model -t . -v
+	$(PYTHON) -m unittest discover -s model -v
 
 vectors:
 	$(PYTHON) tb/gen_vectors.py tb/vectors

@@ -273,7 +273,7 @@ Bits       Field          Meaning
 [31:0]     sync           ``0x3CA5_5AC3``
 [47:32]    sequence       same as the descriptor's
 [51:48]    kind           2
-[55:52]    lane_error     a page of lane ``i`` had a decoding error
+[55:52]    lane_error     lane ``i`` had a decoding error or a break in row order
 [56]       rejected       a chunk was rejected while the group was open
 [57]       filled         rows of the group were zero-filled
 [58]       no_bitmap      a page was not decoded because its lane had no valid bitmap

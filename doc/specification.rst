@@ -184,7 +184,8 @@ L6       link output register and credit counter
 =======  ==============================================================================
 Stage    Work
 =======  ==============================================================================
-C0       link input registers, row continuity check
+C0       link input registers. Inside a group each word must follow the one before
+         by 64 rows, and a break sets the lane's error flag of the group
 C1       buffer write, one ``fakeregfile_128x64`` for each lane
 C2       when every enabled lane has a word at its head and C3 has room, all heads
          are read and their credits returned

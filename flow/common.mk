@@ -58,6 +58,7 @@ export MAX_ROUTING_LAYER     = M6
 # ----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_repair.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 

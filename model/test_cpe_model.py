@@ -21,6 +21,7 @@ VECTOR_SETS = (
     "workload_bp", "workload_rle", "fourlane",
     "random1", "random2", "random3",
     "errors", "review", "reset_pre", "reset_post", "resync",
+    "values", "groups", "rowid",
 )
 
 
@@ -283,6 +284,88 @@ class Decoding(CaseFileTest):
                 self.assertLess(len(decode.codes), 64)
                 expected = codes[:32] + [codes[32]] * 16 + codes[48:]
                 self.assertEqual(decode.codes, expected[:len(decode.codes)])
+
+
+    def test_value_bits_above_the_width_are_ignored(self):
+        generator = random.Random(13)
+        for width in range(1, cpe.WIDTH_MAX):
+            size = 8 * cpe.value_bytes(width)
+            runs, codes = [], []
+            for _ in range(30):
+                value = generator.getrandbits(size) | 1 << width
+                count = generator.randint(1, 100)
+                runs.append(cpe.rle_run(count, value))
+                codes += [value & ((1 << width) - 1)] * count
+            payload = cpe.encode_runs(width, runs)
+            with self.subTest(width=width):
+                self.assertEqual(reference_decode(width, len(codes), payload), codes)
+                self.assertEqual(cpe.decode_page(width, len(codes), payload).codes, codes)
+
+    def test_four_byte_header_zeroes_the_rest_of_the_page(self):
+        payload = cpe.encode_runs(3, [cpe.rle_run(10, 5)]) + bytes([0x80, 0x80, 0x80, 0x01, 0x06, 0x07])
+        decode = cpe.decode_page(3, 64, payload)
+        self.assertTrue(decode.error)
+        self.assertEqual(decode.codes, [5] * 10)
+
+
+class LaneErrors(unittest.TestCase):
+
+    def test_trailer_names_the_lanes_with_errors(self):
+        beats = []
+        for lane in range(cpe.LANES):
+            beats += cpe.bitmap_chunk(lane, 1, 1, {})
+        expected = []
+        for index in range(16):
+            beats += cpe.group_chunk(64 * index, 40, 0xF, index % 2)
+            for lane in range(cpe.LANES):
+                payload = cpe.encode_runs(4, [cpe.rle_run(40, lane)])
+                if index >> lane & 1:
+                    payload = payload[:1] if lane % 2 else bytes([0x80, 0x80, 0x80, 0x00, 0x11])
+                beats += cpe.page_chunk(lane, 4, 64 * index, 40, payload)
+            expected.append(index)
+        model = cpe.CpeModel()
+        model.run(beats)
+        packets = cpe.parse_egress(model.egress)
+        self.assertEqual([packet["lane_error"] for packet in packets], expected)
+        for index, packet in enumerate(packets):
+            count = 0 if index else 40
+            self.assertEqual(packet["result_count"], count)
+        self.assertTrue(model.registers()["IRQ_STATUS"] & cpe.IRQ_LANE_ERROR)
+
+
+class RowIds(unittest.TestCase):
+
+    def test_every_popcount_and_beat_slot(self):
+        generator = random.Random(17)
+        beats = cpe.bitmap_chunk(0, 1, 0, {1: 1})
+        row_base = 0x7FFF_FFC5
+        words = []
+        for popcount in range(65):
+            words.append(sum(1 << bit for bit in generator.sample(range(64), popcount)))
+        codes = [words[index // 64] >> (index % 64) & 1 for index in range(64 * len(words))]
+        beats += cpe.group_chunk(row_base, len(codes), 1, cpe.MODE_ROW_ID)
+        for first in range(0, len(codes), cpe.PAGE_ROWS_MAX):
+            part = codes[first:first + cpe.PAGE_ROWS_MAX]
+            beats += cpe.page_chunk(0, 1, row_base + first, len(part), cpe.encode_runs(1, [cpe.bp_run(part)]))
+        model = cpe.CpeModel()
+        model.run(beats)
+        packet = cpe.parse_egress(model.egress)[0]
+        rows = [row_base + index for index, code in enumerate(codes) if code]
+        self.assertEqual(packet["ids"], rows)
+        self.assertEqual(packet["result_count"], len(rows))
+        self.assertEqual(packet["data_beats"], -(-len(rows) // cpe.IDS_PER_BEAT))
+        data, keep, _ = model.egress[-2]
+        self.assertEqual(keep, (1 << (4 * (len(rows) % 8 or 8))) - 1)
+
+    def test_group_without_selected_rows_has_no_data_beat(self):
+        beats = cpe.bitmap_chunk(2, 1, 0, {1: 1})
+        beats += cpe.group_chunk(100, 64, 0b0100, cpe.MODE_ROW_ID)
+        beats += cpe.page_chunk(2, 1, 100, 64, cpe.encode_runs(1, [cpe.rle_run(64, 0)]))
+        model = cpe.CpeModel()
+        model.run(beats)
+        packet = cpe.parse_egress(model.egress)[0]
+        self.assertEqual(packet["data_beats"], 0)
+        self.assertEqual(packet["result_count"], 0)
 
 
 class Lookup(CaseFileTest):

@@ -53,7 +53,7 @@ module cpe_combiner (
   // the scan inputs (stitched after synthesis) are not used here
   logic unused_inputs;
 
-  assign unused_inputs = ^{sel_row, scan_in};
+  assign unused_inputs = ^scan_in;
 
   // ==========================================================================
   // Lane buffers
@@ -61,7 +61,7 @@ module cpe_combiner (
 
   logic [3:0]   lane_read;
   logic [3:0]   lane_head_valid;
-  logic [3:0]   lane_head_error;
+  logic [3:0]   lane_read_error;
   logic [255:0] read_word;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -72,10 +72,11 @@ module cpe_combiner (
       .link_valid  (sel_valid[lane]),
       .link_last   (sel_last[lane]),
       .link_word   (sel_word[64*lane +: 64]),
+      .link_row    (sel_row[32*lane +: 32]),
       .link_error  (sel_error[lane]),
       .read        (lane_read[lane]),
       .head_valid  (lane_head_valid[lane]),
-      .head_error  (lane_head_error[lane]),
+      .read_error  (lane_read_error[lane]),
       .read_word   (read_word[64*lane +: 64]),
       .credit      (sel_credit[lane])
     );
@@ -125,13 +126,11 @@ module cpe_combiner (
   logic [3:0]   group_lanes;
   logic         group_mode;
   logic         header_valid;
-  logic         egress_ready;
   logic [255:0] header_data;
   logic [31:0]  header_keep;
   logic         header_last;
-  logic         beat_valid;
-  logic [255:0] beat_data;
-  logic [31:0]  beat_keep;
+  logic         header_ready;
+  logic         egress_ready;
 
   cpe_combiner_sequencer u_sequencer (
     .clk              (clk_core),
@@ -145,12 +144,11 @@ module cpe_combiner (
     .head_flags       (head_flags),
     .pop              (pop),
     .lane_head_valid  (lane_head_valid),
-    .lane_head_error  (lane_head_error),
+    .lane_read_error  (lane_read_error),
     .lane_read        (lane_read),
     .read_pending     (read_pending),
     .last_pending     (last_pending),
     .retire           (retire),
-    .beat_pending     (beat_valid),
     .result_count     (result_count),
     .group_open       (group_open),
     .group_row        (group_row),
@@ -158,7 +156,7 @@ module cpe_combiner (
     .group_lanes      (group_lanes),
     .group_mode       (group_mode),
     .header_valid     (header_valid),
-    .header_ready     (egress_ready),
+    .header_ready     (header_ready),
     .header_data      (header_data),
     .header_keep      (header_keep),
     .header_last      (header_last),
@@ -215,6 +213,11 @@ module cpe_combiner (
     .result_count    (result_count)
   );
 
+  logic         egress_valid;
+  logic [255:0] egress_data;
+  logic [31:0]  egress_keep;
+  logic         egress_last;
+
   cpe_combiner_pack u_pack (
     .clk              (clk_core),
     .rst              (rst),
@@ -229,9 +232,15 @@ module cpe_combiner (
     .word_end_window  (ranked_end_window),
     .word_end_slot    (ranked_end_slot),
     .word_done        (retire),
-    .beat_valid       (beat_valid),
-    .beat_data        (beat_data),
-    .beat_keep        (beat_keep),
+    .header_valid     (header_valid),
+    .header_ready     (header_ready),
+    .header_data      (header_data),
+    .header_keep      (header_keep),
+    .header_last      (header_last),
+    .beat_valid       (egress_valid),
+    .beat_data        (egress_data),
+    .beat_keep        (egress_keep),
+    .beat_last        (egress_last),
     .beat_ready       (egress_ready)
   );
 
@@ -242,14 +251,11 @@ module cpe_combiner (
   cpe_combiner_egress u_egress (
     .clk           (clk_core),
     .port_rst      (port_rst),
-    .header_valid  (header_valid),
-    .header_data   (header_data),
-    .header_keep   (header_keep),
-    .header_last   (header_last),
-    .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
-    .beat_keep     (beat_keep),
+    .in_valid      (egress_valid),
     .in_ready      (egress_ready),
+    .in_data       (egress_data),
+    .in_keep       (egress_keep),
+    .in_last       (egress_last),
     .egress_tdata  (egress_tdata),
     .egress_tkeep  (egress_tkeep),
     .egress_tlast  (egress_tlast),

@@ -1,37 +1,22 @@
 // ============================================================================
 // cpe_combiner_egress.sv
-// Egress beat select and skid register stage
+// Egress skid register stage with port reset
 // ============================================================================
 
 module cpe_combiner_egress (
   input  logic         clk,
   input  logic         port_rst,
-  input  logic         header_valid,
-  input  logic [255:0] header_data,
-  input  logic [31:0]  header_keep,
-  input  logic         header_last,
-  input  logic         beat_valid,
-  input  logic [255:0] beat_data,
-  input  logic [31:0]  beat_keep,
+  input  logic         in_valid,
   output logic         in_ready,
+  input  logic [255:0] in_data,
+  input  logic [31:0]  in_keep,
+  input  logic         in_last,
   output logic [255:0] egress_tdata,
   output logic [31:0]  egress_tkeep,
   output logic         egress_tlast,
   output logic         egress_tvalid,
   input  logic         egress_tready
 );
-
-  // Header and data beats never compete, the sequencer offers a header only
-  // while no word is between the buffers and this stage
-  logic         in_valid;
-  logic [255:0] in_data;
-  logic [31:0]  in_keep;
-  logic         in_last;
-
-  assign in_valid = header_valid | beat_valid;
-  assign in_data  = header_valid ? header_data : beat_data;
-  assign in_keep  = header_valid ? header_keep : beat_keep;
-  assign in_last  = header_valid & header_last;
 
   // --------------------------------------------------------------------------
   // C5 skid register

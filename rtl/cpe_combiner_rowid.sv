@@ -174,12 +174,30 @@ module cpe_combiner_rowid (
 
   assign out_valid = s2_valid;
 
-  // Result count of the open group
+  // Result count of the open group. The add runs a cycle after the word
+  // retires. The word's last window is in the select register of the pack
+  // stage in that cycle, which holds the trailer back until the count is
+  // final.
+  logic       count_pending;
+  logic [6:0] count_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_pending <= 1'b0;
+    end else begin
+      count_pending <= out_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_value <= out_total;
+  end
+
   always_ff @(posedge clk) begin
     if (group_open) begin
       result_count <= 32'd0;
-    end else if (out_done) begin
-      result_count <= result_count + {25'd0, out_total};
+    end else if (count_pending) begin
+      result_count <= result_count + {25'd0, count_value};
     end
   end
 

@@ -15,12 +15,11 @@ module cpe_combiner_sequencer (
   input  logic [3:0]   head_flags,
   output logic         pop,
   input  logic [3:0]   lane_head_valid,
-  input  logic [3:0]   lane_head_error,
+  input  logic [3:0]   lane_read_error,
   output logic [3:0]   lane_read,
   output logic         read_pending,
   output logic         last_pending,
   input  logic         retire,
-  input  logic         beat_pending,
   input  logic [31:0]  result_count,
   output logic         group_open,
   output logic [31:0]  group_row,
@@ -68,7 +67,7 @@ module cpe_combiner_sequencer (
 
   assign open_take     = (state == STATE_IDLE) & head_valid & ~head_close;
   assign stray_close   = (state == STATE_IDLE) & head_valid & head_close;
-  assign trailer_ready = (state == STATE_CLOSE) & (held == 2'd0) & ~beat_pending & head_valid & head_close;
+  assign trailer_ready = (state == STATE_CLOSE) & (held == 2'd0) & head_valid & head_close;
   assign header_fire   = header_valid & header_ready;
   assign pop           = open_take | stray_close | ((state == STATE_CLOSE) & header_fire);
 
@@ -169,8 +168,8 @@ module cpe_combiner_sequencer (
   always_ff @(posedge clk) begin
     if (open_take) begin
       lane_error <= 4'd0;
-    end else if (read_fire & final_word) begin
-      lane_error <= lane_head_error & group_lanes;
+    end else if (last_pending) begin
+      lane_error <= lane_read_error & group_lanes;
     end
   end
 
@@ -186,9 +185,7 @@ module cpe_combiner_sequencer (
   // Abort marker, descriptor and trailer
   // --------------------------------------------------------------------------
 
-  // The valid is held low during reset. The egress stage leaves its own
-  // reset one cycle earlier and would otherwise take the marker twice.
-  assign header_valid = ~rst & ((state == STATE_ABORT) | (state == STATE_DESCRIPTOR) | trailer_ready);
+  assign header_valid = (state == STATE_ABORT) | (state == STATE_DESCRIPTOR) | trailer_ready;
 
   always_comb begin
     header_data = 256'd0;

@@ -17,15 +17,16 @@ module cpe_ingress_reg (
   input  logic [31:0]  in_keep,
   input  logic         in_last,
 
-  // Registered beats, with the count of valid bytes
+  // Registered beats, with the count of valid bytes and a full flag
   output logic         out_valid,
   input  logic         out_ready,
   output logic [255:0] out_data,
   output logic [5:0]   out_bytes,
+  output logic         out_full,
   output logic         out_last
 );
 
-  localparam int WIDTH = 263;
+  localparam int WIDTH = 264;
 
   logic             skid_valid;
   logic             skid_next;
@@ -39,31 +40,35 @@ module cpe_ingress_reg (
   logic             out_clk;
   logic             skid_clk;
 
-  // Valid bytes of the beat, as an adder tree
-  logic [1:0] keep_pairs [16];
-  logic [2:0] keep_quads [8];
-  logic [3:0] keep_octs [4];
-  logic [4:0] keep_halves [2];
+  // Valid bytes of the beat
+  // The valid bytes of a beat start at byte 0 and are contiguous, so tkeep
+  // is a thermometer code and its count needs no adder. Bit k of the count
+  // is set where the code ends inside an odd block of 2^k bytes.
   logic [5:0] keep_bytes;
+  logic       keep_full;
 
   always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      keep_pairs[b] = {1'b0, in_keep[2*b]} + {1'b0, in_keep[2*b+1]};
+    keep_bytes    = 6'd0;
+    keep_bytes[5] = in_keep[31];
+    keep_bytes[4] = in_keep[15] & ~in_keep[31];
+    for (int m = 0; m < 2; m++) begin
+      keep_bytes[3] = keep_bytes[3] | (in_keep[16*m+7] & ~in_keep[16*m+15]);
     end
-    for (int b = 0; b < 8; b++) begin
-      keep_quads[b] = {1'b0, keep_pairs[2*b]} + {1'b0, keep_pairs[2*b+1]};
+    for (int m = 0; m < 4; m++) begin
+      keep_bytes[2] = keep_bytes[2] | (in_keep[8*m+3] & ~in_keep[8*m+7]);
     end
-    for (int b = 0; b < 4; b++) begin
-      keep_octs[b] = {1'b0, keep_quads[2*b]} + {1'b0, keep_quads[2*b+1]};
+    for (int m = 0; m < 8; m++) begin
+      keep_bytes[1] = keep_bytes[1] | (in_keep[4*m+1] & ~in_keep[4*m+3]);
     end
-    for (int b = 0; b < 2; b++) begin
-      keep_halves[b] = {1'b0, keep_octs[2*b]} + {1'b0, keep_octs[2*b+1]};
+    for (int m = 0; m < 16; m++) begin
+      keep_bytes[0] = keep_bytes[0] | (in_keep[2*m] & ~in_keep[2*m+1]);
     end
-    keep_bytes = {1'b0, keep_halves[0]} + {1'b0, keep_halves[1]};
   end
 
-  assign beat = {in_last, keep_bytes, in_data};
-  assign {out_last, out_bytes, out_data} = held;
+  assign keep_full = &in_keep;
+
+  assign beat = {in_last, keep_full, keep_bytes, in_data};
+  assign {out_last, out_full, out_bytes, out_data} = held;
 
   assign accept    = in_valid & in_ready;
   assign advance   = out_ready | ~out_valid;

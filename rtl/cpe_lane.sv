@@ -90,11 +90,13 @@ module cpe_lane
   logic        item_close;
   logic        item_open;
   logic        item_setup;
-  logic        item_final;
+  logic        item_counted;
+  logic        finish;
   logic        item_group_end;
   logic        item_error;
   logic [6:0]  item_rows;
-  logic [63:0] item_data;
+  logic [71:0] item_data;
+  logic [2:0]  item_bit;
   logic [1:0]  item_header_bytes;
   logic [6:0]  item_avail;
   logic [3:0]  item_width;
@@ -112,6 +114,7 @@ module cpe_lane
     .beat_bytes        (beat_bytes),
     .budget_ok         (budget_ok),
     .issue             (issue),
+    .finish            (finish),
     .item_valid        (item_valid),
     .item_packed       (item_packed),
     .item_run          (item_run),
@@ -120,11 +123,12 @@ module cpe_lane
     .item_close        (item_close),
     .item_open         (item_open),
     .item_setup        (item_setup),
-    .item_final        (item_final),
+    .item_counted      (item_counted),
     .item_group_end    (item_group_end),
     .item_error        (item_error),
     .item_rows         (item_rows),
     .item_data         (item_data),
+    .item_bit          (item_bit),
     .item_header_bytes (item_header_bytes),
     .item_avail        (item_avail),
     .item_width        (item_width),
@@ -163,11 +167,12 @@ module cpe_lane
     .item_close        (item_close),
     .item_open         (item_open),
     .item_setup        (item_setup),
-    .item_final        (item_final),
+    .item_counted      (item_counted),
     .item_group_end    (item_group_end),
     .item_error        (item_error),
     .item_rows         (item_rows),
     .item_data         (item_data),
+    .item_bit          (item_bit),
     .item_header_bytes (item_header_bytes),
     .item_avail        (item_avail),
     .item_width        (item_width),
@@ -179,6 +184,7 @@ module cpe_lane
     .look_valid        (look_valid),
     .look_enable       (look_enable),
     .look_slice        (look_slice),
+    .finish            (finish),
     .look_run          (look_run),
     .look_rows         (look_rows),
     .look_final        (look_final),
@@ -194,7 +200,9 @@ module cpe_lane
   // ==========================================================================
 
   logic               hit_valid;
-  logic [63:0]        hit_bits;
+  logic [CODES-1:0]   hits;
+  logic               hit_run;
+  logic [63:0]        hit_ones;
   logic [6:0]         hit_rows;
   logic               hit_final;
   logic               hit_group_end;
@@ -222,7 +230,9 @@ module cpe_lane
     .look_open      (look_open),
     .look_setup     (look_setup),
     .hit_valid      (hit_valid),
-    .hit_bits       (hit_bits),
+    .hits           (hits),
+    .hit_run        (hit_run),
+    .hit_ones       (hit_ones),
     .hit_rows       (hit_rows),
     .hit_final      (hit_final),
     .hit_group_end  (hit_group_end),
@@ -248,7 +258,9 @@ module cpe_lane
     .rst           (rst),
     .test_enable   (test_enable),
     .hit_valid     (hit_valid),
-    .hit_bits      (hit_bits),
+    .hits          (hits),
+    .hit_run       (hit_run),
+    .hit_ones      (hit_ones),
     .hit_rows      (hit_rows),
     .hit_final     (hit_final),
     .hit_group_end (hit_group_end),

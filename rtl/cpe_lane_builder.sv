@@ -11,7 +11,9 @@ module cpe_lane_builder
   input  logic                       test_enable,
 
   input  logic                       hit_valid,
-  input  logic [63:0]                hit_bits,
+  input  logic [CODES_PER_CYCLE-1:0] hits,
+  input  logic                       hit_run,
+  input  logic [63:0]                hit_ones,
   input  logic [6:0]                 hit_rows,
   input  logic                       hit_final,
   input  logic                       hit_group_end,
@@ -45,13 +47,18 @@ module cpe_lane_builder
   // Placement
   // ==========================================================================
 
+  logic [63:0]  bits;
   logic [127:0] placed;
   logic [127:0] merged;
   logic [6:0]   total;
+  logic [31:0]  row_ahead;
 
-  assign placed = {64'd0, hit_bits} << fill;
-  assign merged = stage | placed;
-  assign total  = {1'b0, fill} + hit_rows;
+  // A repeated run fills all its rows with the one result of copy 0
+  assign bits      = hit_run ? ({64{hits[0]}} & hit_ones) : 64'(hits);
+  assign placed    = {64'd0, bits} << fill;
+  assign merged    = stage | placed;
+  assign total     = {1'b0, fill} + hit_rows;
+  assign row_ahead = {row[31:6] + 26'd1, row[5:0]};
 
   // ==========================================================================
   // Words
@@ -94,7 +101,7 @@ module cpe_lane_builder
       if (opening) begin
         row <= hit_row_base;
       end else if (full) begin
-        row <= row + 32'd64;
+        row <= row_ahead;
       end
 
       if (opening) begin

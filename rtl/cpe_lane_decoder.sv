@@ -19,6 +19,7 @@ module cpe_lane_decoder
 
   input  logic        budget_ok,
   output logic        issue,
+  input  logic        finish,
 
   output logic        item_valid,
   output logic        item_packed,
@@ -28,11 +29,12 @@ module cpe_lane_decoder
   output logic        item_close,
   output logic        item_open,
   output logic        item_setup,
-  output logic        item_final,
+  output logic        item_counted,
   output logic        item_group_end,
   output logic        item_error,
   output logic [6:0]  item_rows,
-  output logic [63:0] item_data,
+  output logic [71:0] item_data,
+  output logic [2:0]  item_bit,
   output logic [1:0]  item_header_bytes,
   output logic [6:0]  item_avail,
   output logic [3:0]  item_width,
@@ -70,7 +72,6 @@ module cpe_lane_decoder
   logic [5:0]   page_step;
   logic         group_end;
   logic         page_error;
-  logic [12:0]  rows_left;
   logic [12:0]  run_left;
   logic [2:0]   step_codes;
   logic [5:0]   step_bits;
@@ -82,6 +83,8 @@ module cpe_lane_decoder
   logic [1:0]   slot_count;
   logic [6:0]   offset;
   logic [15:0]  head_at;
+  logic         room;
+  logic         run_dry;
   logic         tail;
   logic [7:0]   tail_end;
 
@@ -89,15 +92,22 @@ module cpe_lane_decoder
   // Chunk boundaries
   // ==========================================================================
 
+  // Code extraction counts the rows and reports the end of a page two
+  // cycles after its final item left here. The next chunk can start in the
+  // cycle of that report.
   logic [1:0] next_kind;
+  logic       ending;
+  logic       lead;
   logic       start;
   logic       close_only;
   logic       take_header;
   logic       take_stray;
 
   assign next_kind   = next_header[1:0];
-  assign start       = (state == IDLE) & next_valid & budget_ok;
-  assign close_only  = (state == IDLE) & ~next_valid & close_pending & budget_ok;
+  assign ending      = finish & ((state == DECODE) | (state == FILL));
+  assign lead        = (state == IDLE) | (ending & tail);
+  assign start       = lead & next_valid & budget_ok;
+  assign close_only  = lead & ~next_valid & (close_pending | ending) & budget_ok;
 
   // A chunk without payload frees the header register in its start cycle
   assign take_header = beat_valid & ~chunk_open & beat_header & (~next_valid | start);
@@ -156,13 +166,13 @@ module cpe_lane_decoder
   // Alignment
   // ==========================================================================
 
+  // Whole bytes only here. Code extraction makes the last shift by
+  // offset[2:0], which keeps this path short.
   logic [191:0] window;
   logic [71:0]  byte_aligned;
-  logic [63:0]  aligned;
 
   assign window       = {slot_high, slot_mid, slot_low};
   assign byte_aligned = 72'(window >> {offset[6:3], 3'd0});
-  assign aligned      = 64'(byte_aligned >> offset[2:0]);
 
   // ==========================================================================
   // Run header
@@ -188,10 +198,8 @@ module cpe_lane_decoder
   logic [20:0] head_value;
   logic        head_packed;
   logic [19:0] head_count;
-  logic        head_zero;
   logic        head_big;
-  logic        head_long;
-  logic [2:0]  head_bytes;
+  logic        head_run;
   logic [6:0]  head_rows;
 
   assign more0       = head[7];
@@ -204,36 +212,60 @@ module cpe_lane_decoder
                         head[6:0]};
   assign head_packed = head_value[0];
   assign head_count  = head_value[20:1];
-  assign head_zero   = head_count == 20'd0;
   assign head_big    = |head_count[19:6];
-  assign head_long   = head_big & ((|head_count[19:7]) | (|head_count[5:0]));
-  assign head_bytes  = {1'b0, head_len} + (head_packed ? 3'd0 : (page_wide ? 3'd2 : 3'd1));
-  assign head_rows   = head_big ? 7'd64 : {1'b0, head_count[5:0]};
+  assign head_run    = ~head_packed & ~too_long;
+  assign head_rows   = head_run ? (head_big ? 7'd64 : {1'b0, head_count[5:0]}) : 7'd0;
+
+  // Run registers and mode change
+  logic        enter_packed;
+  logic        enter_repeat;
+  logic [12:0] head_left;
+
+  assign enter_packed = head_packed & (head_count != 20'd0);
+  assign enter_repeat = head_run & head_big & ((|head_count[19:7]) | (|head_count[5:0]));
+
+  // Runs longer than any page are clipped to 13 bits
+  assign head_left = head_packed ? ((|head_count[19:10]) ? 13'd8184 : {head_count[9:0], 3'd0}) :
+                                   ((|head_count[19:13]) ? 13'h1FFF : head_count[12:0]);
+
+  // Bytes taken: the header and the value of a repeated run
+  logic [4:0] head_take;
+
+  assign head_take[0] = ~more0 & head_packed;
+  assign head_take[1] = (more0 & ~more1 & head_packed) | (~more0 & ~head_packed & ~page_wide);
+  assign head_take[2] = (more0 & more1 & head_packed) | (more0 & ~more1 & ~head_packed & ~page_wide) |
+                        (~more0 & ~head_packed & page_wide);
+  assign head_take[3] = (more0 & more1 & ~head_packed & ~page_wide) | (more0 & ~more1 & ~head_packed & page_wide);
+  assign head_take[4] = more0 & more1 & ~head_packed & page_wide;
 
   // ==========================================================================
   // Offset update
   // ==========================================================================
 
-  // The one-cycle loop: a 4-bit add for headers, a 7-bit add for codes
-  logic [3:0] head_word;
-  logic [6:0] offset_head;
-  logic [6:0] offset_packed;
-  logic [6:0] offset_hold;
-
-  assign head_word     = {1'b0, offset[5:3]} + {1'b0, head_bytes};
-  assign offset_head   = {head_word, 3'd0};
-  assign offset_packed = {1'b0, offset[5:0]} + {1'b0, step_bits};
-  assign offset_hold   = {1'b0, offset[5:0]};
-
+  // The one-cycle loop. A header moves the offset by one to five bytes, and
+  // each outcome is ready before the header is, so the header only selects.
+  logic [6:0]  offset_head;
+  logic [6:0]  offset_packed;
+  logic [6:0]  offset_hold;
   logic [7:0]  head_base;
   logic [15:0] head_step;
   logic [15:0] at_packed;
   logic [15:0] at_hold;
 
-  assign head_base = head_at[7:0] | head_at[15:8];
-  assign head_step = {8'd0, head_base} << head_bytes;
-  assign at_packed = 16'd1 << offset_packed[6:3];
-  assign at_hold   = {8'd0, head_base};
+  always_comb begin
+    offset_head = 7'd0;
+    head_step   = 16'd0;
+    for (int k = 0; k < 5; k++) begin
+      offset_head = offset_head | ({7{head_take[k]}} & {4'({1'b0, offset[5:3]} + 4'(k + 1)), 3'd0});
+      head_step   = head_step | ({16{head_take[k]}} & 16'({8'd0, head_base} << (k + 1)));
+    end
+  end
+
+  assign offset_packed = {1'b0, offset[5:0]} + {1'b0, step_bits};
+  assign offset_hold   = {1'b0, offset[5:0]};
+  assign head_base     = head_at[7:0] | head_at[15:8];
+  assign at_packed     = 16'd1 << offset_packed[6:3];
+  assign at_hold       = {8'd0, head_base};
 
   // ==========================================================================
   // Actions
@@ -248,44 +280,64 @@ module cpe_lane_decoder
   logic       bad_header;
   logic       act;
 
-  // At least 64 bits are held past the offset
-  always_comb begin
-    case (slot_count)
-      2'd3:    room_ok = 1'b1;
-      2'd2:    room_ok = offset <= 7'd64;
-      2'd1:    room_ok = offset == 7'd0;
-      default: room_ok = 1'b0;
-    endcase
-  end
-
   assign exhausted  = tail & ({1'b0, offset} >= tail_end);
   assign data_mode  = mode != RUN_REPEAT;
-  assign act_decode = in_decode & budget_ok & (~data_mode | (~exhausted & (room_ok | tail)));
-  assign run_out    = in_decode & data_mode & exhausted;
+  assign act_decode = in_decode & ~finish & budget_ok & (~data_mode | (~run_dry & (room | tail)));
+  assign run_out    = in_decode & data_mode & run_dry;
+
+  // Data and end checks come from flags set a cycle ahead, so the decode
+  // enable is ready early. The room flag assumes the largest item (under
+  // 64 bits) whenever the decoder acts. The end flag is a cycle late, and
+  // the one item decoded past the end holds only rows that the payload did
+  // not give, which code extraction zeroes and marks as an error.
+  logic [1:0] count_next;
+
+  assign count_next = count_after + {1'b0, accept_window};
+
+  always_comb begin
+    if (act_decode) begin
+      room_ok = (count_next == 2'd3) | ((count_next == 2'd2) & (offset[5:0] == 6'd0));
+    end else begin
+      case (count_next)
+        2'd3:    room_ok = 1'b1;
+        2'd2:    room_ok = 1'b1;
+        2'd1:    room_ok = offset[5:0] == 6'd0;
+        default: room_ok = 1'b0;
+      endcase
+    end
+  end
+
   assign bad_header = act_decode & (mode == RUN_HEADER) & too_long;
-  assign act_fill   = (state == FILL) & budget_ok;
-  assign act        = start | close_only | act_decode | act_fill | accept_load;
-  assign issue      = act;
+
+  // Next offset as an AND-OR of candidates, the header one last
+  logic        step_head;
+  logic        step_packed;
+  logic        step_hold;
+  logic [6:0]  offset_next;
+  logic [15:0] head_at_next;
+
+  assign step_head    = act_decode & (mode == RUN_HEADER);
+  assign step_packed  = act_decode & (mode == RUN_PACKED);
+  assign step_hold    = ~step_head & ~step_packed;
+  assign offset_next  = ({7{step_head}} & offset_head) | ({7{step_packed}} & offset_packed) |
+                        ({7{step_hold}} & offset_hold);
+  assign head_at_next = ({16{step_head}} & head_step) | ({16{step_packed}} & at_packed) |
+                        ({16{step_hold}} & at_hold);
+
+  assign act_fill = (state == FILL) & ~finish & budget_ok;
+  assign act      = start | close_only | act_decode | act_fill | accept_load;
+  assign issue    = act;
 
   // ==========================================================================
-  // Row accounting
+  // Segments
   // ==========================================================================
 
+  // Items carry their full segment. Code extraction cuts the final one to
+  // the rows that are left and drops any item decoded after it.
   logic        head_mode;
-  logic        head_run;
-  logic        rows_small;
-  logic        rows_done;
-  logic        final_rows;
   logic [6:0]  segment;
-  logic [6:0]  take;
-  logic [6:0]  rows_high_less;
-  logic [6:0]  rows_low_diff;
-  logic [12:0] rows_after_head;
-  logic [12:0] rows_after;
 
-  assign head_mode  = mode == RUN_HEADER;
-  assign head_run   = ~head_packed & ~too_long;
-  assign rows_small = rows_left <= 13'd64;
+  assign head_mode = mode == RUN_HEADER;
 
   // A repeated run of more than 64 rows keeps its whole count in run_left,
   // and the 64 rows of its first segment are taken off as it repeats
@@ -297,49 +349,23 @@ module cpe_lane_decoder
 
   always_comb begin
     if (state == FILL) begin
-      segment = rows_small ? rows_left[6:0] : 7'd64;
+      segment = 7'd64;
     end else begin
       case (mode)
         RUN_PACKED: segment = {4'd0, step_codes};
         RUN_REPEAT: segment = repeat_small ? repeat_rest[6:0] : 7'd64;
-        default:    segment = head_run ? head_rows : 7'd0;
+        default:    segment = head_rows;
       endcase
     end
   end
 
-  // Run headers compare only six count bits with the rows left, because no
-  // header can end a page that has more than 64 rows left
-  always_comb begin
-    if ((state == DECODE) & head_mode) begin
-      rows_done = rows_small & head_run & (head_big | ({1'b0, head_count[5:0]} >= rows_left[6:0]));
-    end else begin
-      rows_done = (rows_left[12:7] == 6'd0) & (rows_left[6:0] <= segment);
-    end
-  end
-
-  assign final_rows = (act_decode | act_fill) & rows_done;
-  assign take       = rows_done ? rows_left[6:0] : segment;
-
-  // Rows left after the item, with the high part ready before the header
-  assign rows_high_less  = rows_left[12:6] - 7'd1;
-  assign rows_low_diff   = {1'b0, rows_left[5:0]} - {1'b0, head_count[5:0]};
-  assign rows_after_head = head_big ? {rows_high_less, rows_left[5:0]} :
-                           {rows_low_diff[6] ? rows_high_less : rows_left[12:6], rows_low_diff[5:0]};
-  assign rows_after      = ((state == DECODE) & head_mode) ? (head_run ? rows_after_head : rows_left) :
-                           rows_left - {6'd0, segment};
-
-  // Runs longer than any page are clipped to 13 bits
-  logic [12:0] packed_codes;
-  logic [12:0] repeat_rows;
   logic [12:0] packed_left;
   logic [2:0]  next_codes;
   logic [5:0]  next_bits;
 
-  assign packed_codes = (|head_count[19:10]) ? 13'd8184 : {head_count[9:0], 3'd0};
-  assign repeat_rows  = (|head_count[19:13]) ? 13'h1FFF : head_count[12:0];
-  assign packed_left  = run_left - {10'd0, step_codes};
-  assign next_codes   = (packed_left < 13'(CODES)) ? packed_left[2:0] : 3'(CODES);
-  assign next_bits    = {3'd0, next_codes} * {2'd0, page_width};
+  assign packed_left = run_left - {10'd0, step_codes};
+  assign next_codes  = (packed_left < 13'(CODES)) ? packed_left[2:0] : 3'(CODES);
+  assign next_bits   = {3'd0, next_codes} * {2'd0, page_width};
 
   // ==========================================================================
   // Control
@@ -361,7 +387,6 @@ module cpe_lane_decoder
       page_step     <= 6'd0;
       group_end     <= 1'b0;
       page_error    <= 1'b0;
-      rows_left     <= 13'd0;
       run_left      <= 13'd0;
       step_codes    <= 3'd0;
       step_bits     <= 6'd0;
@@ -379,83 +404,75 @@ module cpe_lane_decoder
         chunk_open <= 1'b0;
       end
 
-      if (final_rows) begin
-        close_pending <= 1'b1;
-      end else if (start | close_only) begin
+      if (start | close_only) begin
         close_pending <= 1'b0;
-      end
-
-      if (act_decode | act_fill) begin
-        rows_left <= rows_after;
+      end else if (ending) begin
+        close_pending <= 1'b1;
       end
 
       if (accept_load) begin
         load_addr <= load_addr + 8'd1;
       end
 
-      case (state)
-        IDLE: begin
-          if (start) begin
-            page_width <= start_width;
-            page_wide  <= start_width > 4'd8;
-            page_step  <= 6'(CODES * start_width);
-            group_end  <= next_header[2];
-            page_error <= 1'b0;
-            rows_left  <= next_header[20:8];
-            mode       <= RUN_HEADER;
-            load_addr  <= 8'd0;
-            case (next_kind)
-              LANE_PAGE:   state <= DECODE;
-              LANE_ZERO:   state <= FILL;
-              LANE_BITMAP: state <= next_empty ? IDLE : LOAD;
-              default:     state <= next_empty ? IDLE : DRAIN;
-            endcase
+      if (start) begin
+        page_width <= start_width;
+        page_wide  <= start_width > 4'd8;
+        page_step  <= 6'(CODES * start_width);
+        group_end  <= next_header[2];
+        page_error <= 1'b0;
+        mode       <= RUN_HEADER;
+        load_addr  <= 8'd0;
+        case (next_kind)
+          LANE_PAGE:   state <= DECODE;
+          LANE_ZERO:   state <= FILL;
+          LANE_BITMAP: state <= next_empty ? IDLE : LOAD;
+          default:     state <= next_empty ? IDLE : DRAIN;
+        endcase
+      end else begin
+        case (state)
+          DECODE: begin
+            if (ending) begin
+              state <= tail_next ? IDLE : DRAIN;
+            end else if (run_out | bad_header) begin
+              state      <= FILL;
+              page_error <= 1'b1;
+            end
           end
-        end
 
-        DECODE: begin
-          if (run_out | bad_header) begin
-            state      <= FILL;
-            page_error <= 1'b1;
-          end else if (final_rows) begin
-            state <= tail_next ? IDLE : DRAIN;
+          FILL: begin
+            if (ending) begin
+              state <= tail_next ? IDLE : DRAIN;
+            end
           end
-        end
 
-        FILL: begin
-          if (final_rows) begin
-            state <= tail_next ? IDLE : DRAIN;
+          DRAIN: begin
+            if (tail_next) begin
+              state <= IDLE;
+            end
           end
-        end
 
-        DRAIN: begin
-          if (tail_next) begin
-            state <= IDLE;
+          LOAD: begin
+            if (accept_load & beat_last) begin
+              state <= IDLE;
+            end
           end
-        end
 
-        default: begin
-          if (accept_load & beat_last) begin
-            state <= IDLE;
-          end
-        end
-      endcase
+          default: ;
+        endcase
+      end
 
-      // Run registers are free after the final item, so the page end does
-      // not gate them
+      // Run registers are free after the final item and in header mode, so
+      // neither the page end nor the run kind gates them
       if (act_decode) begin
         case (mode)
           RUN_HEADER: begin
-            if (head_packed) begin
-              if (~head_zero) begin
-                mode       <= RUN_PACKED;
-                run_left   <= packed_codes;
-                step_codes <= 3'(CODES);
-                step_bits  <= page_step;
-              end
-            end else if (head_long) begin
-              mode     <= RUN_REPEAT;
-              run_left <= repeat_rows;
+            run_left   <= head_left;
+            step_codes <= 3'(CODES);
+            step_bits  <= page_step;
+            if (enter_packed) begin
+              mode <= RUN_PACKED;
+            end else if (enter_repeat) begin
+              mode <= RUN_REPEAT;
             end
           end
           RUN_PACKED: begin
@@ -494,32 +511,25 @@ module cpe_lane_decoder
       slot_count <= 2'd0;
       offset     <= 7'd0;
       head_at    <= 16'd1;
+      room       <= 1'b0;
+      run_dry    <= 1'b0;
       tail       <= 1'b0;
       tail_end   <= 8'd0;
     end else begin
-      tail <= tail_next;
+      tail    <= tail_next;
+      run_dry <= in_decode & ~start & exhausted;
 
       if (start) begin
         slot_count <= {1'b0, accept_window};
         offset     <= 7'd0;
         head_at    <= 16'd1;
+        room       <= accept_window;
         tail_end   <= accept_window ? end_bits : 8'd0;
       end else if (in_decode) begin
-        slot_count <= count_after + {1'b0, accept_window};
-
-        if (~act_decode) begin
-          offset  <= offset_hold;
-          head_at <= at_hold;
-        end else if (mode == RUN_HEADER) begin
-          offset  <= offset_head;
-          head_at <= head_step;
-        end else if (mode == RUN_PACKED) begin
-          offset  <= offset_packed;
-          head_at <= at_packed;
-        end else begin
-          offset  <= offset_hold;
-          head_at <= at_hold;
-        end
+        slot_count <= count_next;
+        room       <= room_ok;
+        offset     <= offset_next;
+        head_at    <= head_at_next;
 
         if (accept_window & beat_last) begin
           tail_end <= end_bits;
@@ -600,6 +610,7 @@ module cpe_lane_decoder
   logic [6:0] avail;
 
   assign avail_span = tail_end - {1'b0, offset};
+
   always_comb begin
     if (~tail) begin
       avail = 7'd64;
@@ -622,7 +633,7 @@ module cpe_lane_decoder
       item_close     <= 1'b0;
       item_open      <= 1'b0;
       item_setup     <= 1'b0;
-      item_final     <= 1'b0;
+      item_counted   <= 1'b0;
       item_group_end <= 1'b0;
       item_error     <= 1'b0;
     end else begin
@@ -631,18 +642,19 @@ module cpe_lane_decoder
       item_run       <= act_decode & head_mode & head_run;
       item_repeat    <= act_decode & (mode == RUN_REPEAT);
       item_load      <= accept_load;
-      item_close     <= (start | close_only) & close_pending;
+      item_close     <= (start | close_only) & (close_pending | ending);
       item_open      <= start & ((next_kind == LANE_PAGE) | (next_kind == LANE_ZERO));
       item_setup     <= start & (next_kind == LANE_BITMAP);
-      item_final     <= final_rows;
+      item_counted   <= act_decode | act_fill;
       item_group_end <= group_end;
-      item_error     <= page_error & (act_fill | ((start | close_only) & close_pending));
+      item_error     <= page_error & act_fill;
     end
   end
 
   always_ff @(posedge clk) begin
-    item_rows         <= (act_decode | act_fill) ? take : 7'd0;
+    item_rows         <= (act_decode | act_fill) ? segment : 7'd0;
     item_header_bytes <= head_len;
+    item_bit          <= (accept_load | start | close_only) ? 3'd0 : offset[2:0];
     item_avail        <= avail;
     item_width        <= page_width;
     item_addr         <= load_addr;
@@ -661,11 +673,11 @@ module cpe_lane_decoder
 
   always_ff @(posedge clk_item) begin
     if (accept_load) begin
-      item_data <= beat_data;
+      item_data <= {8'd0, beat_data};
     end else if (start | close_only) begin
-      item_data <= next_header;
+      item_data <= {8'd0, next_header};
     end else begin
-      item_data <= aligned;
+      item_data <= byte_aligned;
     end
   end
 

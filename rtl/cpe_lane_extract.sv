@@ -18,11 +18,12 @@ module cpe_lane_extract
   input  logic                         item_close,
   input  logic                         item_open,
   input  logic                         item_setup,
-  input  logic                         item_final,
+  input  logic                         item_counted,
   input  logic                         item_group_end,
   input  logic                         item_error,
   input  logic [6:0]                   item_rows,
-  input  logic [63:0]                  item_data,
+  input  logic [71:0]                  item_data,
+  input  logic [2:0]                   item_bit,
   input  logic [1:0]                   item_header_bytes,
   input  logic [6:0]                   item_avail,
   input  logic [3:0]                   item_width,
@@ -32,6 +33,8 @@ module cpe_lane_extract
   output logic                         ram_write,
   output logic [8*CODES_PER_CYCLE-1:0] ram_addr,
   output logic [63:0]                  ram_wdata,
+
+  output logic                         finish,
 
   output logic                         look_valid,
   output logic [CODES_PER_CYCLE-1:0]   look_enable,
@@ -61,8 +64,56 @@ module cpe_lane_extract
   endfunction
 
   // ==========================================================================
+  // Row count
+  // ==========================================================================
+
+  // The final item of a page takes only the rows that are left, and items
+  // that the decoder sent before it saw the end are dropped
+  logic [12:0] rows_left;
+  logic        page_done;
+  logic        live;
+  logic        final_rows;
+  logic [6:0]  rows;
+
+  assign live       = item_counted & ~page_done;
+  assign final_rows = live & (rows_left <= {6'd0, item_rows});
+  assign rows       = ~live ? 7'd0 : (final_rows ? rows_left[6:0] : item_rows);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows_left <= 13'd0;
+      page_done <= 1'b1;
+      finish    <= 1'b0;
+    end else begin
+      finish <= final_rows;
+      if (item_open) begin
+        rows_left <= item_data[20:8];
+        page_done <= 1'b0;
+      end else if (live) begin
+        rows_left <= rows_left - {6'd0, rows};
+        if (final_rows) begin
+          page_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic packed_live;
+  logic run_live;
+  logic repeat_live;
+
+  assign packed_live = item_packed & live;
+  assign run_live    = item_run & live;
+  assign repeat_live = item_repeat & live;
+
+  // ==========================================================================
   // Packed codes
   // ==========================================================================
+
+  // The decoder aligns whole bytes, and the bits are aligned here
+  logic [63:0] aligned;
+
+  assign aligned = 64'(item_data >> item_bit);
 
   logic [10*CODES-1:0] packed_code;
   logic [CODES-1:0]    packed_take;
@@ -73,12 +124,12 @@ module cpe_lane_extract
     logic       counted;
     logic       present;
 
-    assign packed_code[10*k +: 10] = pick_code(item_data, item_width, k);
+    assign packed_code[10*k +: 10] = pick_code(aligned, item_width, k);
     assign need                    = 7'((k + 1) * item_width);
-    assign counted                  = 7'(k) < item_rows;
+    assign counted                 = 7'(k) < rows;
     assign present                 = need <= item_avail;
-    assign packed_take[k]          = item_packed & counted & present;
-    assign packed_cut[k]           = item_packed & counted & ~present;
+    assign packed_take[k]          = packed_live & counted & present;
+    assign packed_cut[k]           = packed_live & counted & ~present;
   end
 
   // ==========================================================================
@@ -95,7 +146,7 @@ module cpe_lane_extract
   logic [9:0]  run_code;
   logic        run_take;
 
-  assign value_bits  = 10'(item_data >> {item_header_bytes, 3'd0});
+  assign value_bits  = 10'(aligned >> {item_header_bytes, 3'd0});
   assign width_mask  = 10'((11'd1 << item_width) - 11'd1);
   assign value_code  = value_bits & width_mask;
   assign run_bytes   = {2'd0, item_header_bytes} + ((item_width > 4'd8) ? 4'd2 : 4'd1);
@@ -117,7 +168,7 @@ module cpe_lane_extract
   end
 
   assign run_code = item_run ? value_code : held_code;
-  assign run_take = (item_run & run_present) | (item_repeat & held_present);
+  assign run_take = (run_live & run_present) | (repeat_live & held_present);
 
   // ==========================================================================
   // Address registers
@@ -148,10 +199,10 @@ module cpe_lane_extract
       ram_write      <= item_load;
       look_valid     <= item_valid;
       look_enable    <= lookup;
-      look_run       <= item_run | item_repeat;
-      look_final     <= item_final;
+      look_run       <= run_live | repeat_live;
+      look_final     <= final_rows;
       look_group_end <= item_group_end;
-      look_error     <= item_error | (|packed_cut) | (item_run & ~run_present);
+      look_error     <= (live & item_error) | (|packed_cut) | (run_live & ~run_present);
       look_close     <= item_close;
       look_open      <= item_open;
       look_setup     <= item_setup;
@@ -159,7 +210,7 @@ module cpe_lane_extract
   end
 
   always_ff @(posedge clk) begin
-    look_rows <= item_rows;
+    look_rows <= rows;
     for (int k = 0; k < CODES; k++) begin
       if (item_load) begin
         ram_addr[8*k +: 8] <= item_addr;
@@ -190,7 +241,7 @@ module cpe_lane_extract
   );
 
   always_ff @(posedge clk_wdata) begin
-    ram_wdata <= item_data;
+    ram_wdata <= item_data[63:0];
   end
 
 endmodule

@@ -27,7 +27,9 @@ module cpe_lane_lookup
   input  logic                         look_setup,
 
   output logic                         hit_valid,
-  output logic [63:0]                  hit_bits,
+  output logic [CODES_PER_CYCLE-1:0]   hits,
+  output logic                         hit_run,
+  output logic [63:0]                  hit_ones,
   output logic [6:0]                   hit_rows,
   output logic                         hit_final,
   output logic                         hit_group_end,
@@ -146,6 +148,8 @@ module cpe_lane_lookup
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_valid     <= 1'b0;
+      hits          <= '0;
+      hit_run       <= 1'b0;
       hit_final     <= 1'b0;
       hit_group_end <= 1'b0;
       hit_error     <= 1'b0;
@@ -153,6 +157,8 @@ module cpe_lane_lookup
       hit_open      <= 1'b0;
     end else begin
       hit_valid     <= read_valid;
+      hits          <= result;
+      hit_run       <= read_run;
       hit_final     <= read_final;
       hit_group_end <= read_group_end;
       hit_error     <= read_error;
@@ -161,21 +167,18 @@ module cpe_lane_lookup
     end
   end
 
-  // A repeated run fills all its rows with the one result of copy 0
+  // Row mask of a repeated run, made beside the read
   logic [63:0] ones;
-  logic [63:0] expanded;
 
   always_comb begin
     for (int b = 0; b < 64; b++) begin
-      ones[b] = 7'(b) < read_rows;
+      ones[b] = read_run & (7'(b) < read_rows);
     end
   end
 
-  assign expanded = read_run ? (result[0] ? ones : 64'd0) : 64'(result);
-
   always_ff @(posedge clk) begin
     hit_rows <= read_rows;
-    hit_bits <= expanded;
+    hit_ones <= ones;
     if (read_open) begin
       hit_row_base <= read_row_base;
     end

@@ -13,6 +13,7 @@ module cpe_parser (
   output logic              in_ready,
   input  logic [255:0]      in_data,
   input  logic [5:0]        in_bytes,
+  input  logic              in_full,
   input  logic              in_last,
 
   // Lane queues, entry {bytes, beats, last, header, data}
@@ -21,14 +22,14 @@ module cpe_parser (
   output logic [3:0][262:0] queue_entry,
 
   // Group records
-  output logic              rec_valid,
-  input  logic              rec_ready,
-  output logic              rec_close,
-  output logic [31:0]       rec_row,
-  output logic [31:0]       rec_count,
-  output logic [3:0]        rec_lanes,
-  output logic              rec_mode,
-  output logic [3:0]        rec_flags,
+  output logic              record_valid,
+  input  logic              record_ready,
+  output logic              record_close,
+  output logic [31:0]       record_row,
+  output logic [31:0]       record_count,
+  output logic [3:0]        record_lanes,
+  output logic              record_mode,
+  output logic [3:0]        record_flags,
 
   // Events
   output logic              event_chunk,
@@ -55,10 +56,10 @@ module cpe_parser (
   localparam logic [12:0] PAGE_ROWS = 13'h1000;
 
   // Group flags, in close record order
-  localparam int F_REJECTED  = 0;
-  localparam int F_FILLED    = 1;
-  localparam int F_NO_BITMAP = 2;
-  localparam int F_LENGTH    = 3;
+  localparam int FLAG_REJECTED  = 0;
+  localparam int FLAG_FILLED    = 1;
+  localparam int FLAG_NO_BITMAP = 2;
+  localparam int FLAG_LENGTH    = 3;
 
   // ==========================================================================
   // State
@@ -72,6 +73,7 @@ module cpe_parser (
   logic [3:0]  flags;
   logic        close_pending;
   logic        ends_held;
+  logic        header_done;
 
   logic [32:0] next_row [LANES];
   logic [3:0]  lane_done;
@@ -102,8 +104,11 @@ module cpe_parser (
   logic [15:0] page_rows;
   logic [31:0] page_base;
   logic [32:0] page_end;
+  logic [16:0] page_shift;
   logic [34:0] page_lowest;
-  logic [33:0] own_lead;
+  logic [32:0] own_next;
+  logic        page_behind;
+  logic        page_gap;
 
   logic [9:1]  fail;
   logic [3:0]  code;
@@ -141,21 +146,26 @@ module cpe_parser (
   assign group_mask  = in_data[131:128];
   assign group_sum   = {1'b0, in_data[95:64]} + {1'b0, group_count};
 
-  // Page fields. The page rule's lowest row is the page end minus 4,096.
+  // Page fields and the page rule's lowest row
   assign page_width  = in_data[67:64];
   assign page_rows   = in_data[95:80];
   assign page_base   = in_data[127:96];
   assign page_end    = {1'b0, page_base} + {17'd0, page_rows};
-  assign page_lowest = {2'd0, page_end} - 35'd4096;
-  assign own_lead    = {2'd0, page_base} - {1'b0, next_row[own]};
+  assign page_shift  = {1'b0, page_rows} - 17'd4096;
+  assign page_lowest = {3'd0, page_base} + {{18{page_shift[16]}}, page_shift};
+  assign own_next    = next_row[own];
+  assign page_behind = {1'b0, page_base} < own_next;
+  assign page_gap    = ~page_behind & ({1'b0, page_base} != own_next);
 
-  // Checks, by reason code. Code 10 is completed in the second cycle.
+  // Checks, by reason code
+  // The row limit of code 5 and the row order of code 10 are tested in the
+  // second cycle, from registered sums. No lower code can fail with them
+  // unnoticed, because only group chunks have code 5 and only pages code 10.
   assign fail[1] = field_sync != cpe_pkg::INGRESS_SYNC;
   assign fail[2] = ~(is_group | is_bitmap | is_page | is_end);
   assign fail[3] = (is_group | is_end) & ~in_last;
   assign fail[4] = (is_bitmap | is_page) & (|field_lane[3:2]);
-  assign fail[5] = is_group & ((group_count == 32'd0) | (group_mask == 4'd0)
-                             | (group_sum[32] & (|group_sum[31:0])));
+  assign fail[5] = is_group & ((group_count == 32'd0) | (group_mask == 4'd0));
   assign fail[6] = (is_page | is_end) & ~group_open;
   assign fail[7] = is_page & ~group_lanes[own];
   assign fail[8] = is_page & ((page_width == 4'd0) | (page_width > 4'd10));
@@ -190,8 +200,8 @@ module cpe_parser (
     head_raw       <= in_data[159:64];
     head_group_sum <= group_sum;
     head_page_end  <= page_end;
-    head_behind    <= own_lead[33];
-    head_gap       <= ~own_lead[33] & (|own_lead[32:0]);
+    head_behind    <= page_behind;
+    head_gap       <= page_gap;
     head_no_bitmap <= ~bitmap_valid[own];
     for (int i = 0; i < LANES; i++) begin
       if (~is_page) begin
@@ -214,6 +224,7 @@ module cpe_parser (
   logic       page_ends;
   logic       ends_now;
   logic       row_fail;
+  logic       limit_fail;
   logic       accept;
   logic [3:0] decide_code;
   logic       page_close;
@@ -227,8 +238,9 @@ module cpe_parser (
   assign ends_now    = (state == S_DECIDE) ? page_ends : ends_held;
 
   assign row_fail    = head_page & (head_behind | page_beyond);
-  assign accept      = (head_code == 4'd0) & ~row_fail;
-  assign decide_code = (head_code != 4'd0) ? head_code : 4'd10;
+  assign limit_fail  = head_group & head_group_sum[32] & (|head_group_sum[31:0]);
+  assign accept      = (head_code == 4'd0) & ~row_fail & ~limit_fail;
+  assign decide_code = (head_code != 4'd0) ? head_code : (limit_fail ? 4'd5 : 4'd10);
 
   assign page_close = ends_now & (&(lane_done | ~group_lanes | own_select));
   assign closing    = (state == S_DECIDE) ? page_close : close_pending;
@@ -238,14 +250,19 @@ module cpe_parser (
   // ==========================================================================
 
   // Each lane fills up to its target in zero pages of at most 4,096 rows,
-  // one a cycle. A zero page that reaches the target moves the next row
-  // straight to it, so that only the 4,096-row step needs an adder.
-  logic [34:0] fill_span [LANES];
+  // one a cycle. The first page ends on the target's offset in a 4,096-row
+  // block and every later page is a whole block, so that the row count and
+  // the next row need only 12-bit logic and an incrementer.
   logic [3:0]  fill_enable;
   logic        any_fill;
+  logic [34:0] fill_span [LANES];
+  logic [12:0] fill_low [LANES];
+  logic [3:0]  fill_aligned;
+  logic [3:0]  fill_carry;
   logic [3:0]  fill_active;
   logic [3:0]  fill_big;
   logic [12:0] fill_count [LANES];
+  logic [32:0] fill_next [LANES];
   logic [3:0]  fill_write;
   logic [3:0]  fill_more;
   logic [3:0]  fill_final;
@@ -253,32 +270,31 @@ module cpe_parser (
   logic [63:0] fill_word [LANES];
 
   assign fill_to_end = head_end | head_group;
-  assign any_fill    = |fill_enable;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      fill_span[i]   = head_target[i] - {2'd0, next_row[i]};
+      fill_span[i]    = head_target[i] - {2'd0, next_row[i]};
+      fill_enable[i]  = group_open & group_lanes[i] & ~head_bitmap & ~fill_span[i][34]
+                      & (head_target[i] != {2'd0, next_row[i]});
+      fill_big[i]     = (|fill_span[i][33:13]) | (fill_span[i][12] & (|fill_span[i][11:0]));
 
-      // Gap fill for the page's own lane, page rule fill for the others,
-      // and fill to the group's end for an end or group chunk
-      if (head_page) begin
-        fill_enable[i] = own_select[i] ? head_gap : (~fill_span[i][34] & (|fill_span[i][33:0]));
-      end else begin
-        fill_enable[i] = ~lane_done[i] & ~head_bitmap;
-      end
-      fill_enable[i] = fill_enable[i] & group_open & group_lanes[i];
+      fill_low[i]     = {1'b0, head_target[i][11:0]} - {1'b0, next_row[i][11:0]};
+      fill_aligned[i] = head_target[i][11:0] == next_row[i][11:0];
+      fill_carry[i]   = fill_low[i][12] | fill_aligned[i];
+      fill_count[i]   = fill_aligned[i] ? PAGE_ROWS : {1'b0, fill_low[i][11:0]};
+      fill_next[i]    = {next_row[i][32:12] + {20'd0, fill_carry[i]}, head_target[i][11:0]};
 
-      fill_big[i]    = (|fill_span[i][33:13]) | (fill_span[i][12] & (|fill_span[i][11:0]));
-      fill_active[i] = (state == S_DECIDE) ? (accept & fill_enable[i])
-                                           : ((state == S_FILL) & fill_busy[i]);
-      fill_count[i]  = fill_big[i] ? PAGE_ROWS : fill_span[i][12:0];
-      fill_write[i]  = fill_active[i] & ~queue_full[i];
-      fill_more[i]   = fill_active[i] & (fill_big[i] | queue_full[i]);
-      fill_final[i]  = fill_to_end & ~fill_big[i];
-      fill_word[i]   = {next_row[i][31:0], 11'd0, fill_count[i], 4'd0, 1'b0, fill_final[i],
-                        cpe_pkg::LANE_ZERO};
+      fill_active[i]  = (state == S_DECIDE) ? (accept & fill_enable[i])
+                                            : ((state == S_FILL) & fill_busy[i]);
+      fill_write[i]   = fill_active[i] & ~queue_full[i];
+      fill_more[i]    = fill_active[i] & (fill_big[i] | queue_full[i]);
+      fill_final[i]   = fill_to_end & ~fill_big[i];
+      fill_word[i]    = {next_row[i][31:0], 11'd0, fill_count[i], 4'd0, 1'b0, fill_final[i],
+                         cpe_pkg::LANE_ZERO};
     end
   end
+
+  assign any_fill = |fill_enable;
 
   // ==========================================================================
   // Lane headers and payload
@@ -304,16 +320,20 @@ module cpe_parser (
   logic        length_bad;
 
   // Page header, or a zero page when the lane has no valid bitmap
-  assign page_word = {head_raw[127:96], 11'd0, head_raw[92:80], head_raw[67:64], 1'b0,
-                      ends_now, head_no_bitmap ? cpe_pkg::LANE_ZERO : cpe_pkg::LANE_PAGE};
+  assign page_word = {head_raw[127:96], 11'd0, head_raw[92:80],
+                      head_raw[67:64] & {4{~head_no_bitmap}}, 1'b0, ends_now,
+                      head_no_bitmap ? cpe_pkg::LANE_ZERO : cpe_pkg::LANE_PAGE};
 
   assign bitmap_word = {39'd0, head_raw[80], head_raw[79:64], 6'd0, cpe_pkg::LANE_BITMAP};
 
   assign head_word      = head_page ? page_word : bitmap_word;
   assign head_word_last = head_last | (head_page & head_no_bitmap);
 
+  // The header waits only for a gap fill of its own lane. Fills of other
+  // lanes go to their own queues, in the same cycle or later.
   assign header_write = ~own_full
-                      & (((state == S_DECIDE) & accept & (head_page | head_bitmap) & ~any_fill)
+                      & (((state == S_DECIDE) & accept & (head_page | head_bitmap)
+                          & ~(head_page & head_gap))
                          | (state == S_WRITE));
   assign header_end   = header_write & head_last;
 
@@ -324,7 +344,7 @@ module cpe_parser (
   assign payload_end     = payload_pop & in_last;
   assign chunk_end       = header_end | payload_end;
 
-  assign keep_full  = in_bytes[5];
+  assign keep_full  = in_full;
   assign keep_minus = in_bytes[4:0] - 5'd1;
 
   // A last beat with no valid byte still gives one lane beat, so that the
@@ -397,13 +417,13 @@ module cpe_parser (
   // Group records
   // ==========================================================================
 
-  assign rec_valid = (state == S_CLOSE) | (state == S_OPEN);
-  assign rec_close = state == S_CLOSE;
-  assign rec_row   = head_raw[95:64];
-  assign rec_count = head_raw[127:96];
-  assign rec_lanes = head_raw[131:128];
-  assign rec_mode  = head_raw[132];
-  assign rec_flags = flags;
+  assign record_valid = (state == S_CLOSE) | (state == S_OPEN);
+  assign record_close = state == S_CLOSE;
+  assign record_row   = head_raw[95:64];
+  assign record_count = head_raw[127:96];
+  assign record_lanes = head_raw[131:128];
+  assign record_mode  = head_raw[132];
+  assign record_flags = flags;
 
   // ==========================================================================
   // Control
@@ -423,8 +443,11 @@ module cpe_parser (
       flags         <= 4'd0;
       close_pending <= 1'b0;
       ends_held     <= 1'b0;
+      header_done   <= 1'b0;
       bitmap_valid  <= 4'd0;
     end else begin
+      header_done <= header_write | (header_done & (state != S_DECIDE));
+
       case (state)
         S_HEAD: begin
           if (in_valid) begin
@@ -447,8 +470,8 @@ module cpe_parser (
               end else begin
                 state <= S_OPEN;
               end
-            end else if (any_fill) begin
-              state <= (|fill_more) ? S_FILL : S_WRITE;
+            end else if (|fill_more) begin
+              state <= S_FILL;
             end else if (~header_write) begin
               state <= S_WRITE;
             end else if (head_last) begin
@@ -461,7 +484,15 @@ module cpe_parser (
 
         S_FILL: begin
           if (~|fill_more) begin
-            state <= head_page ? S_WRITE : S_CLOSE;
+            if (~head_page) begin
+              state <= S_CLOSE;
+            end else if (~header_done) begin
+              state <= S_WRITE;
+            end else if (head_last) begin
+              state <= after_chunk;
+            end else begin
+              state <= S_PAY;
+            end
           end
         end
 
@@ -484,7 +515,7 @@ module cpe_parser (
         end
 
         S_CLOSE: begin
-          if (rec_ready) begin
+          if (record_ready) begin
             state         <= head_group ? S_OPEN : S_HEAD;
             group_open    <= 1'b0;
             flags         <= 4'd0;
@@ -493,7 +524,7 @@ module cpe_parser (
         end
 
         default: begin
-          if (rec_ready) begin
+          if (record_ready) begin
             state       <= S_HEAD;
             group_open  <= 1'b1;
             group_lanes <= head_raw[131:128];
@@ -505,16 +536,16 @@ module cpe_parser (
 
       // Group flags
       if (event_reject & group_open) begin
-        flags[F_REJECTED] <= 1'b1;
+        flags[FLAG_REJECTED] <= 1'b1;
       end
       if ((state == S_DECIDE) & accept & any_fill) begin
-        flags[F_FILLED] <= 1'b1;
+        flags[FLAG_FILLED] <= 1'b1;
       end
       if ((state == S_DECIDE) & accept & head_page & head_no_bitmap) begin
-        flags[F_NO_BITMAP] <= 1'b1;
+        flags[FLAG_NO_BITMAP] <= 1'b1;
       end
       if (chunk_end & head_page & length_bad) begin
-        flags[F_LENGTH] <= 1'b1;
+        flags[FLAG_LENGTH] <= 1'b1;
       end
 
       // Bitmap-valid bits
@@ -538,11 +569,11 @@ module cpe_parser (
       fill_busy <= 4'd0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
-        if ((state == S_OPEN) & rec_ready) begin
+        if ((state == S_OPEN) & record_ready) begin
           next_row[i]  <= {1'b0, head_raw[95:64]};
           lane_done[i] <= 1'b0;
         end else if (fill_write[i]) begin
-          next_row[i] <= fill_big[i] ? next_row[i] + 33'd4096 : head_target[i][32:0];
+          next_row[i] <= fill_next[i];
           if (fill_final[i]) begin
             lane_done[i] <= 1'b1;
           end

@@ -18,6 +18,7 @@ module cpe_reg_core (
   output logic [31:0] ack_rdata,
   output logic        ack_error,
   output logic        ack_irq,
+  output logic        irq_level,
 
   // Register file access
   output logic        access,
@@ -52,6 +53,15 @@ module cpe_reg_core (
   assign access_write = req_write;
   assign access_addr  = req_addr;
   assign access_wdata = req_wdata;
+
+  // Interrupt level, the source of its crossing
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      irq_level <= 1'b0;
+    end else begin
+      irq_level <= irq;
+    end
+  end
 
   // Handshake
   // The acknowledge waits two cycles after the access, so that the
@@ -101,7 +111,7 @@ module cpe_reg_core (
         ack_error <= access_error;
       end
       if (state == WAIT2) begin
-        ack_irq <= irq;
+        ack_irq <= irq_level;
       end
     end
   end

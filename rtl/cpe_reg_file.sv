@@ -136,7 +136,6 @@ module cpe_reg_file (
       irq_status     <= 3'd0;
       irq_enable     <= 3'd0;
       last_reject    <= 4'd0;
-      irq            <= 1'b0;
     end else begin
       if (write & (access_addr == ADDR_CONTROL)) begin
         ingress_enable <= access_wdata[0];
@@ -148,9 +147,10 @@ module cpe_reg_file (
       if (reject_seen) begin
         last_reject <= code_seen;
       end
-      irq <= |(irq_status & irq_enable);
     end
   end
+
+  assign irq = |(irq_status & irq_enable);
 
   // Counters
   // A clear wins over an event in the same cycle.

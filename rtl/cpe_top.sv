@@ -43,7 +43,7 @@ module cpe_top (
   localparam int LANES       = 4;
   localparam int ENTRY_WIDTH = 263;
   localparam int PORT_WIDTH  = 69;
-  localparam int REC_WIDTH   = 74;
+  localparam int RECORD_WIDTH   = 74;
 
   logic test_enable;
 
@@ -107,20 +107,21 @@ module cpe_top (
   logic         beat_ready;
   logic [255:0] beat_data;
   logic [5:0]   beat_bytes;
+  logic         beat_full;
   logic         beat_last;
 
   logic [LANES-1:0]                  queue_full;
   logic [LANES-1:0]                  queue_write;
   logic [LANES-1:0][ENTRY_WIDTH-1:0] queue_entry;
 
-  logic         rec_valid;
-  logic         rec_ready;
-  logic         rec_close;
-  logic [31:0]  rec_row;
-  logic [31:0]  rec_count;
-  logic [3:0]   rec_lanes;
-  logic         rec_mode;
-  logic [3:0]   rec_flags;
+  logic         record_valid;
+  logic         record_ready;
+  logic         record_close;
+  logic [31:0]  record_row;
+  logic [31:0]  record_count;
+  logic [3:0]   record_lanes;
+  logic         record_mode;
+  logic [3:0]   record_flags;
 
   logic         event_chunk;
   logic         event_reject;
@@ -142,6 +143,7 @@ module cpe_top (
     .out_ready   (beat_ready),
     .out_data    (beat_data),
     .out_bytes   (beat_bytes),
+    .out_full    (beat_full),
     .out_last    (beat_last)
   );
 
@@ -153,18 +155,19 @@ module cpe_top (
     .in_ready     (beat_ready),
     .in_data      (beat_data),
     .in_bytes     (beat_bytes),
+    .in_full      (beat_full),
     .in_last      (beat_last),
     .queue_full   (queue_full),
     .queue_write  (queue_write),
     .queue_entry  (queue_entry),
-    .rec_valid    (rec_valid),
-    .rec_ready    (rec_ready),
-    .rec_close    (rec_close),
-    .rec_row      (rec_row),
-    .rec_count    (rec_count),
-    .rec_lanes    (rec_lanes),
-    .rec_mode     (rec_mode),
-    .rec_flags    (rec_flags),
+    .record_valid    (record_valid),
+    .record_ready    (record_ready),
+    .record_close    (record_close),
+    .record_row      (record_row),
+    .record_count    (record_count),
+    .record_lanes    (record_lanes),
+    .record_mode     (record_mode),
+    .record_flags    (record_flags),
     .event_chunk  (event_chunk),
     .event_reject (event_reject),
     .reject_code  (reject_code),
@@ -192,12 +195,12 @@ module cpe_top (
     logic        head_last;
     logic [1:0]  head_beats;
     logic [2:0]  head_bytes;
-    logic        conv_valid;
-    logic        conv_ready;
-    logic [63:0] conv_data;
-    logic        conv_header;
-    logic        conv_last;
-    logic [2:0]  conv_bytes;
+    logic        slice_valid;
+    logic        slice_ready;
+    logic [63:0] slice_data;
+    logic        slice_header;
+    logic        slice_last;
+    logic [2:0]  slice_bytes;
 
     cpe_beat_queue #(
       .DEPTH (cpe_pkg::LANE_QUEUE_BEATS)
@@ -229,12 +232,12 @@ module cpe_top (
       .entry_bytes  (head_bytes),
       .entry_part   (head_part),
       .entry_pop    (head_pop),
-      .lane_valid   (conv_valid),
-      .lane_ready   (conv_ready),
-      .lane_data    (conv_data),
-      .lane_header  (conv_header),
-      .lane_last    (conv_last),
-      .lane_bytes   (conv_bytes)
+      .lane_valid   (slice_valid),
+      .lane_ready   (slice_ready),
+      .lane_data    (slice_data),
+      .lane_header  (slice_header),
+      .lane_last    (slice_last),
+      .lane_bytes   (slice_bytes)
     );
 
     cpe_skid #(
@@ -242,9 +245,9 @@ module cpe_top (
     ) u_port (
       .clk       (clk_core),
       .rst       (rst_core),
-      .in_valid  (conv_valid),
-      .in_ready  (conv_ready),
-      .in_data   ({conv_bytes, conv_last, conv_header, conv_data}),
+      .in_valid  (slice_valid),
+      .in_ready  (slice_ready),
+      .in_data   ({slice_bytes, slice_last, slice_header, slice_data}),
       .out_valid (port_valid[i]),
       .out_ready (port_ready[i]),
       .out_data  (port_data[i])
@@ -418,13 +421,13 @@ module cpe_top (
   logic        stat_lane_error;
 
   cpe_skid #(
-    .WIDTH (REC_WIDTH)
+    .WIDTH (RECORD_WIDTH)
   ) u_records (
     .clk       (clk_core),
     .rst       (rst_core),
-    .in_valid  (rec_valid),
-    .in_ready  (rec_ready),
-    .in_data   ({rec_flags, rec_mode, rec_lanes, rec_count, rec_row, rec_close}),
+    .in_valid  (record_valid),
+    .in_ready  (record_ready),
+    .in_data   ({record_flags, record_mode, record_lanes, record_count, record_row, record_close}),
     .out_valid (grp_valid),
     .out_ready (grp_ready),
     .out_data  ({grp_flags, grp_mode, grp_lanes, grp_count, grp_row, grp_close})
@@ -472,6 +475,7 @@ module cpe_top (
   logic [31:0] cross_rdata;
   logic        cross_error;
   logic        cross_irq;
+  logic        cross_irq_level;
   logic        core_irq;
 
   logic        access;
@@ -502,7 +506,7 @@ module cpe_top (
     .ack_rdata     (cross_rdata),
     .ack_error     (cross_error),
     .ack_irq       (cross_irq),
-    .irq_level     (core_irq)
+    .irq_level     (cross_irq_level)
   );
 
   cpe_reg_core u_reg_core (
@@ -516,6 +520,7 @@ module cpe_top (
     .ack_rdata    (cross_rdata),
     .ack_error    (cross_error),
     .ack_irq      (cross_irq),
+    .irq_level    (cross_irq_level),
     .access       (access),
     .access_write (access_write),
     .access_addr  (access_addr),

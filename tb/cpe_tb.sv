@@ -1189,11 +1189,15 @@ module cpe_tb;
   task automatic test_errors();
     ready_mode = READY_MILD;
     run_set("errors", 1'b1);
+    run_set("groups", 1'b0);
   endtask
 
   task automatic test_review();
     ready_mode = READY_MILD;
     run_set("review", 1'b1);
+    run_set("values", 1'b0);
+    ready_mode = READY_STALLS;
+    run_set("rowid", 1'b0);
   endtask
 
   // Core reset alone in the middle of a long chunk, then the traffic that
@@ -1261,12 +1265,41 @@ module cpe_tb;
       wait_set_done(next_bank);
     end
 
+    // Core resets swept over a four-lane set while the lanes decode, each
+    // restarting the same set, which must then run to its end
+    reset_sweep("reset_pre", 24);
+
     // Reset at rest, then beats that begin outside a chunk
     queue_set("resync");
     core_reset_now();
     wait_set_done(next_bank);
     check_meta(next_bank);
     $display("register accesses failed by a core reset: %0d", core_error_acks);
+  endtask
+
+  // A payload beat is on offer at each reset, so that no header of the set
+  // is taken after the reset, where hunting would not discard it
+  task automatic reset_sweep(input string name, input int resets);
+    int bank;
+    int target;
+    queue_set(name);
+    bank = next_bank;
+    core_reset_now();
+    for (int k = 0; k < resets; k++) begin
+      target = (9 * bank_in_count[bank] * (2 * k + 1)) / (20 * resets) + int'(rng_below(8));
+      while (!(in_bank == bank && !in_switch_pending && in_accepted >= target &&
+               ingress_tvalid && !in_offer_header && chunk_left(bank, in_idx) >= 4)) begin
+        @(negedge clk_core);
+        if (set_done(bank)) begin
+          fail($sformatf("%s ended before reset %0d of the sweep", name, k));
+        end
+      end
+      queue_set(name);
+      pulse_core_reset(now_ns() + 0.2 + 0.1 * real'(rng_below(9)), core_reset_ns);
+    end
+    wait_set_done(bank);
+    check_meta(bank);
+    $display("set %s: %0d core resets swept over its ingress", name, resets);
   endtask
 
   function automatic int chunk_left(input int bank, input int idx);

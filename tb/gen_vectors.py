@@ -495,6 +495,207 @@ def review():
 
 
 # ============================================================================
+# Corner cases
+# ============================================================================
+
+def values():
+    """Repeated-run values with bits set above the code width, widths 1 to 9."""
+    stream = Stream(109, short_gaps)
+    generator = stream.random
+    for lane in range(cpe.LANES):
+        stream.bitmap(lane, random_predicate(generator, bits=1))
+
+    row_base = 0
+    for width in range(1, 10):
+        for lane in range(cpe.LANES):
+            runs = []
+            rows = 0
+            while rows < 2500:
+                length = generator.choice([generator.randint(1, 8), generator.randint(1, 64),
+                                           generator.randint(65, 200)])
+                value = generator.getrandbits(8 * cpe.value_bytes(width)) | 1 << width
+                runs.append(cpe.rle_run(length, value))
+                rows += length
+
+                # A following bit-packed header puts odd bits above the value
+                if generator.random() < 0.3:
+                    groups = generator.randint(1, 2)
+                    runs.append(cpe.bp_run([generator.getrandbits(width) for _ in range(8 * groups)]))
+                    rows += 8 * groups
+            mode = cpe.MODE_ROW_ID if generator.random() < 0.25 else cpe.MODE_BITMAP
+            stream.group(row_base, rows, 1 << lane, mode)
+            stream.page(lane, width, row_base, rows, runs)
+            row_base += rows
+
+    # Runs whose headers give more rows than the page holds. A bit-packed
+    # run carries only the codes that the page needs.
+    stream.gaps = no_gaps
+    declared_groups = (512, 513, 700, 1023, 1024, 1 << 19)
+    declared_rows = (4096, 4097, 5000, 8191, 8192, (1 << 20) - 1)
+    for index in range(len(declared_groups)):
+        rows = 4096 if declared_groups[index] >= 1024 else generator.randint(64, 600)
+        stream.group(row_base, rows, 0xF, cpe.MODE_BITMAP)
+        for lane in range(cpe.LANES):
+            width = generator.randint(1, 10)
+            lead = 8 * generator.randint(0, 2) if rows < 4096 else 0
+            if (index + lane) % 2 == 0:
+                codes = [generator.getrandbits(width) for _ in range(rows)]
+                runs = [cpe.bp_run(codes[:lead]), cpe.bp_run(codes[lead:], groups=declared_groups[index])]
+            else:
+                runs = [cpe.rle_run(lead, generator.getrandbits(width)),
+                        cpe.rle_run(declared_rows[index], generator.getrandbits(width))]
+            stream.page(lane, width, row_base, rows, runs)
+        row_base += rows
+    return stream
+
+
+def broken_payload(generator, width, rows, runs):
+    """Payload of the runs with a decoding error: cut short or a four-byte run header."""
+    payload = cpe.encode_runs(width, runs)
+    if generator.random() < 0.4:
+        kept = cpe.encode_runs(width, runs[:generator.randrange(len(runs))])
+        junk = bytes(generator.getrandbits(8) for _ in range(generator.choice([0, 3, 20, 70])))
+        payload = kept + bytes([0x80, 0x80, 0x80, 0x01]) + junk
+    else:
+        for _ in range(8):
+            cut = payload[:generator.randrange(len(payload))]
+            if cpe.decode_page(width, rows, cut).error:
+                return cut
+        payload = b""
+    if not cpe.decode_page(width, rows, payload).error:
+        raise RuntimeError("broken payload decodes without an error")
+    return payload
+
+
+def small_page(stream, lane, first, size, error):
+    generator = stream.random
+    width = generator.randint(1, 10)
+    runs = mixed_page(generator, width, size)
+    if error:
+        payload = broken_payload(generator, width, size, runs)
+    else:
+        trailing = bytes(generator.getrandbits(8) for _ in range(generator.choice([0, 0, 0, 5, 40])))
+        payload = cpe.encode_runs(width, runs) + trailing
+    stream.add(cpe.page_chunk(lane, width, first, size, payload))
+
+
+def groups():
+    """Long sequences of small groups, each lane with and without decoding errors."""
+    stream = Stream(110)
+    generator = stream.random
+    for lane in range(cpe.LANES):
+        stream.bitmap(lane, random_predicate(generator, bits=2, invert=0))
+
+    # One word per group on every lane. Two passes over the 128 buffer
+    # entries give each entry a last word with the lane's error flag both ways.
+    row_base = 0
+    for index in range(2 * 128 + 8):
+        rows = generator.randint(1, 64)
+        stream.group(row_base, rows, 0xF, index % 2)
+        for lane in range(cpe.LANES):
+            error = ((index >> 7) + index + lane) % 2 == 1
+            small_page(stream, lane, row_base, rows, error)
+        row_base += rows + generator.choice([0, 1, 63, 64, 1000])
+
+    # Groups of a few words over random lanes and pages
+    for index in range(40):
+        rows = 64 * generator.randint(0, 3) + generator.randint(1, 64)
+        lanes = generator.randint(1, 15)
+        stream.group(row_base, rows, lanes, generator.randint(0, 1))
+        for lane in range(cpe.LANES):
+            if lanes >> lane & 1:
+                for first, size in split_rows(generator, row_base, rows, largest=128):
+                    small_page(stream, lane, first, size, generator.random() < 0.3)
+        row_base += rows
+    return stream
+
+
+def rank_pairs(word, fill):
+    """(bit, place in the beat stream) of every set bit of a row-ID word."""
+    pairs = set()
+    place = fill
+    for bit in range(cpe.WORD_ROWS):
+        if word >> bit & 1:
+            pairs.add((bit, place))
+            place += 1
+    return pairs
+
+
+def word_candidate(generator, popcount=None):
+    style = generator.random()
+    if popcount is not None or style < 0.5:
+        if popcount is None:
+            popcount = generator.randint(0, 64)
+        return sum(1 << bit for bit in generator.sample(range(64), popcount))
+    if style < 0.75:
+        low = generator.randint(0, 63)
+        high = generator.randint(low, 63)
+        word = ((1 << (high + 1)) - 1) ^ ((1 << low) - 1)
+        for _ in range(generator.randint(0, 3)):
+            word &= ~(1 << generator.randrange(64))
+        return word
+    density = generator.random()
+    return sum(1 << bit for bit in range(64) if generator.random() < density)
+
+
+def rowid():
+    """Row-ID groups whose words place every bit at every rank and beat slot."""
+    stream = Stream(111)
+    generator = stream.random
+    for lane in range(cpe.LANES):
+        stream.bitmap(lane, select_codes([1]))
+
+    # A bit b can land at places 0 to b + 7 of the beat being filled
+    wanted = set((bit, place) for bit in range(64) for place in range(bit + 8))
+    covered = set()
+    popcounts = list(range(65))
+    generator.shuffle(popcounts)
+    row_base = 0
+    groups = 0
+    while covered != wanted or popcounts:
+        if groups > 400:
+            raise RuntimeError("row-ID words do not cover every place")
+        count = generator.randint(1, 8)
+        rows = 64 * count - (generator.randint(1, 63) if generator.random() < 0.3 else 0)
+        words = []
+        fill = 0
+        for index in range(count):
+            valid = min(64, rows - 64 * index)
+            keep = (1 << valid) - 1
+            if popcounts and valid == 64:
+                word = word_candidate(generator, popcounts.pop())
+            else:
+                options = [word_candidate(generator) & keep for _ in range(24)]
+                word = max(options, key=lambda item: len(rank_pairs(item, fill) - covered))
+            covered |= rank_pairs(word, fill)
+            fill = (fill + bin(word).count("1")) % 8
+            words.append(word)
+
+        # Every enabled lane holds the word's bits, and each other bit is
+        # cleared in at least one enabled lane
+        lanes = 1 << (groups % cpe.LANES) if groups % 2 == 0 else generator.randint(1, 15)
+        enabled = [lane for lane in range(cpe.LANES) if lanes >> lane & 1]
+        lane_words = dict((lane, list(words)) for lane in enabled)
+        for index in range(count):
+            for bit in range(64):
+                if words[index] >> bit & 1:
+                    continue
+                cleared = generator.choice(enabled)
+                for lane in enabled:
+                    if lane != cleared and generator.random() < 0.7:
+                        lane_words[lane][index] |= 1 << bit
+
+        row_base += generator.randrange(1 << 12)
+        stream.group(row_base, rows, lanes, cpe.MODE_ROW_ID)
+        for lane in enabled:
+            codes = [lane_words[lane][index // 64] >> (index % 64) & 1 for index in range(rows)]
+            stream.page(lane, 1, row_base, rows, [cpe.bp_run(codes)])
+        row_base += rows
+        groups += 1
+    return stream
+
+
+# ============================================================================
 # Reset traffic
 # ============================================================================
 
@@ -566,6 +767,9 @@ SETS = (
     ("reset_pre", reset_pre),
     ("reset_post", reset_post),
     ("resync", resync),
+    ("values", values),
+    ("groups", groups),
+    ("rowid", rowid),
 )
 
 

@@ -8,7 +8,13 @@ export TOP_SCRIPTS = $(PROJECT)/flow/top_scripts
 
 export DESIGN_NAME     = cpe_top
 export DESIGN_NICKNAME = cpe_top
-export PLATFORM        = asap7
+
+include $(PROJECT)/flow/common.mk
+
+# Partition hooks of the shared settings that the top replaces with its own
+export PRE_FLOORPLAN_TCL             =
+export PRE_CTS_TCL                   =
+export POST_CTS_TCL                  =
 
 # ============================================================================
 # Partition views
@@ -30,15 +36,10 @@ export ADDITIONAL_LIBS += $(PARTITION_SLOW_LIBS)
 # Synthesis
 # ============================================================================
 
-export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES      = $(shell python3 $(TOP_SCRIPTS)/top_rtl_files.py $(PROJECT)/rtl)
-export SYNTH_BLACKBOXES   = cpe_lane cpe_combiner
-export SDC_FILE           = $(PROJECT)/constraints/cpe_top_func.sdc
+export VERILOG_FILES    = $(shell python3 $(TOP_SCRIPTS)/top_rtl_files.py $(PROJECT)/rtl)
+export SYNTH_BLACKBOXES = cpe_lane cpe_combiner
+export FUNC_SDC         = $(PROJECT)/constraints/cpe_top_func.sdc
 
-export CORNER                 = WC
-export ASAP7_USE_VT           = LVT RVT SLVT
-export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 943.4
 
 # The lane queues are flops by design, well above the default memory limit
@@ -52,9 +53,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # Corners
 # ============================================================================
 
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
 
 # ============================================================================
 # Floorplan
@@ -73,25 +73,22 @@ endif
 export TOP_OUTLINE
 
 export FOOTPRINT_TCL      = $(TOP_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_swap.tcl
 export PDN_TCL            = $(TOP_SCRIPTS)/pdn.tcl
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 1.08
 
-export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # ============================================================================
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY       = 0.55
-export GPL_TIMING_DRIVEN   = 1
-export TNS_END_PERCENT     = 100
-export SETUP_SLACK_MARGIN  = 20
-export HOLD_SLACK_MARGIN   = 10
+# Every pin is placed by the floorplan, so the skip-IO placement does not
+# run and the chains are stitched after the main global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export POST_GLOBAL_PLACE_TCL         = $(TOP_SCRIPTS)/scan_stitch.tcl
 
-# ============================================================================
-# Clock tree
-# ============================================================================
+export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/channels_release.tcl
 
-export SKIP_CTS_REPAIR_TIMING = 1
+export PLACE_DENSITY = 0.55

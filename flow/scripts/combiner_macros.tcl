@@ -40,5 +40,14 @@ foreach pair [lsort -integer -index 0 $indexed] {
   lassign $pair lane buffer
   set x [expr {$core_x0 + $channel + $lane * ($width + $channel)}]
   place_macro -macro_name [$buffer getName] -location [list $x $y] -orientation R0
+
+  # place_macro puts the pins on track, which may lift the macro past the
+  # core edge. It is then moved down by a track at a time.
+  set lower $y
+  while {[[$buffer getBBox] yMax] > [$core yMax]} {
+    set lower [expr {$lower - 0.048}]
+    $buffer setPlacementStatus PLACED
+    place_macro -macro_name [$buffer getName] -location [list $x $lower] -orientation R0 -allow_overlap
+  }
   $buffer setPlacementStatus FIRM
 }

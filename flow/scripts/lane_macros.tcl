@@ -45,5 +45,13 @@ set sites [list \
 foreach sram $srams site $sites {
   lassign $site x y orient
   place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient
+
+  # place_macro puts the pins on track, which may push the east stack past
+  # the core edge. It is then moved west by a track at a time.
+  while {[[$sram getBBox] xMax] > [$core xMax]} {
+    set x [expr {$x - 0.036}]
+    $sram setPlacementStatus PLACED
+    place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient -allow_overlap
+  }
   $sram setPlacementStatus FIRM
 }

@@ -20,7 +20,12 @@ NOTCH_GAP_MIN = 10.0  # combiner east edge to the notch
 LIMIT = 12.0          # widest channel
 CORE_MARGIN = 1.0     # die to core, before snapping to the site grid
 SITE_X, SITE_Y = 0.054, 0.270
+TRACK = 0.048         # M4 and M5 pin tracks
 HEIGHT_STEP = 0.2     # H, so that W = 3H/2 stays on a 0.3 um step
+
+
+def up(value):
+    return round(math.ceil(value / TRACK - 1e-6) * TRACK, 4)
 
 
 def outline(path, name):
@@ -38,45 +43,48 @@ def derive(lane_lef, combiner_lef):
     # Height: the lower row and a full row channel fit under the notch, the
     # upper row under the die's top, the lanes across the width, and the
     # combiner west of the notch
-    x_west = STRIP + STRIP_GAP
-    y_upper = SOUTH + lane_h + CHANNEL
+    x_west = up(STRIP + STRIP_GAP)
+    y_upper = up(SOUTH) + lane_h + CHANNEL
     bounds = {
         "row channel under the notch": 2 * y_upper,
         "upper row and north band": y_upper + max(lane_h, comb_h) + NORTH_MIN,
         "three lanes across W": (x_west + 3 * lane_w + 2 * CHANNEL + EAST_MIN) / 1.5,
         "combiner west of the notch": x_west + lane_w + CHANNEL + comb_w + NOTCH_GAP_MIN,
     }
-    height = math.ceil(max(bounds.values()) / HEIGHT_STEP - 1e-9) * HEIGHT_STEP
-    width = 1.5 * height
+    height = round(math.ceil(max(bounds.values()) / HEIGHT_STEP - 1e-9) * HEIGHT_STEP, 4)
+    width = round(1.5 * height, 4)
     notch_x, notch_y = 2 * width / 3, height / 2
 
     # Spare height is split between the south and row channels
     spare_y = notch_y - y_upper
-    south = SOUTH + spare_y / 2
+    south = up(SOUTH) + spare_y / 2
     row_channel = CHANNEL + spare_y / 2
 
-    # Spare width goes first to the notch gap and the column channel under
-    # the notch, then to the strip, which keeps the east margin in limits
-    strip = STRIP
-    free_upper = notch_x - strip - STRIP_GAP - lane_w - comb_w - CHANNEL - NOTCH_GAP_MIN
-    if free_upper > 2 * (LIMIT - CHANNEL):
-        strip += free_upper - 2 * (LIMIT - CHANNEL)
-    east = width - strip - STRIP_GAP - 3 * lane_w - 2 * CHANNEL
-    if east > LIMIT:
-        strip += east - LIMIT
-    free_upper = notch_x - strip - STRIP_GAP - lane_w - comb_w - CHANNEL - NOTCH_GAP_MIN
-    notch_gap = NOTCH_GAP_MIN + min(free_upper, LIMIT - NOTCH_GAP_MIN)
-    upper_channel = notch_x - notch_gap - comb_w - (strip + STRIP_GAP + lane_w)
+    # Upper row from the strip. Spare width goes to the notch gap, then to
+    # the column channel, then to the strip.
+    x1 = x_west
+    x_comb = up(x1 + lane_w + CHANNEL)
+    spare_upper = notch_x - x_comb - comb_w - LIMIT
+    if spare_upper > 0:
+        x_comb = up(x_comb + min(spare_upper, LIMIT - CHANNEL))
+        spare_upper -= LIMIT - CHANNEL
+    if spare_upper > 0:
+        x1 = up(x1 + spare_upper)
+        x_comb = up(x_comb + spare_upper)
 
-    x1 = strip + STRIP_GAP
-    x2 = x1 + lane_w + CHANNEL
-    x3 = x2 + lane_w + CHANNEL
-    y_lower = south
-    y_upper = y_lower + lane_h + row_channel
-    x_comb = x1 + lane_w + upper_channel
+    # Lower row from the east edge. Spare width goes to the east margin up
+    # to a channel's width, and the rest widens the strip under the row
+    # channel, where the register block and the lane queues sit.
+    span = 3 * lane_w + 2 * CHANNEL
+    east = EAST_MIN + min(max(width - x_west - span - EAST_MIN, 0), LIMIT - EAST_MIN)
+    x_lower = up(width - east - span)
+    x2 = up(x_lower + lane_w + CHANNEL)
+    x3 = up(x2 + lane_w + CHANNEL)
+    y_lower = up(south)
+    y_upper = up(y_lower + lane_h + row_channel)
 
     places = {
-        "u_lane1": (x1, y_lower, "R0"),
+        "u_lane1": (x_lower, y_lower, "R0"),
         "u_lane2": (x2, y_lower, "R0"),
         "u_lane3": (x3, y_lower, "MY"),
         "u_lane0": (x1, y_upper, "MX"),
@@ -84,10 +92,12 @@ def derive(lane_lef, combiner_lef):
     }
     return {
         "lane": [lane_w, lane_h], "combiner": [comb_w, comb_h], "bounds": bounds,
-        "width": width, "height": height, "notch": [notch_x, notch_y], "strip": strip,
-        "south": south, "row_channel": row_channel, "upper_channel": upper_channel,
+        "width": width, "height": height, "notch": [notch_x, notch_y],
+        "strip_upper": x1 - STRIP_GAP, "strip_lower": x_lower - STRIP_GAP,
+        "south": y_lower, "row_channel": y_upper - y_lower - lane_h, "upper_channel": x_comb - x1 - lane_w,
+        "lower_channels": [x2 - x_lower - lane_w, x3 - x2 - lane_w],
         "north": height - y_upper - max(lane_h, comb_h),
-        "east": width - x3 - lane_w, "notch_gap": notch_gap,
+        "east": width - x3 - lane_w, "notch_gap": notch_x - x_comb - comb_w,
         "places": places,
     }
 

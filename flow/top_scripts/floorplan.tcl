@@ -46,20 +46,34 @@ dict for {name place} [dict get $plan places] {
 }
 
 # ============================================================================
-# Rectangle fallback
+# Notch and margins
 # ============================================================================
 
-# On the rectangular outline the notch belongs to the DMA's memory, so it is
-# closed to cells, signal routing and the grid alike.
+# The global placer spreads cells over the outline's bounding box, so the
+# notch is closed to cells on the polygonal outline too. On the rectangular
+# one it is closed to signal routing and the grid as well.
+set notch [list [expr {round($notch_x * $units)}] [expr {round($notch_y * $units)}] \
+  [expr {round($width * $units)}] [expr {round($height * $units)}]]
+odb::dbBlockage_create $block {*}$notch
 if {$::env(TOP_OUTLINE) eq "rectangle"} {
-  set notch [list [expr {round($notch_x * $units)}] [expr {round($notch_y * $units)}] \
-    [expr {round($width * $units)}] [expr {round($height * $units)}]]
-  odb::dbBlockage_create $block {*}$notch
   foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" || [$layer getType] eq "CUT"} {
+    if {[$layer getType] eq "ROUTING"} {
       odb::dbObstruction_create $block $layer {*}$notch
     }
   }
+}
+
+# Rows in the sliver east of u_lane3 hold little more than their end caps,
+# and cells placed there cannot be legalized
+set core [$block getCoreArea]
+set east_edge 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+  }
+}
+if {[$core xMax] - $east_edge < 5 * $units} {
+  odb::dbBlockage_create $block $east_edge [$core yMin] [$core xMax] [expr {round($notch_y * $units)}]
 }
 
 # ============================================================================

@@ -25,10 +25,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh over the whole die
+# Mesh over the whole die. M8 and M9 repeat every 10 um, a fifth of the
+# bump pitch, so every bump pad lands on a strap of its own rail.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 3.4  -pitch 10.0 -offset 4.2
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 3.4  -pitch 10.0 -offset 4.2
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

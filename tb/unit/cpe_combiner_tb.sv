@@ -420,8 +420,8 @@ module cpe_combiner_tb;
     end
 
     // Deepest lane 0 buffer fill, to confirm the lane lag
-    if (8'(dut.g_lane[0].u_buffer.write_pointer - dut.g_lane[0].u_buffer.read_pointer) > most_buffered) begin
-      most_buffered = int'(8'(dut.g_lane[0].u_buffer.write_pointer - dut.g_lane[0].u_buffer.read_pointer));
+    if (int'(dut.g_lane[0].u_buffer.fill) > most_buffered) begin
+      most_buffered = int'(dut.g_lane[0].u_buffer.fill);
     end
 
     // The C3 register must never be occupied when read data arrives
@@ -574,10 +574,17 @@ module cpe_combiner_tb;
     // Reset in the middle of traffic, then traffic again
     lag_words = 0;
     lane_rate = '{100, 100, 100, 100};
-    for (int group = 0; group < 10; group++) begin
+    for (int group = 0; group < 4; group++) begin
       add_random_group(3);
     end
-    repeat (300) step();
+    add_group(32'd640, 32'd2000, 4'b1111, 1'b1, 1, 0);
+    repeat (150) step();
+    if (expected.size() == 0) begin
+      fail("traffic drained before the reset, so no packet was cut");
+    end else begin
+      passed++;
+      $display("reset: %0d beats cut", expected.size());
+    end
     apply_reset(16);
     for (int group = 0; group < 20; group++) begin
       add_random_group($urandom_range(0, 3));

@@ -294,6 +294,30 @@ module cpe_lane_tb;
     push_chunk(header);
   endtask
 
+  // A load of the wrong length still writes beat a to address a mod 256
+  task automatic add_bitmap_beats(logic [15:0] mask, bit invert, int beats);
+    ref_mask   = mask;
+    ref_invert = invert;
+    payload.delete();
+    for (int a = 0; a < beats; a++) begin
+      for (int c = 0; c < 4; c++) begin
+        logic [15:0] entry;
+        entry = 16'($urandom());
+        ref_bitmap[4 * (a % 256) + c] = entry;
+        payload.push_back(entry[7:0]);
+        payload.push_back(entry[15:8]);
+      end
+    end
+    push_chunk({32'd0, 7'd0, invert, mask, 6'd0, LANE_BITMAP});
+  endtask
+
+  // A chunk of an unknown kind is drained and makes no rows
+  task automatic add_unknown(int bytes);
+    payload.delete();
+    repeat (bytes) payload.push_back(8'($urandom_range(255)));
+    push_chunk({32'd0, 30'd0, 2'd3});
+  endtask
+
   task automatic add_zero(int rows, int unsigned row_base, bit group_end);
     payload.delete();
     push_chunk({row_base, 11'd0, 13'(rows), 4'd0, 1'b0, group_end, LANE_ZERO});
@@ -345,8 +369,13 @@ module cpe_lane_tb;
     fault_run   = (fault == 2) ? $urandom_range(3) : -1;
     broken      = 1'b0;
 
-    for (int run = 0; row_code.size() < rows; run++) begin
+    for (int run = 0; (row_code.size() < rows) && !broken; run++) begin
       int kind;
+      case (style)
+        1:       kind = 1;
+        2:       kind = 0;
+        default: kind = $urandom_range(1);
+      endcase
       if (run == fault_run) begin
         put_bits(8'h80, 8);
         put_bits(8'h80, 8);
@@ -354,14 +383,7 @@ module cpe_lane_tb;
         put_bits(8'h01, 8);
         repeat ($urandom_range(12)) put_bits($urandom_range(255), 8);
         broken = 1'b1;
-        break;
-      end
-      case (style)
-        1:       kind = 1;
-        2:       kind = 0;
-        default: kind = $urandom_range(1);
-      endcase
-      if (kind == 0) begin
+      end else if (kind == 0) begin
         longint n;
         longint raw;
         int     value;
@@ -524,12 +546,14 @@ module cpe_lane_tb;
     longint runs_total;
     real    codes_rate;
     real    runs_rate;
+    real    short_codes_rate;
+    real    short_runs_rate;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    void'($urandom(seed));
     $display("cpe_lane_tb: seed %0d, %0d codes per cycle", seed, CODES_PER_CYCLE);
+    void'($urandom(seed));
 
     repeat (20) @(posedge clk);
     rst_core_n = 1'b1;
@@ -551,6 +575,13 @@ module cpe_lane_tb;
     add_page(10, 333, 9000, 1'b1, 0, 0);
     add_zero(1, 10000, 1'b1);
     add_zero(4096, 10001, 1'b1);
+    add_unknown(20);
+    add_bitmap_beats(16'h0F0F, 1'b0, 100);
+    add_page(10, 500, 15000, 1'b0, 0, 0);
+    add_unknown(0);
+    add_bitmap_beats(16'h00FF, 1'b1, 300);
+    add_page(8, 500, 15500, 1'b1, 0, 0);
+    add_bitmap(16'h3C3C, 1'b0, 30);
     wait_drained("directed");
 
     // Random traffic with gaps and slow credits
@@ -595,6 +626,23 @@ module cpe_lane_tb;
     wait_drained("repeat rate");
     runs_rate = real'(runs_total) / real'(last_word - first_accept);
 
+    // Page cost on 1,024-row pages
+    for (int p = 0; p < 16; p++) begin
+      add_page(10, 1024, 400000 + 1024 * p, p % 4 == 3, 1, 0);
+    end
+    start_phase();
+    wait_drained("short packed rate");
+    short_codes_rate = real'(16 * 1024) / real'(last_word - first_accept);
+
+    page_runs = 0;
+    for (int p = 0; p < 16; p++) begin
+      add_page($urandom_range(10, 1), 1024, 500000 + 1024 * p, p % 4 == 3, 2, 0);
+    end
+    runs_total = page_runs;
+    start_phase();
+    wait_drained("short repeat rate");
+    short_runs_rate = real'(runs_total) / real'(last_word - first_accept);
+
     if (error_pulses != error_pages) begin
       $display("FAIL decode error pulses %0d, want %0d", error_pulses, error_pages);
       failures++;
@@ -606,7 +654,9 @@ module cpe_lane_tb;
 
     $display("cpe_lane_tb: %0d words checked, %0d error pages, most outstanding %0d",
              words_seen, error_pages, max_outstanding);
-    $display("cpe_lane_tb: codes per cycle %0.3f, runs per cycle %0.3f", codes_rate, runs_rate);
+    $display("cpe_lane_tb: 4,096-row pages: codes per cycle %0.3f, runs per cycle %0.3f", codes_rate, runs_rate);
+    $display("cpe_lane_tb: 1,024-row pages: codes per cycle %0.3f, runs per cycle %0.3f",
+             short_codes_rate, short_runs_rate);
     if (failures != 0) begin
       $fatal(1, "cpe_lane_tb: FAILED with %0d mismatches", failures);
     end
