@@ -11,6 +11,8 @@ PYTHON      ?= python3
 
 export NUM_CORES
 
+results = build/$(1)/results/asap7/$(1)/base
+
 .PHONY: all ci check model vectors vectors-check bench early xcheck credit-loop \
         floorplan-check synth place signoff clean
 
@@ -73,9 +75,44 @@ route-%: cts-%
 finish-%: route-%
 	flow/stage.sh $* finish
 
+# Partition views for the top, from each partition's latest database
+views-%: place-%
+	flow/write_views.sh $*
+
+views: $(addprefix views-,$(PARTITIONS))
+
+floorplan-cpe_top: views
+
 synth: $(addprefix synth-,$(LEVELS))
 
 place: $(addprefix place-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_OUT := build/signoff/ci
+
+# Checks that need only the sources, run beside the flow
+ci-function: model vectors-check xcheck credit-loop
+	signoff run signoff/cpe_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/cpe_top
+	signoff run signoff/cpe_lane.toml --only lock,design,bench -j 6 --out $(CI_OUT)/cpe_lane
+	signoff run signoff/cpe_combiner.toml --only lock,design,bench -j 6 --out $(CI_OUT)/cpe_combiner
+
+# The flow through placement of the partitions and synthesis of the top,
+# then the early sign-off of every level and the floorplan checks
+ci-flow:
+	$(MAKE) -j2 place-cpe_lane place-cpe_combiner
+	$(MAKE) views synth-cpe_top
+	signoff run signoff/cpe_lane.toml --early $(call results,cpe_lane)/3_place.odb --out $(CI_OUT)/cpe_lane.early
+	signoff run signoff/cpe_combiner.toml --early $(call results,cpe_combiner)/3_place.odb --out $(CI_OUT)/cpe_combiner.early
+	signoff run signoff/cpe_top.toml --early $(call results,cpe_top)/1_2_yosys.v --out $(CI_OUT)/cpe_top.early
+	$(PYTHON) flow/scripts/check_floorplan.py cpe_lane $(call results,cpe_lane)/3_place.odb
+	$(PYTHON) flow/scripts/check_floorplan.py cpe_combiner $(call results,cpe_combiner)/3_place.odb
+	tests/check_floorplan_negative.sh $(call results,cpe_lane)/3_place.odb
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
 
 clean:
 	rm -rf build/*

@@ -37,24 +37,23 @@ the current RTL.
 ==========================  ================  ================
 Item                        ``cpe_lane``      ``cpe_combiner``
 ==========================  ================  ================
-Cells after synthesis       8,877             18,135
-Flops (scan size)           1,206             3,106
-Cell area at scan size      1,144.5 um2       2,540.8 um2
-Port buffers                13.1 um2 (180)    56.6 um2 (777)
-Taps (estimate)             47.5 um2          42.9 um2
-Macros                      2,809.0 um2       1,123.6 um2
+Cells after synthesis       9,520             18,135
+Flops (scan size)           1,245             3,374
+Macros                      6, 4,213 um2      4, 1,123.6 um2
 Target utilization          54%               52%
 Aspect ratio (core W/H)     1.05              1.15
-Least core height           88 um             none
-Core                        84.78 x 88.02 um  91.26 x 79.38 um
-Die                         86.94 x 90.18 um  93.42 x 81.54 um
+Least core height           130 um            none
+Core                        78.84 x 130.14    93.96 x 81.54
+Die (abstract LEF)          81.0 x 132.3 um   96.1 x 83.7 um
+Placed utilization          53.1%             51.4%
 Plan's first guess (die)    105 x 100 um      92 x 80 um
 ==========================  ================  ================
 
-The lane's netlist is well below the 21,000 cells of the block
-specification, so its core stands at the 88 um that two stacked SRAMs need
-and its width shrinks instead. Its outline must be derived again when the
-lane RTL is complete.
+The figures come from the placed databases of the runs in the run record on
+placement (``runs/placement.rst``). The lane's netlist is well below the
+21,000 cells of the block specification at every accepted
+``CODES_PER_CYCLE``, so its core stands at the 130 um that three stacked
+SRAMs need, and its width shrinks instead.
 
 1.2 Keep-outs
 -------------
@@ -76,16 +75,17 @@ y           1.08 um  four rows above and below each macro or stack
 2.1 Macros
 ----------
 
-The four bitmap copies (``fakeram_256x64``, 16.72 x 42.0 um, pins on the
-west edge on M4) stand in two stacks of two, centred in height, flush with
+The six bitmap copies (``fakeram_256x64``, 16.72 x 42.0 um, pins on the
+west edge on M4) stand in two stacks of three, centred in height, flush with
 the west and east core edges. The copies are assigned in name order, as
-given in the following table.
+given in the following table. The macro script takes three to six copies and
+gives the west stack the odd one.
 
 =======  =============  ===========  ======================================
 Copy     Stack          Orientation  Pin edge
 =======  =============  ===========  ======================================
-0, 1     west, 0 lower  MY           east, facing the logic
-2, 3     east, 2 lower  R0           west, facing the logic
+0 to 2   west, 0 lower  MY           east, facing the logic
+3 to 5   east, 3 lower  R0           west, facing the logic
 =======  =============  ===========  ======================================
 
 ``place_macro`` puts the macro pins on the M4 tracks, so a macro may stand up
@@ -227,7 +227,7 @@ edge to the notch (about 35 ps), egress needs 505 ps, within the budget.
 The partition's own share holds a port buffer, a fan-out tree and a mux
 ahead of setup. After placement the tightest port paths were
 ``egress_tready`` into the egress registers (41 ps of slack) and ``in_valid``
-into the lane's input slice (103 ps).
+into the lane's input slice (86 ps).
 
 5 Power grid
 ============
@@ -295,11 +295,11 @@ the following table.
 ======================================  ==================  ==================
 Figure                                  ``cpe_lane``        ``cpe_combiner``
 ======================================  ==================  ==================
-Cells (scan flops)                      8,456 (1,206)       18,305 (3,106)
-Utilization                             53.0%               51.6%
-Setup WNS, TNS in func mode             +103.2 ps, 0        +41.3 ps, 0
-Setup WNS with scan free                +94.2 ps            +41.3 ps
-Hold WNS at FF, before the tree         -10.9 ps            -12.4 ps
+Cells (scan flops)                      8,358 (1,206)       18,305 (3,106)
+Utilization                             53.2%               51.6%
+Setup WNS, TNS in func mode             +85.9 ps, 0         +41.3 ps, 0
+Setup WNS with scan free                +83.5 ps            +41.3 ps
+Hold WNS at FF, before the tree         -9.2 ps             -12.4 ps
 ======================================  ==================  ==================
 
 The floorplan checker holds a placed database to this document: utilization

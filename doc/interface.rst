@@ -410,7 +410,10 @@ of the two above.
 7 Throughput
 ============
 
-A lane decodes four codes a cycle on bit-packed data and one run header a cycle
-on repeated runs of up to 64 rows. With four lanes enabled and pages sent in
-rotation as section 3.5 gives, each lane keeps its rate while the ingress
-carries the payload, because each lane has its own queue of four beats.
+A lane decodes six codes a cycle on bit-packed data and one run header a
+cycle on repeated runs of up to 64 rows. Each lane has its own queue of four
+ingress beats, so with four lanes enabled and pages sent in rotation as
+section 3.5 gives, the lanes share the ingress. Four lanes of 10-bit codes in
+pages of four payload beats then need more than the 256 bits a cycle that the
+ingress carries, and each lane gets at least four codes a cycle. A page
+boundary costs a lane two cycles.

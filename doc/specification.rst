@@ -24,14 +24,18 @@ listed in the following table.
 ================  ===========================  ==============  ========================
 Level             Instances                    Planned cells   SRAMs
 ================  ===========================  ==============  ========================
-``cpe_lane``      4 (``u_lane0`` to ``u_lane3``)  21,000 each  4 x ``fakeram_256x64`` each
+``cpe_lane``      4 (``u_lane0`` to ``u_lane3``)  21,000 each  6 x ``fakeram_256x64`` each
 ``cpe_combiner``  1 (``u_combiner``)           20,000          4 x ``fakeregfile_128x64``
 ``cpe_top``       1                            11,000 own      none
 ================  ===========================  ==============  ========================
 
 The lane parameter ``CODES_PER_CYCLE`` sets the codes looked up per cycle and
 the number of bitmap copies in a lane. It is held in the package ``cpe_pkg``,
-because a hardened block is instantiated without parameter overrides.
+because a hardened block is instantiated without parameter overrides. Trial
+synthesis gave about 9,500 lane cells at every accepted value from 3 to 6,
+well below the plan's 21,000, so the value nearest the plan, 6, is used. The
+block therefore holds 24 ``fakeram_256x64`` and four ``fakeregfile_128x64``,
+and a lane decodes six codes a cycle on bit-packed data.
 
 2 Top level
 ===========
@@ -204,7 +208,7 @@ following table.
 ===========================  ==================  =============  =====  =================================
 Use                          Macro               Size (um)      Count  Timing
 ===========================  ==================  =============  =====  =================================
-Lane bitmap copies           ``fakeram_256x64``  16.72 x 42.0   16     clock to output 218 ps
+Lane bitmap copies           ``fakeram_256x64``  16.72 x 42.0   24     clock to output 218 ps
 Combiner lane buffers        ``fakeregfile_128x64``  8.36 x 33.6  4    read and write clocks on clk_core
 ===========================  ==================  =============  =====  =================================
 

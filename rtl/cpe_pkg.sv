@@ -6,7 +6,7 @@
 package cpe_pkg;
 
   // Lane sizing
-  localparam int CODES_PER_CYCLE = 4;
+  localparam int CODES_PER_CYCLE = 6;
   localparam int LANE_CREDITS    = 128;
 
   // Top sizing

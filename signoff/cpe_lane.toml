@@ -20,6 +20,33 @@ sdc  = ["constraints/cpe_lane_func.sdc"]
 name = "shift"
 sdc  = ["constraints/cpe_lane_shift.sdc"]
 
+# Port budgets. Every partition port is registered on both sides, and the top
+# takes 56% of the period on its side (Fellah-CPE Partition Floorplan,
+# section 4). Scan ports get 40%, as at the top.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 10
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 56.0]
+output_pct = [0.0, 56.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 10
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
 # Macros
 [[macro]]
 name  = "fakeram_256x64"

@@ -46,6 +46,19 @@ LEVELS = {
     },
 }
 
+
+def codes_per_cycle():
+    text = (ROOT / "rtl" / "cpe_pkg.sv").read_text()
+    match = re.search(r"CODES_PER_CYCLE\s*=\s*(\d+)", text)
+    if not match:
+        raise SystemExit("check_floorplan: CODES_PER_CYCLE not found in rtl/cpe_pkg.sv")
+    return int(match.group(1))
+
+
+# One bitmap copy for each code looked up a cycle
+LEVELS["cpe_lane"]["count"] = codes_per_cycle()
+LEVELS["cpe_combiner"]["count"] = 4
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 HORIZONTAL = {"M2", "M4", "M6"}
 VERTICAL = {"M3", "M5", "M7"}
@@ -104,8 +117,9 @@ def check_macros(checker, block, dbu, level, target, settings):
     core = block.getCoreArea()
     middle = (core.xMin() + core.xMax()) / 2
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-    if not checker.expect(len(macros) == 4 and all(m.getMaster().getName() == target["macro"] for m in macros),
-                          "macros", f"{len(macros)} macros, four {target['macro']} expected"):
+    count = target["count"]
+    if not checker.expect(len(macros) == count and all(m.getMaster().getName() == target["macro"] for m in macros),
+                          "macros", f"{len(macros)} macros, {count} {target['macro']} expected"):
         return
     if not checker.expect(all(m.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") for m in macros),
                           "macros", "a macro is not fixed in place"):
@@ -137,7 +151,7 @@ def check_macros(checker, block, dbu, level, target, settings):
         xs = [x for _, x in sorted(lanes)]
         good &= checker.expect(xs == sorted(xs), "macros", "lane buffers are not in lane order from the west")
     if good:
-        checker.passed("macros", f"four {target['macro']}, orientations and edges as planned")
+        checker.passed("macros", f"{count} {target['macro']}, orientations and edges as planned")
 
     # Keep-outs
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
@@ -307,6 +321,44 @@ def check_scan(checker, block):
         checker.passed("scan", f"{len(scan)} SDFH flops on two chains, no other flop")
 
 
+
+def check_legality(checker, block, dbu):
+    """Macros inside the core, apart and on the grid; every supply pin tied."""
+    core = block.getCoreArea()
+    grid = int(round(0.001 * dbu))
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    good = True
+    for macro in macros:
+        box = macro.getBBox()
+        name = macro.getName()
+        inside = (box.xMin() >= core.xMin() and box.yMin() >= core.yMin()
+                  and box.xMax() <= core.xMax() and box.yMax() <= core.yMax())
+        good &= checker.expect(inside, "legal macro", f"{name} leaves the core")
+        good &= checker.expect(box.xMin() % grid == 0 and box.yMin() % grid == 0, "legal macro",
+                               f"{name} is off the manufacturing grid")
+    for first in range(len(macros)):
+        for second in range(first + 1, len(macros)):
+            a = macros[first].getBBox()
+            b = macros[second].getBBox()
+            apart = (a.xMax() <= b.xMin() or b.xMax() <= a.xMin()
+                     or a.yMax() <= b.yMin() or b.yMax() <= a.yMin())
+            good &= checker.expect(apart, "legal macro",
+                                   f"{macros[first].getName()} overlaps {macros[second].getName()}")
+    if good:
+        checker.passed("legal macro", f"{len(macros)} macros inside the core, apart and on grid")
+
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    if checker.expect(not loose, "supply", f"{len(loose)} supply pins unconnected, first {loose[:3]}"):
+        checker.passed("supply", "every supply pin is on a net of its kind")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(LEVELS))
@@ -343,6 +395,7 @@ def main():
     check_pins(checker, block, dbu, target, settings)
     check_layers(checker, block, settings)
     check_scan(checker, block)
+    check_legality(checker, block, dbu)
 
     if checker.misses:
         print(f"check_floorplan: {args.level} FAILED, {len(checker.misses)} misses")

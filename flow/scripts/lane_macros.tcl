@@ -1,6 +1,6 @@
 # ============================================================================
 # lane_macros.tcl
-# Places the four bitmap SRAMs of cpe_lane
+# Places the bitmap SRAMs of cpe_lane
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -19,8 +19,10 @@ foreach inst [$block getInsts] {
     lappend named [list [$inst getName] $inst]
   }
 }
-if {[llength $named] != 4} {
-  utl::error FLW 921 "lane_macros: [llength $named] fakeram_256x64, 4 expected"
+# One copy for each code looked up a cycle, three to six
+set count [llength $named]
+if {$count < 3 || $count > 6} {
+  utl::error FLW 921 "lane_macros: $count fakeram_256x64, 3 to 6 expected"
 }
 set srams {}
 foreach pair [lsort -dictionary -index 0 $named] {
@@ -31,16 +33,22 @@ set master [[lindex $srams 0] getMaster]
 set width  [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 
-# Two stacks of two, centred in height. The west stack is mirrored and the
-# east one is not, so that every pin edge faces the logic in the middle.
+# Two stacks, centred in height, the west one taking the odd copy. The west
+# stack is mirrored and the east one is not, so that every pin edge faces
+# the logic in the middle.
+set west_count [expr {($count + 1) / 2}]
 set row_height 0.27
-set stack_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - 2 * $height) / 2 / $row_height) * $row_height}]
+set stack_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $west_count * $height) / 2 / $row_height) * $row_height}]
 
-set sites [list \
-  [list $core_x0                      $stack_y                       MY] \
-  [list $core_x0                      [expr {$stack_y + $height}]    MY] \
-  [list [expr {$core_x1 - $width}]    $stack_y                       R0] \
-  [list [expr {$core_x1 - $width}]    [expr {$stack_y + $height}]    R0]]
+set sites {}
+for {set index 0} {$index < $count} {incr index} {
+  if {$index < $west_count} {
+    lappend sites [list $core_x0 [expr {$stack_y + $index * $height}] MY]
+  } else {
+    set level [expr {$index - $west_count}]
+    lappend sites [list [expr {$core_x1 - $width}] [expr {$stack_y + $level * $height}] R0]
+  }
+}
 
 foreach sram $srams site $sites {
   lassign $site x y orient

@@ -13,3 +13,7 @@ detailed_placement
 optimize_mirroring
 utl::info FLW 981 "place_repair: placement violations [check_placement -verbose]"
 estimate_parasitics -placement
+
+# Buffers that placement and repair added have no supply connection until
+# the stock flow's routing stage, so they are connected here
+global_connect

@@ -784,7 +784,7 @@ module cpe_top_tb;
   endtask
 
   // ==========================================================================
-  // Helpers
+  // Bench utilities
   // ==========================================================================
 
   task automatic idle(input int cycles);
@@ -814,12 +814,16 @@ module cpe_top_tb;
     $display("---- %s done, %0d errors so far", test, errors);
   endtask
 
-  task automatic set_stalls(input int lane_pct, input int rec_pct, input int ingress_pct);
+  // The bench runs with behavioural models of cpe_lane and cpe_combiner in
+  // place of the partitions. Each withholds its ready for stall_pct percent
+  // of the cycles, and the combiner model pulses its stat outputs for every
+  // close record, with a lane error while lane_error_next is 1.
+  task automatic set_stalls(input int lane_pct, input int record_pct, input int ingress_pct);
     u_dut.u_lane0.stall_pct    = lane_pct;
     u_dut.u_lane1.stall_pct    = lane_pct;
     u_dut.u_lane2.stall_pct    = lane_pct;
     u_dut.u_lane3.stall_pct    = lane_pct;
-    u_dut.u_combiner.stall_pct = rec_pct;
+    u_dut.u_combiner.stall_pct = record_pct;
     gap_pct                    = ingress_pct;
   endtask
 
@@ -924,8 +928,24 @@ module cpe_top_tb;
     send_page(0, 8, 4096, 32'd4096, 8, 8);
     send_page(0, 8, 1000, 32'd10000, 0, 0);
     send_page(1, 2, 10, 32'd6904, 5, 5);
+    send_page(1, 2, 10, 32'd6914, 0, 0);
     send_end();
     finish_test("page rule and end fill");
+
+    // A page rule fill behind a full queue, after a header-only page went out
+    send_group(32'd0, 32'd30000, 4'b0011, 1'b0);
+    u_dut.u_lane1.stall_pct = 100;
+    send_page(1, 3, 10, 32'd0, 128, 128);
+    send_page(0, 3, 4096, 32'd0, 20, 20);
+    fork
+      send_page(0, 3, 4096, 32'd4096, 0, 0);
+      begin
+        idle(60);
+        u_dut.u_lane1.stall_pct = 0;
+      end
+    join
+    send_end();
+    finish_test("fill behind a full queue");
 
     // Fills of many blocks, unaligned, into a group near the top of the rows
     send_group(32'hFFFF_0000, 32'h0001_0000, 4'b1010, 1'b0);

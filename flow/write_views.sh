@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# ============================================================================
+# write_views.sh
+# Abstract LEF and per-corner Liberty of a partition
+# ============================================================================
+#
+# Usage: flow/write_views.sh LEVEL [STAGE_ODB]
+# The views go to build/views. Each Liberty view is written in an OpenROAD
+# session of its own with one corner loaded, because with several corners
+# loaded the fast view gets the slow clock-to-output and hides hold misses
+# at the top.
+
+set -euo pipefail
+
+level=$1
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+results=build/$level/results/asap7/$level/base
+odb=${2:-}
+if [ -z "$odb" ]; then
+  for stage in 6_final 5_route 4_cts 3_place; do
+    if [ -f "$results/$stage.odb" ]; then
+      odb=$results/$stage.odb
+      break
+    fi
+  done
+fi
+if [ -z "$odb" ] || [ ! -f "$odb" ]; then
+  echo "write_views.sh: no database of $level" >&2
+  exit 1
+fi
+
+views=build/views
+mkdir -p "$views"
+platform=$FLOW_HOME/platforms/asap7
+case $level in
+  cpe_lane) macro_lib=$platform/lib/NLDM/fakeram_256x64.lib ;;
+  cpe_combiner) macro_lib=$platform/lib/NLDM/fakeregfile_128x64.lib ;;
+  *) echo "write_views.sh: $level is not a partition" >&2; exit 1 ;;
+esac
+
+for corner in slow typical fast; do
+  case $corner in
+    slow) tag=SS ;;
+    typical) tag=TT ;;
+    fast) tag=FF ;;
+  esac
+  libs=$(ls $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${tag}_nldm_2*.lib* | grep -v _250407)
+  script=build/$level/views_$corner.tcl
+  {
+    echo "read_db $odb"
+    for lib in $libs $macro_lib; do
+      echo "read_liberty $lib"
+    done
+    # The view must not carry the outside driver into its arcs, so the
+    # constraints are read with set_driving_cell turned into a no-op
+    echo "proc set_driving_cell {args} {}"
+    echo "source $root/constraints/${level}_func.sdc"
+    echo "source $platform/setRC.tcl"
+    echo "estimate_parasitics -placement"
+    echo "write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib"
+    if [ $corner = slow ]; then
+      echo "write_abstract_lef -bloat_occupied_layers $views/$level.lef"
+    fi
+  } > "$script"
+  openroad -exit -no_init -no_splash -threads 2 "$script" > "build/$level/views_$corner.log" 2>&1 || {
+    echo "write_views.sh: $level $corner failed, see build/$level/views_$corner.log" >&2
+    exit 1
+  }
+done
+echo "write_views.sh: $level views from $odb in $views"
