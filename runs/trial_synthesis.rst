@@ -14,7 +14,7 @@ Run record: trial synthesis and lane sizing
 Each level was synthesized by the project's flow (``flow/stage.sh LEVEL
 synth``, Yosys with read_slang, SS libraries, LVT, RVT and SLVT, the adder map
 empty, ``-noabc`` and the final ABC pass at 943 ps) from the RTL of commit
-a843419. The lane was then synthesized again at ``CODES_PER_CYCLE`` 3, 5 and
+55be326. The lane was then synthesized again at ``CODES_PER_CYCLE`` 3, 5 and
 6, each from a copy of the RTL in the build folder with only the package
 value changed, with the same flow settings (``DONT_USE_CELLS`` as in
 ``flow/cpe_lane/make_args``). Cell counts are Yosys's, macros included and
@@ -28,10 +28,10 @@ The lane cell counts at each accepted value are given in the following table.
 =================  =======  ==================  =====================
 CODES_PER_CYCLE    Cells    Area (um2, macros)  SRAM copies per lane
 =================  =======  ==================  =====================
-3                  8,705    3,100               3
-4                  9,048    3,830               4
-5                  9,307    4,540               5
-6                  9,564    5,260               6
+3                  8,600    3,090               3
+4                  8,804    3,810               4
+5                  9,030    4,510               5
+6                  9,520    5,260               6
 =================  =======  ==================  =====================
 
 The cell counts of the other levels, at ``CODES_PER_CYCLE`` 4, are given in
@@ -54,7 +54,7 @@ because the RLE/bit-packed decoder, the extraction and the word builder come
 to about 5,000 cells and each further code adds only about 250. The value
 nearest the estimate is 6, so ``CODES_PER_CYCLE`` is set to 6. The lane then
 holds six bitmap copies, and the block holds 24 ``fakeram_256x64`` and four
-``fakeregfile_128x64``. The lane stays at about 9,600 cells against its
+``fakeregfile_128x64``. The lane stays at about 9,500 cells against its
 estimate of 21,000. This is reported as it stands, with no function added or
 removed to reach the estimate.
 

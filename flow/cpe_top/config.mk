@@ -24,7 +24,7 @@ export POST_CTS_TCL                  =
 # view are used where they exist, otherwise the typical one at both corners.
 PARTITION_VIEWS ?= $(PROJECT)/build/views
 
-view_at = $(firstword $(wildcard $(PARTITION_VIEWS)/$(1)_$(2).lib $(PARTITION_VIEWS)/$(1)_typ.lib $(PARTITION_VIEWS)/$(1).lib))
+view_at = $(firstword $(wildcard $(foreach name,$(1)_$(2) $(1)_typical $(1)_typ $(1),$(PARTITION_VIEWS)/$(name).lib)))
 
 PARTITION_SLOW_LIBS = $(call view_at,cpe_lane,slow) $(call view_at,cpe_combiner,slow)
 PARTITION_FAST_LIBS = $(call view_at,cpe_lane,fast) $(call view_at,cpe_combiner,fast)

@@ -359,6 +359,17 @@ def check_legality(checker, block, dbu):
         checker.passed("supply", "every supply pin is on a net of its kind")
 
 
+
+def check_vt(checker, block):
+    """SLVT cells within 35% of the standard cells."""
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.getMaster().getName().find("ASAP7_75t_") >= 0]
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+    share = 100.0 * slvt / max(len(cells), 1)
+    if checker.expect(share <= 35.0, "slvt", f"{share:.1f}% of {len(cells)} cells are SLVT, at most 35% allowed"):
+        checker.passed("slvt", f"{share:.1f}% of {len(cells)} cells are SLVT")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(LEVELS))
@@ -396,6 +407,7 @@ def main():
     check_layers(checker, block, settings)
     check_scan(checker, block)
     check_legality(checker, block, dbu)
+    check_vt(checker, block)
 
     if checker.misses:
         print(f"check_floorplan: {args.level} FAILED, {len(checker.misses)} misses")

@@ -1,0 +1,78 @@
+<!--
+===========================================================================
+README.md
+Fellah-CPE block overview, status and targets
+===========================================================================
+-->
+
+# Fellah-CPE
+
+Fellah-CPE is a compressed-column predicate evaluator for a storage-networking
+DPU, in ASAP7 at 1.06 GHz. Dictionary-coded Parquet column chunks arrive on a
+256-bit AXI4-Stream. A parser routes each page to one of four lanes, which
+decode the RLE/bit-packed hybrid and look every code up in a qualifying
+bitmap held in SRAM. A combiner aligns the four columns by row, ANDs them and
+returns bitmaps or packed row IDs on a 256-bit AXI4-Stream to the host DMA.
+The block has three levels: `cpe_top`, four copies of the hardened
+`cpe_lane` and one hardened `cpe_combiner`.
+
+![Placed cpe_lane](runs/img/cpe_lane_placed.png)
+
+The design is **not signed off**. Every level is placed on its floorplan;
+clock trees, routing, GDS and the full sign-off run are still open.
+
+## Targets and measured results
+
+Each figure names the commit and the run record (in `runs/`) behind it.
+
+| Target | Specification | Measured | Commit, run |
+|---|---|---|---|
+| Lane codes a cycle (one lane) | at least 3.9 | 5.96 | b149c8e, bench `test=workload` |
+| Lane run headers a cycle | at least 0.95 | 0.99 | b149c8e, bench `test=workload` |
+| Codes a cycle a lane, four lanes | 4 | 4.00 | b149c8e, bench `test=workload` |
+| Lane placed setup WNS, SS, func | 0 ps or more | +118.9 ps | b149c8e, `runs/placement.rst` |
+| Combiner placed setup WNS, SS, func | 0 ps or more | +30.9 ps | b149c8e, `runs/placement.rst` |
+| Lane utilization | 54% | 53.1% | b149c8e, `runs/placement.rst` |
+| Combiner utilization | 52% | 51.4% | b149c8e, `runs/placement.rst` |
+| SLVT share, lane and combiner | at most 35% | 18.4%, 5.2% | b149c8e, `runs/placement.rst` |
+| Credit round trip | at most 8 cycles | 8 (5 on the top's nets, 3 in the lane) | b149c8e, `tests/run_credit_loop.sh` |
+| Lane cells | 21,000 planned | 9,520 | 55be326, `runs/trial_synthesis.rst` |
+| Combiner cells | 20,000 planned | 18,135 | 55be326, `runs/trial_synthesis.rst` |
+| Top's own cells | 11,000 planned | 21,304 | 55be326, `runs/trial_synthesis.rst` |
+| RTL line and branch coverage | at least 90% | 98.8%, 98.0% | b149c8e, `signoff --only coverage` |
+| Mutants caught, all and control | 85%, 70% | 90% (27 of 30), 100% (20 of 20) | b149c8e, `signoff --only mutants` |
+| Static IR drop per rail | at most 3% | not measured yet | |
+| Channels between partitions | at most 12 um | see the top floorplan | |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the model's
+own tests, checks that the committed vectors equal the generator's output,
+the four-state reset check, the credit loop check, `signoff run --only
+lock,design,bench,coverage,mutants` on the top and `lock,design,bench` on
+the partitions, the flow through placement of both partitions with
+`signoff run --early` on their placed databases and on the top's netlist,
+and the floorplan checker with its negative test.
+
+`make place` takes every level through placement. Flow stages are redone
+only when the content of their inputs changes (`flow/stage.sh`). `make
+NUM_CORES=8 ...` sets the thread count of the flow.
+
+The project needs these tools, installed on the build machine:
+`signoff` (the sign-off command, which judges every level), OpenROAD-flow-scripts
+in `$FLOW_HOME` with its ASAP7 platform, Yosys with read_slang, Verilator,
+Icarus Verilog, KLayout and Python 3.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | RTL, one module per file; `cpe_pkg.sv` holds the sizes |
+| `tb/` | top bench, macro models, vector generator and vectors |
+| `model/` | Python reference model and its tests |
+| `tests/` | own checks and their cases |
+| `constraints/` | SDC of every level in `func` and `shift` mode |
+| `flow/` | ORFS settings and the project's Tcl hooks |
+| `designs/`, `signoff/` | design files and sign-off configurations |
+| `doc/` | specification, interface, floorplans and design review |
+| `runs/` | run table and run records |
