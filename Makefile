@@ -81,7 +81,8 @@ views-%: place-%
 
 views: $(addprefix views-,$(PARTITIONS))
 
-floorplan-cpe_top: views
+# The top's settings derive its outline from the partition views
+synth-cpe_top: views
 
 synth: $(addprefix synth-,$(LEVELS))
 
@@ -103,7 +104,7 @@ ci-function: model vectors-check xcheck credit-loop
 # then the early sign-off of every level and the floorplan checks
 ci-flow:
 	$(MAKE) -j2 place-cpe_lane place-cpe_combiner
-	$(MAKE) views synth-cpe_top
+	$(MAKE) synth-cpe_top
 	signoff run signoff/cpe_lane.toml --early $(call results,cpe_lane)/3_place.odb --out $(CI_OUT)/cpe_lane.early
 	signoff run signoff/cpe_combiner.toml --early $(call results,cpe_combiner)/3_place.odb --out $(CI_OUT)/cpe_combiner.early
 	signoff run signoff/cpe_top.toml --early $(call results,cpe_top)/1_2_yosys.v --out $(CI_OUT)/cpe_top.early

@@ -22,8 +22,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The partitions' Liberty views are written at one typical corner, so their
-# own arcs carry 10% each way on top of the design's 5%.
+# The partitions' views come from placed layouts, before their clock trees
+# and routing, so their arcs carry 10% each way, as typical-only views would.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/cpe_lane */cpe_combiner}]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/cpe_lane */cpe_combiner}]
 

@@ -74,13 +74,25 @@ if [ -f flow/"$level"/make_args ]; then
   flow_make+=("${extra[@]}")
 fi
 
+# Results of this stage and every later one are removed first, so that no
+# stale database stands beside the new ones
+after=0
+cleans=()
+for s in "${stages[@]}"; do
+  if [ "$s" = "$stage" ]; then
+    after=1
+  fi
+  if [ $after = 1 ]; then
+    cleans+=("clean_$s")
+  fi
+done
+"${flow_make[@]}" "${cleans[@]}"
+
 case $stage in
   synth)
-    "${flow_make[@]}" clean_synth
     "${flow_make[@]}" synth
     ;;
   *)
-    "${flow_make[@]}" "clean_$stage"
     "${flow_make[@]}" "do-$stage"
     ;;
 esac

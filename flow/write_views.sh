@@ -17,10 +17,12 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 results=build/$level/results/asap7/$level/base
 odb=${2:-}
+# The latest stage that flow/stage.sh finished on the current inputs
 if [ -z "$odb" ]; then
-  for stage in 6_final 5_route 4_cts 3_place; do
-    if [ -f "$results/$stage.odb" ]; then
-      odb=$results/$stage.odb
+  for pair in finish:6_final route:5_route cts:4_cts place:3_place; do
+    stage=${pair%%:*}
+    if [ -f "build/$level/stamps/$stage" ] && [ -f "$results/${pair##*:}.odb" ]; then
+      odb=$results/${pair##*:}.odb
       break
     fi
   done
@@ -32,6 +34,15 @@ fi
 
 views=build/views
 mkdir -p "$views"
+
+# Views are written again only when the database or constraints changed
+key=$(cat "$odb" "constraints/${level}_func.sdc" "$0" | sha256sum | cut -c1-16)
+stamp=$views/$level.key
+if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ] && [ -f "$views/${level}_fast.lib" ]; then
+  echo "write_views.sh: $level views are current ($key)"
+  exit 0
+fi
+rm -f "$stamp"
 platform=$FLOW_HOME/platforms/asap7
 case $level in
   cpe_lane) macro_lib=$platform/lib/NLDM/fakeram_256x64.lib ;;
@@ -68,4 +79,5 @@ for corner in slow typical fast; do
     exit 1
   }
 done
+echo "$key" > "$stamp"
 echo "write_views.sh: $level views from $odb in $views"

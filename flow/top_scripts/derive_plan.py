@@ -28,6 +28,10 @@ def up(value):
     return round(math.ceil(value / TRACK - 1e-6) * TRACK, 4)
 
 
+def down(value):
+    return round(math.floor(value / TRACK + 1e-6) * TRACK, 4)
+
+
 def outline(path, name):
     text = open(path).read()
     found = re.search(r"MACRO\s+%s\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)" % name, text, re.S)
@@ -66,11 +70,11 @@ def derive(lane_lef, combiner_lef):
     x_comb = up(x1 + lane_w + CHANNEL)
     spare_upper = notch_x - x_comb - comb_w - LIMIT
     if spare_upper > 0:
-        x_comb = up(x_comb + min(spare_upper, LIMIT - CHANNEL))
-        spare_upper -= LIMIT - CHANNEL
+        x_comb = max(x_comb, down(x1 + lane_w + min(LIMIT, CHANNEL + spare_upper)))
+        spare_upper = notch_x - x_comb - comb_w - LIMIT
     if spare_upper > 0:
         x1 = up(x1 + spare_upper)
-        x_comb = up(x_comb + spare_upper)
+        x_comb = down(x1 + lane_w + LIMIT)
 
     # Lower row from the east edge. Spare width goes to the east margin up
     # to a channel's width, and the rest widens the strip under the row
@@ -102,9 +106,9 @@ def derive(lane_lef, combiner_lef):
     }
 
 
-def snap(value, step, up):
+def snap(value, step, upward):
     count = value / step
-    return round((math.ceil(count - 1e-6) if up else math.floor(count + 1e-6)) * step, 4)
+    return round((math.ceil(count - 1e-6) if upward else math.floor(count + 1e-6)) * step, 4)
 
 
 def polygon(plan, kind, shape):

@@ -61,6 +61,25 @@ if {$::env(TOP_OUTLINE) eq "rectangle"} {
       odb::dbObstruction_create $block $layer {*}$notch
     }
   }
+
+  # Rows reaching into the notch are cut back to its edge, so that no tap
+  # or end cap lands in it
+  lassign $notch notch_left notch_bottom
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $notch_bottom || [$box xMax] <= $notch_left} {
+      continue
+    }
+    set site [$row getSite]
+    set sites [expr {($notch_left - [$box xMin]) / [$site getWidth]}]
+    lassign [$row getOrigin] row_x row_y
+    set row_name [$row getName]
+    set row_orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $row_name $site $row_x $row_y $row_orient HORIZONTAL $sites [$site getWidth]
+    }
+  }
 }
 
 # Rows in the sliver east of u_lane3 hold little more than their end caps,
@@ -80,8 +99,9 @@ if {[$core xMax] - $east_edge < 5 * $units} {
 # Channels
 # ============================================================================
 
-# Cells in the channels are held to half density, so the wires that cross
-# a channel keep their tracks.
+# Global placement holds the channels to half density, so the wires that
+# cross a channel keep their tracks. The limits are lifted again before
+# legalization (channels_release.tcl).
 set boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -93,11 +113,11 @@ foreach first $boxes {
   foreach second $boxes {
     lassign $first ax0 ay0 ax1 ay1
     lassign $second bx0 by0 bx1 by1
-    set gap_y [expr {min($ay1, $by1) > max($ay0, $by0)}]
-    set gap_x [expr {min($ax1, $bx1) > max($ax0, $bx0)}]
-    if {$gap_y && $bx0 > $ax1 && $bx0 - $ax1 < 13 * $units} {
+    set overlap_y [expr {min($ay1, $by1) > max($ay0, $by0)}]
+    set overlap_x [expr {min($ax1, $bx1) > max($ax0, $bx0)}]
+    if {$overlap_y && $bx0 > $ax1 && $bx0 - $ax1 < 13 * $units} {
       set channel [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
-    } elseif {$gap_x && $by0 > $ay1 && $by0 - $ay1 < 13 * $units} {
+    } elseif {$overlap_x && $by0 > $ay1 && $by0 - $ay1 < 13 * $units} {
       set channel [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
     } else {
       continue

@@ -1,0 +1,265 @@
+..
+   ===========================================================================
+   floorplan_top.rst
+   Fellah-CPE top floorplan, channels, pins and supply
+   ===========================================================================
+
+============================
+Fellah-CPE Top Floorplan
+============================
+
+1 Design
+========
+
+The top ``cpe_top`` is an L-shaped block. Its bounding rectangle has a
+width-to-height ratio of 3:2, and its north-east corner, a third of the width
+by half the height, belongs to the DMA's descriptor memory (the notch). The
+five hardened partitions stand in two rows. The lower row holds ``u_lane1``,
+``u_lane2`` and ``u_lane3``, the last of them under the notch. The upper row
+holds ``u_lane0`` and ``u_combiner``, west of the notch. The top's own cells
+(ingress register, parser, lane queues, width converters, stations and the
+register block) are placed in a strip along the west edge, in a band along
+the north edge and in the channels between the partitions.
+
+Over a partition only M7 is free for top signals, and it runs north and
+south. Every east-west top wire therefore runs in a channel or band. The
+lane ports run in the south channel, the selection links in the row channel
+and the egress wires across the gap between the combiner and the notch.
+
+2 Outline
+=========
+
+2.1 Rules
+---------
+
+The outline is derived from the partitions' own outlines by the rules in the
+following table. Every partition origin is rounded up to the 0.048 um grid of
+the M4 and M5 pin tracks, as placement snaps it there, so no channel comes out
+narrower than its rule.
+
+============================  ========  ============================================
+Rule                          Value     Applies to
+============================  ========  ============================================
+West strip                    20 um     top cells, at least, west of the partitions
+Strip to partition            2 um      end caps and the partitions' row halo
+Row and column channels       10 um     between partitions, at least
+South channel                 10 um     under the lower row, at least
+North band                    10 um     above the upper row, at least
+East margin                   2 um      east of ``u_lane3``, at least
+Combiner to notch             10 um     the egress gap, at least
+Widest channel                12 um     every channel
+Height step                   0.2 um    H, so that W = 3H/2 stays on a 0.3 um step
+============================  ========  ============================================
+
+2.2 Height
+----------
+
+The height H is the largest of four bounds. With the partition outlines of
+87.48 x 90.18 um (``cpe_lane``) and 93.96 x 82.08 um (``cpe_combiner``) they
+are given in the following table.
+
+==================================  ==================================================  ==========
+Bound                               Expression                                          H (um)
+==================================  ==================================================  ==========
+Row channel under the notch         2 (south + lane height + channel)                   220.42
+Upper row under the top edge        south + lane height + channel + 90.18 + north       210.39
+Three lanes across the width        (strip + gap + 3 lanes + 2 channels + east) / 1.5   204.31
+Combiner west of the notch          strip + gap + lane + channel + combiner + gap       223.47
+==================================  ==================================================  ==========
+
+The combiner bound decides, because the notch edge lies at x = 2W/3 = H. H is
+223.6 um after rounding, so W is 335.4 um and the notch covers x >= 223.6 um
+and y >= 111.8 um.
+
+2.3 Spare width and height
+--------------------------
+
+The upper row is packed from the strip, and its spare width goes to the
+egress gap first. The lower row is packed from the east edge. Its spare width
+widens the east margin up to a channel's width, and the rest widens the strip
+under the row channel, where the register block and the lane queues sit.
+Spare height (0.77 um here) is split between the south and row channels.
+
+The resulting die is given in the following table.
+
+=============================  ======================================================
+Item                           Value
+=============================  ======================================================
+Die, bounding rectangle        335.4 x 223.6 um
+Die outline                    (0,0) (335.4,0) (335.4,111.8) (223.6,111.8) (223.6,223.6) (0,223.6)
+Core outline                   the die inset by about 1 um, on the site grid
+Notch                          111.8 x 111.8 um, x >= 223.6 um, y >= 111.8 um
+Strip, upper row               20.03 um wide
+Strip, lower row               38.99 um wide
+North band                     21.58 um above ``u_lane0``, 29.68 um above ``u_combiner``
+East margin                    11.95 um
+Free area for top cells        19,960 um2 of rows, 20% taken by the placed top cells
+=============================  ======================================================
+
+3 Partitions
+============
+
+The partitions are placed as listed in the following table. The origin is the
+lower-left corner of the placed outline. ``u_lane0`` is mirrored about the
+x axis, so that its link pins face the row channel and its lane port faces the
+north band. ``u_lane3`` is mirrored about the y axis, so that its link pins
+lie on its west half, nearest the combiner.
+
+==============  ================  ===================  ===========  =============
+Instance        Module            Origin (um)          Orientation  Size (um)
+==============  ================  ===================  ===========  =============
+``u_lane1``     ``cpe_lane``      (40.992, 10.848)     R0           87.48 x 90.18
+``u_lane2``     ``cpe_lane``      (138.480, 10.848)    R0           87.48 x 90.18
+``u_lane3``     ``cpe_lane``      (235.968, 10.848)    MY           87.48 x 90.18
+``u_lane0``     ``cpe_lane``      (22.032, 111.840)    MX           87.48 x 90.18
+``u_combiner``  ``cpe_combiner``  (119.520, 111.840)   R0           93.96 x 82.08
+==============  ================  ===================  ===========  =============
+
+The flow derives these numbers from the partitions' LEF outlines each time it
+runs, by the rules of section 2, so a new partition outline moves the die
+with it.
+
+4 Channels
+==========
+
+The channels are given in the following table. A channel is the gap between
+two facing partitions, between a partition and the notch, or the south
+channel between the lower row and the die's south edge. The widths were read
+from the placed layout.
+
+==================================  ========================================  ==========
+Channel                             Between                                   Width (um)
+==================================  ========================================  ==========
+South channel                       die edge and the lower row                10.85
+Row channel                         lower row and upper row                   10.81
+Row channel under the notch         ``u_lane2``, ``u_lane3`` and the notch    10.77
+Column channel, lower row           ``u_lane1`` and ``u_lane2``               10.01
+Column channel, lower row           ``u_lane2`` and ``u_lane3``               10.01
+Column channel, upper row           ``u_lane0`` and ``u_combiner``            10.01
+Egress gap                          ``u_combiner`` and the notch edge         10.12
+==================================  ========================================  ==========
+
+Every channel must lie between 9.9 um (10 um less the placement snap) and
+12 um. The channel checker reads a placed database and fails on any channel
+outside that range. Its self-test holds the plan's geometry to pass and a
+14 um column channel to fail.
+
+5 Pins
+======
+
+The top's pins are placed by edge as given in the following table. Pins on
+the west and notch edges are on M4 and those on the south edge on M5, each on
+its layer's track grid.
+
+===============================================  ==========  ==============================================
+Pins                                             Edge        Placement
+===============================================  ==========  ==============================================
+``ingress_*`` (291)                              west        evenly, in bit order from the south, split
+                                                             around the row channel
+``clk_core``, ``rst_core_n``                     west        at the middle of the row channel
+``clk_reg``, ``rst_reg_n``, ``reg_*``            south       x = 2 to 40 um, under the register block
+``scan_en``, ``test_mode``, ``scan_in``,         south       x = 40 to 60 um
+``scan_out``
+``egress_*`` (291)                               notch edge  x = 223.6 um, each level with the combiner
+                                                             pin of the same name
+===============================================  ==========  ==============================================
+
+The combiner drives the egress ports directly. Each egress pin is placed on
+the M4 track nearest the combiner's pin of the same name, so the egress wires
+cross the 10.12 um gap straight and keep the combiner's order
+(``egress_tdata[0]`` southmost, at y = 138.92 um, then up to
+``egress_tready``). Two pins that would meet on one track stop the flow.
+
+6 Channel cuts
+==============
+
+The wires crossing each channel cut are counted against the cut's tracks in
+the following table. A wire is counted where the bounding box of its net's
+placed pins straddles the cut line and overlaps the channel. The counts come
+from the placed layout and include the top's own nets, such as queue outputs
+that run to a port slice near its lane. Tracks are those of the signal layers
+that run along the channel, less the top's power straps, with 75% usable (the
+global router's layer adjustment of 0.25). M2 also runs east and west, with
+180 usable tracks in a 10.8 um channel, but it is shared with the pins of the
+top's cells in the channels and is left out of the use figure.
+
+===  =========================================  =====  ================  ======  ====
+Cut  Line                                       Wires  Tracks (layers)   Usable  Use
+===  =========================================  =====  ================  ======  ====
+R1   row channel, x = 114.5 um                  329    373 (M4, M6)      279     118%
+R2   row channel, x = 133.5 um                  234    373 (M4, M6)      279     84%
+R3   row channel under the notch, x = 231.0 um  125    382 (M4, M6)      286     44%
+S0   south channel, x = 84.0 um                 207    375 (M4, M6)      281     74%
+S1   south channel, x = 133.5 um                157    375 (M4, M6)      281     56%
+S2   south channel, x = 231.0 um                71     375 (M4, M6)      281     25%
+U1   upper column channel, y = 150 um           38     636 (M3, M5, M7)  477     8%
+L1   lower column channel, y = 56 um, west      50     636 (M3, M5, M7)  477     10%
+L2   lower column channel, y = 56 um, east      2      636 (M3, M5, M7)  477     0%
+E1   egress gap, x = 218.5 um                   338    2842 (M4, M6)     2131    16%
+===  =========================================  =====  ================  ======  ====
+
+Cut R1 carries the links of ``u_lane0`` (62 wires) and ``u_lane1`` (99), the
+combiner's side of the link stations (23), events and test pins, and 143 of
+the top's own nets. It is the only cut above the M4 and M6 capacity. With M2
+it stands at 72%. It must be confirmed by global routing. The remedies, in
+order, are to keep top cells out of the row channel west of the combiner, so
+that M2 is free there, and to widen the row channel to its 12 um limit, which
+adds about 30 usable tracks and 2.6 um to the die's height.
+
+7 Power grid
+============
+
+The top joins the partitions' M6 supply pins with M7 straps and carries a
+mesh on M8 and M9. The grid is given in the following table.
+
+=======  ==============  ==========  ==========  =========================================
+Layer    Direction       Width (um)  Pitch (um)  Use
+=======  ==============  ==========  ==========  =========================================
+M1, M2   east-west       0.018       0.54        rails of the top's rows
+M5       north-south     0.12        5.4         top rows only, cut at the partitions
+M6       east-west       0.288       5.4         top rows only, cut at the partitions
+M7       north-south     0.544       10.8        whole die, over the partitions too
+M8       east-west       1.6         10.0        whole die
+M9       north-south     1.6         10.0        whole die, the block's supply pins
+=======  ==============  ==========  ==========  =========================================
+
+Each pitch holds one VDD and one VSS strap. M7 meets the partitions' M6 pins
+with vias at a cut pitch of 0.078 um and M8 meets M9 at 0.114 um, because the
+default via arrays break the V6 and V8 spacing rules. The partitions' grid
+has its own halo of 1.08 um, so the top's M5 and M6 straps stop short of the
+partitions' edges.
+
+8 Bumps
+=======
+
+The grid is sized for flip-chip bumps as assumed in the following table. The
+drop has not been analysed yet. The top's share of the drop budget is 2.2% of
+0.63 V (13.9 mV), the partitions' own grids holding 0.8%.
+
+==============================  =================================================
+Assumption                      Value
+==============================  =================================================
+Bump pitch                      50 um in x and y for each rail
+Rail offset                     VSS bumps 25 um from VDD bumps in x and in y
+Pad                             16 um square, on M9
+Supply entry                    at the M9 strap of the pad's own rail under each pad
+Bumps over the notch            none, the notch belongs to the DMA's memory
+==============================  =================================================
+
+The M8 and M9 pitch of 10 um is a fifth of the bump pitch, so every pad lands
+on a strap of its own rail whatever the bump grid's offset. A single source
+point for each bump would overstate the drop on the thin M9, so the supply is
+entered along the straps under the whole pad.
+
+9 Outline in the flow
+=====================
+
+The L-shaped outline is given to the flow as a polygonal die and core. The
+floorplan, tap cells, power grid, global placement and detailed placement all
+ran on it. The global placer spreads cells over the bounding rectangle, so a
+placement blockage closes the notch to cells on the polygonal outline too.
+
+The rectangular outline is kept as a fallback (``TOP_OUTLINE=rectangle``).
+There the notch is closed by a placement blockage, by routing obstructions on
+every metal and by rows cut back to its edge, and pdngen leaves it free. No
+stage has needed it.

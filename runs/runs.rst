@@ -1,0 +1,23 @@
+..
+   ===========================================================================
+   runs.rst
+   Table of the flow runs that decided something
+   ===========================================================================
+
+===================
+Fellah-CPE Run Table
+===================
+
+Each run that decided something is listed in the following table, with its
+record. WNS and TNS are setup at SS in functional mode, hold is at FF before
+the clock tree, and area is the standard-cell and macro area over the core.
+Overflow and DRC counts need global and detailed routing, which no run has
+reached yet.
+
+===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
+Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
+===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
+1    55be326     cpe_lane        synthesis    n/a        n/a     n/a       n/a       n/a    n/a              ``trial_synthesis.rst``
+2    b149c8e     cpe_lane        placement    +118.9     0       -6.0      n/a       n/a    53.1%            ``placement.rst``
+3    b149c8e     cpe_combiner    placement    +30.9      0       -11.8     n/a       n/a    51.4%            ``placement.rst``
+===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
