@@ -52,8 +52,7 @@ Plan's first guess (die)    105 x 100 um      92 x 80 um
 The figures come from the placed databases of the runs in the run record on
 placement (``runs/placement.rst``). The lane's netlist is well below the
 21,000 cells of the block specification at every accepted
-``CODES_PER_CYCLE``, so its core stands at the 130 um that three stacked
-SRAMs need, and its width shrinks instead.
+``CODES_PER_CYCLE``.
 
 1.2 Keep-outs
 -------------
@@ -76,16 +75,22 @@ y           1.08 um  four rows above and below each macro or stack
 ----------
 
 The six bitmap copies (``fakeram_256x64``, 16.72 x 42.0 um, pins on the
-west edge on M4) stand in two stacks of three, centred in height, flush with
-the west and east core edges. The copies are assigned in name order, as
-given in the following table. The macro script takes three to six copies and
-gives the west stack the odd one.
+west edge on M4) stand in three columns of two, centred in height. The west
+column is MY, so its pins face east, and stands on the west core edge. The
+east column is R0 and stands on the east core edge. The middle column is R0
+too and stands two thirds of the way across the free width, because the
+logic west of it serves the pins of two columns and the logic east of it
+those of one. Three columns of two keep the lane about as tall as two
+stacked SRAMs, where two stacks of three made it 132 um tall and the top's
+die 457 x 305 um. The copies are assigned in name order, as given in the
+following table. The macro script takes three to six copies.
 
 =======  =============  ===========  ======================================
-Copy     Stack          Orientation  Pin edge
+Copy     Column         Orientation  Pin edge
 =======  =============  ===========  ======================================
-0 to 2   west, 0 lower  MY           east, facing the logic
-3 to 5   east, 3 lower  R0           west, facing the logic
+0, 1     west, 0 lower  MY           east, facing the west logic
+2, 3     middle         R0           west, facing the west logic
+4, 5     east           R0           west, facing the east logic
 =======  =============  ===========  ======================================
 
 ``place_macro`` puts the macro pins on the M4 tracks, so a macro may stand up

@@ -55,45 +55,64 @@ Height step                   0.2 um    H, so that W = 3H/2 stays on a 0.3 um st
 ----------
 
 The height H is the largest of four bounds. With the partition outlines of
-87.48 x 90.18 um (``cpe_lane``) and 93.96 x 82.08 um (``cpe_combiner``) they
+81.0 x 132.3 um (``cpe_lane``) and 96.12 x 83.7 um (``cpe_combiner``) they
 are given in the following table.
 
 ==================================  ==================================================  ==========
 Bound                               Expression                                          H (um)
 ==================================  ==================================================  ==========
-Row channel under the notch         2 (south + lane height + channel)                   220.42
-Upper row under the top edge        south + lane height + channel + 90.18 + north       210.39
-Three lanes across the width        (strip + gap + 3 lanes + 2 channels + east) / 1.5   204.31
-Combiner west of the notch          strip + gap + lane + channel + combiner + gap       223.47
+Row channel under the notch         2 (south + lane height + channel)                   304.66
+Upper row under the top edge        south + lane + channel + tallest upper + north      294.63
+Three lanes across the width        (strip + gap + 3 lanes + 2 channels + east) / 1.5   191.35
+Combiner west of the notch          strip + gap + lane + channel + combiner + gap       219.15
 ==================================  ==================================================  ==========
 
-The combiner bound decides, because the notch edge lies at x = 2W/3 = H. H is
-223.6 um after rounding, so W is 335.4 um and the notch covers x >= 223.6 um
-and y >= 111.8 um.
+The row channel bound decides, because the lower row and its channel must fit
+under the notch, whose edge lies at half the height. H is 304.8 um after
+rounding, so W is 457.2 um and the notch covers x >= 304.8 um and
+y >= 152.4 um.
+
+The die follows the lane's height closely, because each micron of it costs
+two microns of H and three of W. The die for three pairs of outlines is given
+in the following table, with the area of the L.
+
+=================  ==================  ===============  ==========  ============================
+Lane (um)          Combiner (um)       Die W x H (um)   Area (um2)  Binding bound
+=================  ==================  ===============  ==========  ============================
+105 x 100          92 x 80             360.3 x 240.2    72,120      row channel under the notch
+87.48 x 90.18      93.96 x 82.08       335.4 x 223.6    62,496      combiner west of the notch
+81.0 x 132.3       96.12 x 83.7        457.2 x 304.8    116,129     row channel under the notch
+=================  ==================  ===============  ==========  ============================
+
+The lane of 132.3 um in height (six bitmap copies in two stacks of three)
+nearly doubles the die against the lane of 90.18 um, and the top's own cells
+fill only 7% of the rows that it leaves them. A lane of at most about 95 um
+in height keeps the die near 62,500 um2.
 
 2.3 Spare width and height
 --------------------------
 
-The upper row is packed from the strip, and its spare width goes to the
-egress gap first. The lower row is packed from the east edge. Its spare width
-widens the east margin up to a channel's width, and the rest widens the strip
-under the row channel, where the register block and the lane queues sit.
-Spare height (0.77 um here) is split between the south and row channels.
+The upper row is packed from the strip. Its spare width goes to the egress
+gap up to 12 um, then to the column channel up to 12 um, and the rest widens
+the strip. The lower row is packed from the east edge. Its spare width widens
+the east margin up to 12 um, and the rest widens the strip under the row
+channel, where the register block and the lane queues sit. Spare height is
+split between the south and row channels.
 
 The resulting die is given in the following table.
 
 =============================  ======================================================
 Item                           Value
 =============================  ======================================================
-Die, bounding rectangle        335.4 x 223.6 um
-Die outline                    (0,0) (335.4,0) (335.4,111.8) (223.6,111.8) (223.6,223.6) (0,223.6)
+Die, bounding rectangle        457.2 x 304.8 um
+Die outline                    (0,0) (457.2,0) (457.2,152.4) (304.8,152.4) (304.8,304.8) (0,304.8)
 Core outline                   the die inset by about 1 um, on the site grid
-Notch                          111.8 x 111.8 um, x >= 223.6 um, y >= 111.8 um
-Strip, upper row               20.03 um wide
-Strip, lower row               38.99 um wide
-North band                     21.58 um above ``u_lane0``, 29.68 um above ``u_combiner``
-East margin                    11.95 um
-Free area for top cells        19,960 um2 of rows, 20% taken by the placed top cells
+Notch                          152.4 x 152.4 um, x >= 304.8 um, y >= 152.4 um
+Strip, upper row               101.73 um wide
+Strip, lower row               180.21 um wide
+North band                     20.05 um above ``u_lane0``, 68.65 um above ``u_combiner``
+East margin                    11.98 um
+Free area for top cells        61,200 um2 of rows, 7% taken by the placed top cells
 =============================  ======================================================
 
 3 Partitions
@@ -108,11 +127,11 @@ lie on its west half, nearest the combiner.
 ==============  ================  ===================  ===========  =============
 Instance        Module            Origin (um)          Orientation  Size (um)
 ==============  ================  ===================  ===========  =============
-``u_lane1``     ``cpe_lane``      (40.992, 10.848)     R0           87.48 x 90.18
-``u_lane2``     ``cpe_lane``      (138.480, 10.848)    R0           87.48 x 90.18
-``u_lane3``     ``cpe_lane``      (235.968, 10.848)    MY           87.48 x 90.18
-``u_lane0``     ``cpe_lane``      (22.032, 111.840)    MX           87.48 x 90.18
-``u_combiner``  ``cpe_combiner``  (119.520, 111.840)   R0           93.96 x 82.08
+``u_lane1``     ``cpe_lane``      (182.208, 10.080)    R0           81.0 x 132.3
+``u_lane2``     ``cpe_lane``      (273.216, 10.080)    R0           81.0 x 132.3
+``u_lane3``     ``cpe_lane``      (364.224, 10.080)    MY           81.0 x 132.3
+``u_lane0``     ``cpe_lane``      (103.728, 152.448)   MX           81.0 x 132.3
+``u_combiner``  ``cpe_combiner``  (196.704, 152.448)   R0           96.12 x 83.7
 ==============  ================  ===================  ===========  =============
 
 The flow derives these numbers from the partitions' LEF outlines each time it
@@ -130,13 +149,13 @@ from the placed layout.
 ==================================  ========================================  ==========
 Channel                             Between                                   Width (um)
 ==================================  ========================================  ==========
-South channel                       die edge and the lower row                10.85
-Row channel                         lower row and upper row                   10.81
-Row channel under the notch         ``u_lane2``, ``u_lane3`` and the notch    10.77
+South channel                       die edge and the lower row                10.08
+Row channel                         lower row and upper row                   10.07
+Row channel under the notch         ``u_lane2``, ``u_lane3`` and the notch    10.02
 Column channel, lower row           ``u_lane1`` and ``u_lane2``               10.01
 Column channel, lower row           ``u_lane2`` and ``u_lane3``               10.01
-Column channel, upper row           ``u_lane0`` and ``u_combiner``            10.01
-Egress gap                          ``u_combiner`` and the notch edge         10.12
+Column channel, upper row           ``u_lane0`` and ``u_combiner``            11.98
+Egress gap                          ``u_combiner`` and the notch edge         11.98
 ==================================  ========================================  ==========
 
 Every channel must lie between 9.9 um (10 um less the placement snap) and
@@ -160,14 +179,14 @@ Pins                                             Edge        Placement
 ``clk_reg``, ``rst_reg_n``, ``reg_*``            south       x = 2 to 40 um, under the register block
 ``scan_en``, ``test_mode``, ``scan_in``,         south       x = 40 to 60 um
 ``scan_out``
-``egress_*`` (291)                               notch edge  x = 223.6 um, each level with the combiner
+``egress_*`` (291)                               notch edge  x = 304.8 um, each level with the combiner
                                                              pin of the same name
 ===============================================  ==========  ==============================================
 
 The combiner drives the egress ports directly. Each egress pin is placed on
 the M4 track nearest the combiner's pin of the same name, so the egress wires
-cross the 10.12 um gap straight and keep the combiner's order
-(``egress_tdata[0]`` southmost, at y = 138.92 um, then up to
+cross the 11.98 um gap straight and keep the combiner's order
+(``egress_tdata[0]`` southmost, at y = 180.40 um, then up to
 ``egress_tready``). Two pins that would meet on one track stop the flow.
 
 6 Channel cuts
@@ -180,31 +199,31 @@ from the placed layout and include the top's own nets, such as queue outputs
 that run to a port slice near its lane. Tracks are those of the signal layers
 that run along the channel, less the top's power straps, with 75% usable (the
 global router's layer adjustment of 0.25). M2 also runs east and west, with
-180 usable tracks in a 10.8 um channel, but it is shared with the pins of the
+166 usable tracks in a 10.1 um channel, but it is shared with the pins of the
 top's cells in the channels and is left out of the use figure.
 
-===  =========================================  =====  ================  ======  ====
+===  =========================================  =====  ================  ======  ===
 Cut  Line                                       Wires  Tracks (layers)   Usable  Use
-===  =========================================  =====  ================  ======  ====
-R1   row channel, x = 114.5 um                  329    373 (M4, M6)      279     118%
-R2   row channel, x = 133.5 um                  234    373 (M4, M6)      279     84%
-R3   row channel under the notch, x = 231.0 um  125    382 (M4, M6)      286     44%
-S0   south channel, x = 84.0 um                 207    375 (M4, M6)      281     74%
-S1   south channel, x = 133.5 um                157    375 (M4, M6)      281     56%
-S2   south channel, x = 231.0 um                71     375 (M4, M6)      281     25%
-U1   upper column channel, y = 150 um           38     636 (M3, M5, M7)  477     8%
-L1   lower column channel, y = 56 um, west      50     636 (M3, M5, M7)  477     10%
-L2   lower column channel, y = 56 um, east      2      636 (M3, M5, M7)  477     0%
-E1   egress gap, x = 218.5 um                   338    2842 (M4, M6)     2131    16%
-===  =========================================  =====  ================  ======  ====
+===  =========================================  =====  ================  ======  ===
+R1   row channel, x = 190.7 um                  189    356 (M4, M6)      267     71%
+R2   row channel, x = 268.2 um                  105    356 (M4, M6)      267     39%
+R3   row channel under the notch, x = 359.2 um  104    354 (M4, M6)      265     39%
+S0   south channel, x = 222.7 um                120    357 (M4, M6)      267     45%
+S1   south channel, x = 268.2 um                138    357 (M4, M6)      267     52%
+S2   south channel, x = 359.2 um                78     357 (M4, M6)      267     29%
+U1   upper column channel, y = 194 um           1      738 (M3, M5, M7)  553     0%
+L1   lower column channel, y = 76 um, west      2      636 (M3, M5, M7)  477     0%
+L2   lower column channel, y = 76 um, east      0      636 (M3, M5, M7)  477     0%
+E1   egress gap, x = 298.8 um                   387    2900 (M4, M6)     2175    18%
+===  =========================================  =====  ================  ======  ===
 
-Cut R1 carries the links of ``u_lane0`` (62 wires) and ``u_lane1`` (99), the
-combiner's side of the link stations (23), events and test pins, and 143 of
-the top's own nets. It is the only cut above the M4 and M6 capacity. With M2
-it stands at 72%. It must be confirmed by global routing. The remedies, in
-order, are to keep top cells out of the row channel west of the combiner, so
-that M2 is free there, and to widen the row channel to its 12 um limit, which
-adds about 30 usable tracks and 2.6 um to the die's height.
+Cut R1, west of the combiner, is the busiest. It carries the group records
+(76 wires), the links of ``u_lane0`` (46) and the combiner's side of the
+link stations (36), events and test pins (9), and 22 of the top's own nets.
+It stands at 71% of the M4 and M6 tracks and must be confirmed by global
+routing. If it overflows, the remedies, in order, are to keep top cells out
+of the row channel west of the combiner, so that M2 (166 usable tracks) is
+free there, and to widen the row channel to its 12 um limit.
 
 7 Power grid
 ============
@@ -225,7 +244,7 @@ M9       north-south     1.6         10.0        whole die, the block's supply p
 
 Each pitch holds one VDD and one VSS strap. M7 meets the partitions' M6 pins
 with vias at a cut pitch of 0.078 um and M8 meets M9 at 0.114 um, because the
-default via arrays break the V6 and V8 spacing rules. The partitions' grid
+default via arrays break the deck's spacing between cuts. The partitions' grid
 has its own halo of 1.08 um, so the top's M5 and M6 straps stop short of the
 partitions' edges.
 

@@ -23,8 +23,8 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
 export PARTITION_UTILIZATION = 54
 export PARTITION_ASPECT      = 1.05
 
-# Three SRAMs stacked on each side need 126 um of core
-export PARTITION_MIN_HEIGHT = 130
+# Two SRAMs stacked in each column need 84 um of core
+export PARTITION_MIN_HEIGHT = 88
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_macros.tcl
 export MACRO_ROWS_HALO_X   = 2.16

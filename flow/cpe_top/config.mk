@@ -26,8 +26,14 @@ PARTITION_VIEWS ?= $(PROJECT)/build/views
 
 view_at = $(firstword $(wildcard $(foreach name,$(1)_$(2) $(1)_typical $(1)_typ $(1),$(PARTITION_VIEWS)/$(name).lib)))
 
-PARTITION_SLOW_LIBS = $(call view_at,cpe_lane,slow) $(call view_at,cpe_combiner,slow)
-PARTITION_FAST_LIBS = $(call view_at,cpe_lane,fast) $(call view_at,cpe_combiner,fast)
+# Views written before a partition's clock tree carry its bare clock net as
+# nanoseconds of insertion delay. Those are read with the clock taken as
+# ideal, as the top's own clocks are until its tree is built.
+IDEAL_VIEWS = $(WORK_HOME)/partition_views
+PARTITION_SLOW_LIBS := $(shell python3 $(TOP_SCRIPTS)/ideal_views.py $(IDEAL_VIEWS) \
+                         $(call view_at,cpe_lane,slow) $(call view_at,cpe_combiner,slow))
+PARTITION_FAST_LIBS := $(shell python3 $(TOP_SCRIPTS)/ideal_views.py $(IDEAL_VIEWS) \
+                         $(call view_at,cpe_lane,fast) $(call view_at,cpe_combiner,fast))
 
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/cpe_lane.lef $(PARTITION_VIEWS)/cpe_combiner.lef
 export ADDITIONAL_LIBS += $(PARTITION_SLOW_LIBS)

@@ -132,12 +132,17 @@ def check_macros(checker, block, dbu, level, target, settings):
         orient = macro.getOrient()
         name = macro.getName()
         if level == "cpe_lane":
+            # The west and east columns stand on the core edges; a middle
+            # column stands inside, pins west like the east one
             west = (box.xMin() + box.xMax()) / 2 < middle
             want = "MY" if west else "R0"
             good &= checker.expect(orient == want, "orientation", f"{name} is {orient}, {want} expected")
-            edge_gap = box.xMin() - core.xMin() if west else core.xMax() - box.xMax()
-            good &= checker.expect(0 <= edge_gap <= flush, "macros",
-                                   f"{name} stands {um(edge_gap, dbu):.3f} um off the core edge")
+            westmost = box.xMin() == min(m.getBBox().xMin() for m in macros)
+            eastmost = box.xMax() == max(m.getBBox().xMax() for m in macros)
+            if westmost or eastmost:
+                edge_gap = box.xMin() - core.xMin() if westmost else core.xMax() - box.xMax()
+                good &= checker.expect(0 <= edge_gap <= flush, "macros",
+                                       f"{name} stands {um(edge_gap, dbu):.3f} um off the core edge")
         else:
             good &= checker.expect(orient == "R0", "orientation", f"{name} is {orient}, R0 expected")
             good &= checker.expect(0 <= core.yMax() - box.yMax() <= flush, "macros",

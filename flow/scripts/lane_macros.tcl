@@ -33,21 +33,32 @@ set master [[lindex $srams 0] getMaster]
 set width  [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 
-# Two stacks, centred in height, the west one taking the odd copy. The west
-# stack is mirrored and the east one is not, so that every pin edge faces
-# the logic in the middle.
-set west_count [expr {($count + 1) / 2}]
+# Columns of two, centred in height. The west column is mirrored, so its
+# pins face east, and every other column is not, so its pins face west. The
+# logic between the west column and the next one serves two columns of pins
+# and the logic east of the middle serves one, so a middle column stands two
+# thirds of the way across the free width. A lane is then short and wide,
+# which keeps the top's rows low.
+set columns    [expr {($count + 1) / 2}]
 set row_height 0.27
-set stack_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $west_count * $height) / 2 / $row_height) * $row_height}]
+set track      0.054
+set stack_y    [expr {$core_y0 + floor(($core_y1 - $core_y0 - 2 * $height) / 2 / $row_height) * $row_height}]
+set free       [expr {$core_x1 - $core_x0 - $columns * $width}]
+
+set column_x [list $core_x0]
+for {set column 1} {$column < $columns - 1} {incr column} {
+  set share [expr {1.0 - double($columns - 1 - $column) / ($columns - 1) / 1.5}]
+  set x [expr {$core_x0 + $column * $width + $share * $free}]
+  lappend column_x [expr {floor($x / $track) * $track}]
+}
+lappend column_x [expr {$core_x1 - $width}]
 
 set sites {}
 for {set index 0} {$index < $count} {incr index} {
-  if {$index < $west_count} {
-    lappend sites [list $core_x0 [expr {$stack_y + $index * $height}] MY]
-  } else {
-    set level [expr {$index - $west_count}]
-    lappend sites [list [expr {$core_x1 - $width}] [expr {$stack_y + $level * $height}] R0]
-  }
+  set column [expr {$index / 2}]
+  set level  [expr {$index % 2}]
+  set orient [expr {$column == 0 ? "MY" : "R0"}]
+  lappend sites [list [lindex $column_x $column] [expr {$stack_y + $level * $height}] $orient]
 }
 
 foreach sram $srams site $sites {

@@ -15,4 +15,4 @@ foreach blockage [$block getBlockages] {
     incr lifted
   }
 }
-utl::info FLW 931 "channels_release: $lifted channel density limits lifted"
+utl::info FLW 721 "channels_release: $lifted channel density limits lifted"

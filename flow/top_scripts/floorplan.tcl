@@ -27,7 +27,7 @@ set notch_y [dict get $plan notch_y]
 set planned [dict keys [dict get $plan places]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [lsearch -exact $planned [$inst getName]] < 0} {
-    utl::error FLW 901 "[$inst getName] ([[$inst getMaster] getName]) has no place in the plan"
+    utl::error FLW 701 "[$inst getName] ([[$inst getMaster] getName]) has no place in the plan"
   }
 }
 
@@ -35,7 +35,7 @@ dict for {name place} [dict get $plan places] {
   lassign $place x y orient
   set inst [$block findInst $name]
   if {$inst == "NULL"} {
-    utl::error FLW 902 "the plan places $name, which the netlist does not hold"
+    utl::error FLW 702 "the plan places $name, which the netlist does not hold"
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
   set box [$inst getBBox]

@@ -18,10 +18,11 @@ view = pya.LayoutView()
 view.load_layout(layout, options, True)
 view.max_hier()
 
-# The supply mesh covers the cells at this scale, so only the lower metals,
-# pins and outlines are drawn unless the grid is asked for
+# The rails and the supply mesh cover the cells at this scale, so only cell
+# outlines, M3 and M4 (partition pins and obstructions) and the top's pins
+# are drawn unless the grid is asked for
 show_grid = globals().get("grid", "0") == "1"
-hidden = ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9", "Pad")
+hidden = ("M1", "M2", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V4", "V5", "V6", "V7", "V8", "V9", "Pad")
 layout_db = view.cellview(0).layout()
 layer = view.begin_layers()
 while not layer.at_end():

@@ -82,7 +82,7 @@ set placed {}
 foreach name $egress {
   set iterm [$combiner findITerm $name]
   if {$iterm == "NULL"} {
-    utl::error FLW 903 "u_combiner has no pin $name"
+    utl::error FLW 703 "u_combiner has no pin $name"
   }
   set box [$iterm getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
@@ -97,7 +97,7 @@ foreach name $egress {
   }
   set y [on_track $y $layer]
   if {[dict exists $placed $layer,$y]} {
-    utl::error FLW 904 "$name and [dict get $placed $layer,$y] meet on one $layer track at y $y"
+    utl::error FLW 704 "$name and [dict get $placed $layer,$y] meet on one $layer track at y $y"
   }
   dict set placed $layer,$y $name
   place_pin -pin_name $name -layer $layer -location [list [expr {$notch_x - $pin_length / 2}] $y] \
@@ -115,6 +115,6 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    utl::error FLW 905 "pin [$bterm getName] has no place"
+    utl::error FLW 705 "pin [$bterm getName] has no place"
   }
 }

@@ -37,7 +37,7 @@ namespace eval top_scan {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
-      utl::error FLW 921 "top_scan: no port $name"
+      utl::error FLW 711 "top_scan: no port $name"
     }
     set net [$bterm getNet]
     if {$net eq "NULL"} {
@@ -68,13 +68,13 @@ namespace eval top_scan {
       set master [$inst getMaster]
       if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
         if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-          utl::error FLW 922 "top_scan: [$inst getName] ([$master getName]) has no scan twin"
+          utl::error FLW 712 "top_scan: [$inst getName] ([$master getName]) has no scan twin"
         }
         continue
       }
       set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
       if {$twin eq "NULL"} {
-        utl::error FLW 923 "top_scan: no SDFHx${size}_ASAP7_75t_$vt"
+        utl::error FLW 713 "top_scan: no SDFHx${size}_ASAP7_75t_$vt"
       }
       set name [$inst getName]
       set nets {}
@@ -92,7 +92,7 @@ namespace eval top_scan {
       [$flop findITerm SI] connect [qn_net $flop]
       incr swapped
     }
-    utl::info FLW 924 "top_scan: $swapped flops replaced by SDFH"
+    utl::info FLW 714 "top_scan: $swapped flops replaced by SDFH"
   }
 
   # The port's old driver (a tie cell) goes, and a buffer of its own drives it
@@ -138,7 +138,7 @@ namespace eval top_scan {
     set lengths {}
     dict for {clock index} $chains {
       if {![dict exists $members $clock]} {
-        utl::error FLW 925 "top_scan: no flops on $clock"
+        utl::error FLW 715 "top_scan: no flops on $clock"
       }
       set chain {}
       foreach item [lsort -integer -index 0 [lsort -integer -index 1 [dict get $members $clock]]] {
@@ -162,8 +162,8 @@ namespace eval top_scan {
     }
     set strays [expr {[llength [dict keys $members]] - [dict size $chains]}]
     if {$strays > 0} {
-      utl::error FLW 926 "top_scan: flops on clocks outside the chains: [dict keys $members]"
+      utl::error FLW 716 "top_scan: flops on clocks outside the chains: [dict keys $members]"
     }
-    utl::info FLW 927 "top_scan: chains stitched by location, [join $lengths {, }]"
+    utl::info FLW 717 "top_scan: chains stitched by location, [join $lengths {, }]"
   }
 }
