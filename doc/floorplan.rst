@@ -42,10 +42,10 @@ Flops (scan size)           1,245             3,374
 Macros                      6, 4,213 um2      4, 1,123.6 um2
 Target utilization          54%               52%
 Aspect ratio (core W/H)     1.05              1.15
-Least core height           130 um            none
-Core                        78.84 x 130.14    93.96 x 81.54
-Die (abstract LEF)          81.0 x 132.3 um   96.1 x 83.7 um
-Placed utilization          53.1%             51.4%
+Least core height           88 um             none
+Core                        103.68 x 98.82    93.96 x 81.54
+Die (abstract LEF)          105.84 x 100.98   96.12 x 83.70
+Placed utilization          53.3%             51.4%
 Plan's first guess (die)    105 x 100 um      92 x 80 um
 ==========================  ================  ================
 

@@ -55,22 +55,22 @@ Height step                   0.2 um    H, so that W = 3H/2 stays on a 0.3 um st
 ----------
 
 The height H is the largest of four bounds. With the partition outlines of
-81.0 x 132.3 um (``cpe_lane``) and 96.12 x 83.7 um (``cpe_combiner``) they
+105.84 x 100.98 um (``cpe_lane``) and 96.12 x 83.7 um (``cpe_combiner``) they
 are given in the following table.
 
 ==================================  ==================================================  ==========
 Bound                               Expression                                          H (um)
 ==================================  ==================================================  ==========
-Row channel under the notch         2 (south + lane height + channel)                   304.66
-Upper row under the top edge        south + lane + channel + tallest upper + north      294.63
-Three lanes across the width        (strip + gap + 3 lanes + 2 channels + east) / 1.5   191.35
-Combiner west of the notch          strip + gap + lane + channel + combiner + gap       219.15
+Row channel under the notch         2 (south + lane height + channel)                   242.02
+Upper row under the top edge        south + lane + channel + tallest upper + north      231.99
+Three lanes across the width        (strip + gap + 3 lanes + 2 channels + east) / 1.5   241.03
+Combiner west of the notch          strip + gap + lane + channel + combiner + gap       243.99
 ==================================  ==================================================  ==========
 
-The row channel bound decides, because the lower row and its channel must fit
-under the notch, whose edge lies at half the height. H is 304.8 um after
-rounding, so W is 457.2 um and the notch covers x >= 304.8 um and
-y >= 152.4 um.
+The bound of the combiner west of the notch decides, with the row channel
+under the notch and the three lanes across the width within 2 um of it. H is
+244.0 um after rounding, so W is 366.0 um and the notch covers x >= 244 um
+and y >= 122 um.
 
 The die follows the lane's height closely, because each micron of it costs
 two microns of H and three of W. The die for three pairs of outlines is given
@@ -82,12 +82,13 @@ Lane (um)          Combiner (um)       Die W x H (um)   Area (um2)  Binding boun
 105 x 100          92 x 80             360.3 x 240.2    72,120      row channel under the notch
 87.48 x 90.18      93.96 x 82.08       335.4 x 223.6    62,496      combiner west of the notch
 81.0 x 132.3       96.12 x 83.7        457.2 x 304.8    116,129     row channel under the notch
+105.84 x 100.98    96.12 x 83.7        366.0 x 244.0    74,420      combiner west of the notch
 =================  ==================  ===============  ==========  ============================
 
 The lane of 132.3 um in height (six bitmap copies in two stacks of three)
-nearly doubles the die against the lane of 90.18 um, and the top's own cells
-fill only 7% of the rows that it leaves them. A lane of at most about 95 um
-in height keeps the die near 62,500 um2.
+nearly doubled the die. The lane now holds its six copies in three columns of
+two, 100.98 um tall, and the die is 366 x 244 um, 1.7% wider and taller than
+the plan's 360 x 240 um.
 
 2.3 Spare width and height
 --------------------------
@@ -104,15 +105,14 @@ The resulting die is given in the following table.
 =============================  ======================================================
 Item                           Value
 =============================  ======================================================
-Die, bounding rectangle        457.2 x 304.8 um
-Die outline                    (0,0) (457.2,0) (457.2,152.4) (304.8,152.4) (304.8,304.8) (0,304.8)
+Die, bounding rectangle        366.0 x 244.0 um
+Die outline                    (0,0) (366,0) (366,122) (244,122) (244,244) (0,244)
 Core outline                   the die inset by about 1 um, on the site grid
-Notch                          152.4 x 152.4 um, x >= 304.8 um, y >= 152.4 um
-Strip, upper row               101.73 um wide
-Strip, lower row               180.21 um wide
-North band                     20.05 um above ``u_lane0``, 68.65 um above ``u_combiner``
-East margin                    11.98 um
-Free area for top cells        61,200 um2 of rows, 7% taken by the placed top cells
+Notch                          122 x 122 um, x >= 244 um, y >= 122 um
+Strip, upper and lower row     20.03 um wide
+North band                     20.96 um above ``u_lane0``, 38.24 um above ``u_combiner``
+East margin                    6.38 um
+Utilization of the core         62.6% with the partitions as placed blocks
 =============================  ======================================================
 
 3 Partitions
@@ -127,11 +127,11 @@ lie on its west half, nearest the combiner.
 ==============  ================  ===================  ===========  =============
 Instance        Module            Origin (um)          Orientation  Size (um)
 ==============  ================  ===================  ===========  =============
-``u_lane1``     ``cpe_lane``      (182.208, 10.080)    R0           81.0 x 132.3
-``u_lane2``     ``cpe_lane``      (273.216, 10.080)    R0           81.0 x 132.3
-``u_lane3``     ``cpe_lane``      (364.224, 10.080)    MY           81.0 x 132.3
-``u_lane0``     ``cpe_lane``      (103.728, 152.448)   MX           81.0 x 132.3
-``u_combiner``  ``cpe_combiner``  (196.704, 152.448)   R0           96.12 x 83.7
+``u_lane1``     ``cpe_lane``      (22.032, 10.560)     R0           105.84 x 100.98
+``u_lane2``     ``cpe_lane``      (137.904, 10.560)    R0           105.84 x 100.98
+``u_lane3``     ``cpe_lane``      (253.776, 10.560)    MY           105.84 x 100.98
+``u_lane0``     ``cpe_lane``      (22.032, 122.064)    MX           105.84 x 100.98
+``u_combiner``  ``cpe_combiner``  (137.904, 122.064)   R0           96.12 x 83.7
 ==============  ================  ===================  ===========  =============
 
 The flow derives these numbers from the partitions' LEF outlines each time it
@@ -149,13 +149,13 @@ from the placed layout.
 ==================================  ========================================  ==========
 Channel                             Between                                   Width (um)
 ==================================  ========================================  ==========
-South channel                       die edge and the lower row                10.08
-Row channel                         lower row and upper row                   10.07
-Row channel under the notch         ``u_lane2``, ``u_lane3`` and the notch    10.02
-Column channel, lower row           ``u_lane1`` and ``u_lane2``               10.01
-Column channel, lower row           ``u_lane2`` and ``u_lane3``               10.01
-Column channel, upper row           ``u_lane0`` and ``u_combiner``            11.98
-Egress gap                          ``u_combiner`` and the notch edge         11.98
+South channel                       die edge and the lower row                10.56
+Row channel                         lower row and upper row                   10.52
+Row channel under the notch         ``u_lane3`` and the notch                 10.46
+Column channel, lower row           ``u_lane1`` and ``u_lane2``               10.03
+Column channel, lower row           ``u_lane2`` and ``u_lane3``               10.06
+Column channel, upper row           ``u_lane0`` and ``u_combiner``            10.03
+Egress gap                          ``u_combiner`` and the notch edge         9.98
 ==================================  ========================================  ==========
 
 Every channel must lie between 9.9 um (10 um less the placement snap) and
@@ -179,21 +179,23 @@ Pins                                             Edge        Placement
 ``clk_reg``, ``rst_reg_n``, ``reg_*``            south       x = 2 to 40 um, under the register block
 ``scan_en``, ``test_mode``, ``scan_in``,         south       x = 40 to 60 um
 ``scan_out``
-``egress_*`` (291)                               notch edge  x = 304.8 um, each level with the combiner
+``egress_*`` (291)                               notch edge  x = 244 um, each level with the combiner
                                                              pin of the same name
 ===============================================  ==========  ==============================================
 
 The combiner drives the egress ports directly. Each egress pin is placed on
 the M4 track nearest the combiner's pin of the same name, so the egress wires
 cross the 11.98 um gap straight and keep the combiner's order
-(``egress_tdata[0]`` southmost, at y = 180.40 um, then up to
-``egress_tready``). Two pins that would meet on one track stop the flow.
+(``egress_tdata[0]`` southmost, then up to ``egress_tready``). Two pins that would meet on one track stop the flow.
 
 6 Channel cuts
 ==============
 
 The wires crossing each channel cut are counted against the cut's tracks in
-the following table. A wire is counted where the bounding box of its net's
+the following table. The counts were taken on the previous outline, with
+the lane at 81.0 x 132.3 um and the die at 457.2 x 304.8 um, and have not
+been taken again on the present one, where the row channel is shorter and
+the links of ``u_lane0`` reach the combiner across a 10 um column channel. A wire is counted where the bounding box of its net's
 placed pins straddles the cut line and overlaps the channel. The counts come
 from the placed layout and include the top's own nets, such as queue outputs
 that run to a port slice near its lane. Tracks are those of the signal layers

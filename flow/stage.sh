@@ -28,6 +28,10 @@ inputs_of() {
     synth)
       ls rtl/*.sv flow/common.mk flow/"$level"/config.mk constraints/"$level"_*.sdc 2>/dev/null
       ls flow/synth/* 2>/dev/null || true
+      # The top's synthesis database holds the partitions' abstracts
+      if [ "$level" = cpe_top ]; then
+        ls build/views/*.lef build/views/*.lib flow/top_scripts/* 2>/dev/null || true
+      fi
       ;;
     *)
       ls flow/common.mk flow/"$level"/*.mk constraints/"$level"_*.sdc flow/scripts/* 2>/dev/null

@@ -18,6 +18,9 @@ reached yet.
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 1    55be326     cpe_lane        synthesis    n/a        n/a     n/a       n/a       n/a    n/a              ``trial_synthesis.rst``
-2    b149c8e     cpe_lane        placement    +118.9     0       -6.0      n/a       n/a    53.1%            ``placement.rst``
-3    b149c8e     cpe_combiner    placement    +30.9      0       -11.8     n/a       n/a    51.4%            ``placement.rst``
+2    b149c8e     cpe_lane        placement    +118.9     0       -6.0      n/a       n/a    53.1%            ``placement.rst`` 3
+3    b149c8e     cpe_combiner    placement    +30.9      0       -11.8     n/a       n/a    51.4%            ``placement.rst`` 2
+4    166ec09     cpe_lane        placement    +113.1     0       -11.6     n/a       n/a    53.3%            ``placement.rst`` 2
+5    TOPCOMMIT   cpe_top         floorplan    failed     n/a     n/a       n/a       n/a    n/a              ``placement.rst`` 5
+6    TOPCOMMIT   cpe_top         placement    +1.5       0       -3.2      n/a       n/a    62.6%            ``placement.rst`` 5
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

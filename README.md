@@ -16,10 +16,12 @@ returns bitmaps or packed row IDs on a 256-bit AXI4-Stream to the host DMA.
 The block has three levels: `cpe_top`, four copies of the hardened
 `cpe_lane` and one hardened `cpe_combiner`.
 
-![Placed cpe_lane](runs/img/cpe_lane_placed.png)
+![Placed cpe_top, with the four lanes and the combiner as blocks](runs/img/cpe_top_placed.png)
 
-The design is **not signed off**. Every level is placed on its floorplan;
-clock trees, routing, GDS and the full sign-off run are still open.
+The design is **not signed off**. Every level is placed on its floorplan:
+the L-shaped die of 366 x 244 um holds the top's own cells in a west strip
+and the channels, four lanes and the combiner. Clock trees, routing, GDS,
+IR drop, flat timing and the full sign-off run are still open.
 
 ## Targets and measured results
 
@@ -30,19 +32,21 @@ Each figure names the commit and the run record (in `runs/`) behind it.
 | Lane codes a cycle (one lane) | at least 3.9 | 5.96 | b149c8e, bench `test=workload` |
 | Lane run headers a cycle | at least 0.95 | 0.99 | b149c8e, bench `test=workload` |
 | Codes a cycle a lane, four lanes | 4 | 4.00 | b149c8e, bench `test=workload` |
-| Lane placed setup WNS, SS, func | 0 ps or more | +118.9 ps | b149c8e, `runs/placement.rst` |
+| Lane placed setup WNS, SS, func | 0 ps or more | +113.1 ps | 166ec09, `runs/placement.rst` |
 | Combiner placed setup WNS, SS, func | 0 ps or more | +30.9 ps | b149c8e, `runs/placement.rst` |
-| Lane utilization | 54% | 53.1% | b149c8e, `runs/placement.rst` |
+| Top placed setup WNS and TNS, SS, func | 0 ps or more | +1.5 ps, 0 | this landing, `runs/placement.rst` |
+| Die (bounding rectangle) | 360 x 240 um planned | 366 x 244 um | this landing, `runs/placement.rst` |
+| Lane utilization | 54% | 53.3% | 166ec09, `runs/placement.rst` |
 | Combiner utilization | 52% | 51.4% | b149c8e, `runs/placement.rst` |
-| SLVT share, lane and combiner | at most 35% | 18.4%, 5.2% | b149c8e, `runs/placement.rst` |
+| SLVT share, lane and combiner | at most 35% | 17.7%, 5.2% | 166ec09, b149c8e, `runs/placement.rst` |
 | Credit round trip | at most 8 cycles | 8 (5 on the top's nets, 3 in the lane) | b149c8e, `tests/run_credit_loop.sh` |
 | Lane cells | 21,000 planned | 9,520 | 55be326, `runs/trial_synthesis.rst` |
 | Combiner cells | 20,000 planned | 18,135 | 55be326, `runs/trial_synthesis.rst` |
-| Top's own cells | 11,000 planned | 21,304 | 55be326, `runs/trial_synthesis.rst` |
+| Top's own cells | 11,000 planned | 21,304 (22,568 placed) | 55be326, `runs/trial_synthesis.rst` |
 | RTL line and branch coverage | at least 90% | 98.8%, 98.0% | b149c8e, `signoff --only coverage` |
 | Mutants caught, all and control | 85%, 70% | 90% (27 of 30), 100% (20 of 20) | b149c8e, `signoff --only mutants` |
 | Static IR drop per rail | at most 3% | not measured yet | |
-| Channels between partitions | at most 12 um | see the top floorplan | |
+| Channels between partitions | at most 12 um | 9.98 to 10.56 um | this landing, `flow/scripts/check_channels.py` |
 
 ## Building and testing
 
