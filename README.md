@@ -34,8 +34,8 @@ Each figure names the commit and the run record (in `runs/`) behind it.
 | Codes a cycle a lane, four lanes | 4 | 4.00 | b149c8e, bench `test=workload` |
 | Lane placed setup WNS, SS, func | 0 ps or more | +113.1 ps | 166ec09, `runs/placement.rst` |
 | Combiner placed setup WNS, SS, func | 0 ps or more | +30.9 ps | b149c8e, `runs/placement.rst` |
-| Top placed setup WNS and TNS, SS, func | 0 ps or more | +1.5 ps, 0 | this landing, `runs/placement.rst` |
-| Die (bounding rectangle) | 360 x 240 um planned | 366 x 244 um | this landing, `runs/placement.rst` |
+| Top placed setup WNS and TNS, SS, func | 0 ps or more | +1.5 ps, 0 | dfbbfad, `runs/placement.rst` |
+| Die (bounding rectangle) | 360 x 240 um planned | 366 x 244 um | dfbbfad, `runs/placement.rst` |
 | Lane utilization | 54% | 53.3% | 166ec09, `runs/placement.rst` |
 | Combiner utilization | 52% | 51.4% | b149c8e, `runs/placement.rst` |
 | SLVT share, lane and combiner | at most 35% | 17.7%, 5.2% | 166ec09, b149c8e, `runs/placement.rst` |
@@ -46,7 +46,7 @@ Each figure names the commit and the run record (in `runs/`) behind it.
 | RTL line and branch coverage | at least 90% | 98.8%, 98.0% | b149c8e, `signoff --only coverage` |
 | Mutants caught, all and control | 85%, 70% | 90% (27 of 30), 100% (20 of 20) | b149c8e, `signoff --only mutants` |
 | Static IR drop per rail | at most 3% | not measured yet | |
-| Channels between partitions | at most 12 um | 9.98 to 10.56 um | this landing, `flow/scripts/check_channels.py` |
+| Channels between partitions | at most 12 um | 9.98 to 10.56 um | dfbbfad, `flow/scripts/check_channels.py` |
 
 ## Building and testing
 
