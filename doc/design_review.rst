@@ -60,7 +60,7 @@ L1    A toggle handshake replays the last write    serious   Four-phase handshak
       access after a register reset                          a core-in-reset flag errors accesses                ``test=reset_both``
 L2    A header with row count 0xFFFF or width 11   serious   Header checks with reason codes 1 to 11, discard    ``test=errors``
       deadlocks a lane                                       to tlast
-L3    A core reset in mid-chunk turns payload      serious   Sync field in every header and hunting after reset. ``test=reset_core`` (reset_post,
+L3    A core reset in mid-chunk turns payload      serious   Sync field in every header, hunting after reset.    ``test=reset_core`` (reset_post,
       into a header                                          Egress descriptors carry a sync field and a         resync)
                                                              sequence number
 L4    The kit's SRAM model ORs writes, so an old   serious   Own macro models with plain overwrite in every      ``test=review`` (disjoint reload),
@@ -82,12 +82,12 @@ The findings on budgets are listed in the following table.
 ====  ===========================================  ========  ==================================================  ===================================
 ID    Failing case                                 Severity  Fix                                                 Cover
 ====  ===========================================  ========  ==================================================  ===================================
-B1    The row channel under the notch was 5 um,    serious   Die re-derived with a south channel, the lower row  top global route, channel script
-      too narrow for u_lane3's wires                         and a full 10 um row channel                        (planned)
-B2    One row channel cut carried every            serious   Lane ports enter on the south edge and run in a     cut table in the top floorplan,
-      horizontal data wire                                   south channel. Links and clock leave north          top global route (planned)
-B3    A 95 x 103 um lane outline misses its        minor     Outlines derived from the core at the target        utilization script on each placed
-      utilization target                                     utilization from post-scan areas                    partition
+B1    The row channel under the notch was 5 um,    serious   Die re-derived with a south channel, the lower row  channel script on the placed top
+      too narrow for u_lane3's wires                         and a full 10 um row channel                        (10.46 um); top global route planned
+B2    One row channel cut carried every            serious   Lane ports enter on the south edge and run in a     cut table in the top floorplan;
+      horizontal data wire                                   south channel. Links and clock leave north          top global route planned
+B3    A 95 x 103 um lane outline misses its        minor     Outlines derived from the core at the target        floorplan checker on each placed
+      utilization target                                     utilization from post-scan areas                    partition (53.3%, 51.4%)
 ====  ===========================================  ========  ==================================================  ===================================
 
 5 Second reading

@@ -382,9 +382,9 @@ length is 16 ``clk_core`` cycles and 4 ``clk_reg`` cycles.
   parser takes a beat as a header only when it carries the sync field and
   passes the header checks of section 3.3, and otherwise discards beats up to
   the next ``tlast``. A beat discarded so changes no counter, flag or
-bitmap-valid bit. Hunting ends at the first header that passes checks 1 to
-10. Bitmap-valid bits are 0, and the
-  first egress beat is the abort marker.
+  bitmap-valid bit. Hunting ends at the first header that passes checks 1
+  to 10. Bitmap-valid bits are 0, and the first egress beat is the abort
+  marker.
 - Registers return to their reset values. An access in progress, or one that
   starts while the core is in reset, ends with ``reg_error`` 1, from the third
   rising ``clk_reg`` edge after ``rst_core_n`` falls until at most the third

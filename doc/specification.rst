@@ -21,13 +21,13 @@ The design has three levels. Their names are used unchanged for the modules,
 the sign-off configurations, the design files and the build folders, as
 listed in the following table.
 
-================  ===========================  ==============  ========================
-Level             Instances                    Planned cells   SRAMs
-================  ===========================  ==============  ========================
-``cpe_lane``      4 (``u_lane0`` to ``u_lane3``)  21,000 each  6 x ``fakeram_256x64`` each
-``cpe_combiner``  1 (``u_combiner``)           20,000          4 x ``fakeregfile_128x64``
-``cpe_top``       1                            11,000 own      none
-================  ===========================  ==============  ========================
+================  ==================================  ==============  ==============================
+Level             Instances                           Planned cells   SRAMs
+================  ==================================  ==============  ==============================
+``cpe_lane``      4 (``u_lane0`` to ``u_lane3``)      21,000 each     6 x ``fakeram_256x64`` each
+``cpe_combiner``  1 (``u_combiner``)                  20,000          4 x ``fakeregfile_128x64``
+``cpe_top``       1                                   11,000 own      none
+================  ==================================  ==============  ==============================
 
 The lane parameter ``CODES_PER_CYCLE`` sets the codes looked up per cycle and
 the number of bitmap copies in a lane. It is held in the package ``cpe_pkg``,
@@ -107,16 +107,16 @@ The lane starts with 128 credits after reset. The combiner returns one credit
 with a one-cycle ``sel_credit`` pulse for each word that it reads from the
 lane's buffer.
 
-================  =====  ==============================================================
-Port              Dir    Function
-================  =====  ==============================================================
-``sel_valid``     out    word valid
-``sel_last``      out    last word of the lane's part of a group
-``sel_word[63:0]`` out   selection bits, bit ``b`` for row ``sel_row + b``
-``sel_row[31:0]`` out    row of bit 0
-``sel_error``     out    with ``sel_last``: a page of the group had a decoding error
-``sel_credit``    in     one credit returned
-================  =====  ==============================================================
+===================  =====  ==============================================================
+Port                 Dir    Function
+===================  =====  ==============================================================
+``sel_valid``        out    word valid
+``sel_last``         out    last word of the lane's part of a group
+``sel_word[63:0]``   out    selection bits, bit ``b`` for row ``sel_row + b``
+``sel_row[31:0]``    out    row of bit 0
+``sel_error``        out    with ``sel_last``: a page of the group had a decoding error
+``sel_credit``       in     one credit returned
+===================  =====  ==============================================================
 
 The combiner has these ports once for each lane, packed as buses indexed by
 lane (``sel_word[64*i+63:64*i]`` for lane ``i``).
@@ -205,12 +205,12 @@ C5       egress register with a two-entry skid buffer
 The SRAMs are the kit's fakeram macros, each behind a wrapper, as listed in the
 following table.
 
-===========================  ==================  =============  =====  =================================
-Use                          Macro               Size (um)      Count  Timing
-===========================  ==================  =============  =====  =================================
-Lane bitmap copies           ``fakeram_256x64``  16.72 x 42.0   24     clock to output 218 ps
-Combiner lane buffers        ``fakeregfile_128x64``  8.36 x 33.6  4    read and write clocks on clk_core
-===========================  ==================  =============  =====  =================================
+======================  ========================  =============  =====  =================================
+Use                     Macro                     Size (um)      Count  Timing
+======================  ========================  =============  =====  =================================
+Lane bitmap copies      ``fakeram_256x64``        16.72 x 42.0   24     clock to output 218 ps
+Combiner lane buffers   ``fakeregfile_128x64``    8.36 x 33.6    4      read and write clocks on clk_core
+======================  ========================  =============  =====  =================================
 
 The kit's behavioural model of ``fakeram_256x64`` ORs each write into the
 memory, and that of ``fakeregfile_128x64`` has a single port, so the project

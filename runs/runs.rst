@@ -4,9 +4,9 @@
    Table of the flow runs that decided something
    ===========================================================================
 
-===================
+====================
 Fellah-CPE Run Table
-===================
+====================
 
 Each run that decided something is listed in the following table, with its
 record. WNS and TNS are setup at SS in functional mode, hold is at FF before
@@ -21,6 +21,6 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 2    b149c8e     cpe_lane        placement    +118.9     0       -6.0      n/a       n/a    53.1%            ``placement.rst`` 3
 3    b149c8e     cpe_combiner    placement    +30.9      0       -11.8     n/a       n/a    51.4%            ``placement.rst`` 2
 4    166ec09     cpe_lane        placement    +113.1     0       -11.6     n/a       n/a    53.3%            ``placement.rst`` 2
-5    dfbbfad   cpe_top         floorplan    failed     n/a     n/a       n/a       n/a    n/a              ``placement.rst`` 5
-6    dfbbfad   cpe_top         placement    +1.5       0       -3.2      n/a       n/a    62.6%            ``placement.rst`` 5
+5    dfbbfad     cpe_top         floorplan    failed     n/a     n/a       n/a       n/a    n/a              ``placement.rst`` 5
+6    dfbbfad     cpe_top         placement    +1.5       0       -3.2      n/a       n/a    62.6%            ``placement.rst`` 5
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
