@@ -78,7 +78,10 @@ Port                Dir    Function
 ==================  =====  ========================================================
 
 A chunk for a lane is one header beat followed by its payload beats, the last
-with ``in_last``. A header with ``in_last`` set has no payload. The lane header
+with ``in_last``. A header with ``in_last`` set has no payload. Every payload
+beat but the last carries 8 bytes, and ``in_bytes`` counts only on the beat
+with ``in_last``. A zero page has width 0 and at most 4,096 rows, so a longer
+fill is sent as several zero pages. The lane header
 is given in the following table.
 
 =========  ============  ===============================================================
