@@ -10,7 +10,8 @@ Fellah-CPE Run Table
 
 Each run that decided something is listed in the following table, with its
 record. WNS and TNS are setup at SS in functional mode, hold is at FF before
-the clock tree, and area is the standard-cell and macro area over the core.
+the clock tree (after it, with the tree's own hold repair, for the cts rows),
+and utilization is the cells, taps and macros over the core.
 Overflow and DRC counts need global and detailed routing, which no run has
 reached yet.
 
@@ -23,4 +24,6 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 4    166ec09     cpe_lane        placement    +113.1     0       -11.6     n/a       n/a    53.3%            ``placement.rst`` 2
 5    dfbbfad     cpe_top         floorplan    failed     n/a     n/a       n/a       n/a    n/a              ``placement.rst`` 5
 6    dfbbfad     cpe_top         placement    +1.5       0       -3.2      n/a       n/a    62.6%            ``placement.rst`` 5
+7    f324a56     cpe_lane        cts          +48.2      0       -17.3     n/a       n/a    53.9%            ``cts_trial.rst``
+8    f324a56     cpe_combiner    cts          -3.0       -6.1    -9.0      n/a       n/a    53.2%            ``cts_trial.rst``
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
