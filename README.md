@@ -21,7 +21,10 @@ The block has three levels: `cpe_top`, four copies of the hardened
 The design is **not signed off**. Every level is placed on its floorplan:
 the L-shaped die of 366 x 244 um holds the top's own cells in a west strip
 and the channels, four lanes and the combiner. Clock trees, routing, GDS,
-IR drop, flat timing and the full sign-off run are still open.
+IR drop, flat timing and the full sign-off run are still open. A first clock
+tree of both partitions (`runs/cts_trial.rst`) leaves the lane at +48.2 ps of
+setup and the combiner at -3.0 ps, with hold misses of 9 to 17 ps at SRAM
+pins.
 
 ## Targets and measured results
 
