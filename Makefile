@@ -14,7 +14,7 @@ export NUM_CORES
 results = build/$(1)/results/asap7/$(1)/base
 
 .PHONY: all ci check model vectors vectors-check bench early xcheck credit-loop \
-        floorplan-check synth place signoff clean
+        floorplan-check synth place finish signoff own-checks clean
 
 all: place
 
@@ -75,8 +75,8 @@ route-%: cts-%
 finish-%: route-%
 	flow/stage.sh $* finish
 
-# Partition views for the top, from each partition's latest database
-views-%: place-%
+# Partition views for the top, from each partition's routed database
+views-%: finish-%
 	flow/write_views.sh $*
 
 views: $(addprefix views-,$(PARTITIONS))
@@ -104,7 +104,9 @@ ci-function: model vectors-check xcheck credit-loop
 # then the early sign-off of every level and the floorplan checks
 ci-flow:
 	$(MAKE) -j2 place-cpe_lane place-cpe_combiner
-	$(MAKE) synth-cpe_top
+	flow/write_views.sh cpe_lane $(call results,cpe_lane)/3_place.odb
+	flow/write_views.sh cpe_combiner $(call results,cpe_combiner)/3_place.odb
+	flow/stage.sh cpe_top synth
 	signoff run signoff/cpe_lane.toml --early $(call results,cpe_lane)/3_place.odb --out $(CI_OUT)/cpe_lane.early
 	signoff run signoff/cpe_combiner.toml --early $(call results,cpe_combiner)/3_place.odb --out $(CI_OUT)/cpe_combiner.early
 	signoff run signoff/cpe_top.toml --early $(call results,cpe_top)/1_2_yosys.v --out $(CI_OUT)/cpe_top.early
@@ -114,6 +116,39 @@ ci-flow:
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff
+
+finish: $(addprefix finish-,$(LEVELS))
+
+# The command's full run on each level, then the project's own checks of
+# what it does not measure. Every step runs, and the target fails at the
+# end if any of them failed.
+signoff: finish
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 6 --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff:$$level"; \
+	done; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# Own checks of the routed levels, each run even when another fails
+own-checks:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(PYTHON) flow/checks/usage.py $$level $(call results,$$level)/6_final.odb || failed="$$failed usage:$$level"; \
+	  tests/scan/run_scan_flush.sh $$level || failed="$$failed scan:$$level"; \
+	done; \
+	$(PYTHON) flow/scripts/check_channels.py $(call results,cpe_top)/6_final.odb || failed="$$failed channels"; \
+	tests/run_credit_loop.sh || failed="$$failed credit-loop"; \
+	flow/checks/run_flat_timing.sh || failed="$$failed flat-timing"; \
+	flow/checks/run_clock_ports.sh || failed="$$failed clock-ports"; \
+	$(PYTHON) flow/checks/ir_split.py || failed="$$failed ir-split"; \
+	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/*

@@ -79,3 +79,9 @@ export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
 export SKIP_REPORT_METRICS = 0
+
+# ----------------------------------------------------------------------------
+# Routing and final stage
+# ----------------------------------------------------------------------------
+
+include $(PROJECT_DIR)/flow/late.mk

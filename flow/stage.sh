@@ -22,22 +22,54 @@ work=build/$level
 stamps=$work/stamps
 mkdir -p "$stamps"
 
-# Inputs by stage
+# Files that each stage reads beyond those of the stages before it. A
+# stage's key chains the keys of all earlier stages, so a change reruns the
+# stage that reads the file and every later one, and no earlier one.
 inputs_of() {
+  local s=flow/scripts t=flow/top_scripts
   case $1 in
     synth)
-      ls rtl/*.sv flow/common.mk flow/"$level"/config.mk constraints/"$level"_*.sdc 2>/dev/null
-      ls flow/synth/* 2>/dev/null || true
+      ls rtl/*.sv flow/common.mk flow/"$level"/config.mk constraints/"$level"_*.sdc \
+        $s/rtl_files.py
+      ls flow/"$level"/make_args flow/synth/* 2>/dev/null || true
       # The top's synthesis database holds the partitions' abstracts
       if [ "$level" = cpe_top ]; then
-        ls build/views/*.lef build/views/*.lib flow/top_scripts/* 2>/dev/null || true
+        ls build/views/*.lef build/views/*.lib $t/top_rtl_files.py $t/ideal_views.py \
+          2>/dev/null || true
       fi
       ;;
-    *)
-      ls flow/common.mk flow/"$level"/*.mk constraints/"$level"_*.sdc flow/scripts/* 2>/dev/null
-      ls flow/top_scripts/* 2>/dev/null || true
+    floorplan)
+      ls $s/flow.sdc $s/outline.tcl $s/scan_swap.tcl $s/scan_chains.tcl $s/pdn.tcl \
+        $s/*_macros.tcl
       if [ "$level" = cpe_top ]; then
-        ls build/views/*.lef build/views/*.lib 2>/dev/null || true
+        ls $t/derive_plan.py $t/floorplan.tcl $t/pins.tcl $t/pdn.tcl $t/scan.tcl \
+          $t/scan_swap.tcl
+      fi
+      ;;
+    place)
+      ls $s/scan_stitch.tcl $s/place_repair.tcl $s/pin_lists.tcl $s/*_pins.tcl \
+        $s/egress_order.tcl
+      if [ "$level" = cpe_top ]; then
+        ls $t/scan_stitch.tcl $t/channels_release.tcl
+      fi
+      ;;
+    cts)
+      ls $s/cts_*.tcl
+      if [ "$level" = cpe_top ]; then
+        ls $t/cts_*.tcl 2>/dev/null || true
+      fi
+      ;;
+    route)
+      ls flow/late.mk
+      ls $s/route_*.tcl 2>/dev/null || true
+      if [ "$level" = cpe_top ]; then
+        ls $t/route_*.tcl 2>/dev/null || true
+      fi
+      ;;
+    finish)
+      ls $s/finish_*.tcl 2>/dev/null || true
+      if [ "$level" = cpe_top ]; then
+        ls $t/finish_*.tcl 2>/dev/null || true
       fi
       ;;
   esac
@@ -67,7 +99,8 @@ for s in "${stages[@]}"; do
   fi
 done
 
-threads=${NUM_CORES:-4}
+# Results repeat exactly only at one thread count, so it is pinned
+threads=6
 flow_make=(make --no-print-directory -f "$FLOW_HOME/Makefile"
   DESIGN_CONFIG="$root/flow/$level/config.mk"
   WORK_HOME="$root/$work"
@@ -95,6 +128,10 @@ done
 case $stage in
   synth)
     "${flow_make[@]}" synth
+    ;;
+  finish)
+    "${flow_make[@]}" do-finish
+    "${flow_make[@]}" do-gds
     ;;
   *)
     "${flow_make[@]}" "do-$stage"

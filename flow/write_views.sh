@@ -36,7 +36,8 @@ views=build/views
 mkdir -p "$views"
 
 # Views are written again only when the database or constraints changed
-key=$(cat "$odb" "constraints/${level}_func.sdc" "$0" | sha256sum | cut -c1-16)
+spef=${odb%.odb}.spef
+key=$(cat "$odb" "constraints/${level}_func.sdc" "$0" $(ls "$spef" 2>/dev/null) | sha256sum | cut -c1-16)
 stamp=$views/$level.key
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ] && [ -f "$views/${level}_fast.lib" ]; then
   echo "write_views.sh: $level views are current ($key)"
@@ -66,9 +67,21 @@ for corner in slow typical fast; do
     # The view must not carry the outside driver into its arcs, so the
     # constraints are read with set_driving_cell turned into a no-op
     echo "proc set_driving_cell {args} {}"
+    if [ "$odb" != "${odb%4_cts.odb}" ] || [ -f "$spef" ]; then
+      # After the tree the ports count from the registers' mean arrival,
+      # and the view carries the tree's latency
+      echo "set ::clock_tree_built 1"
+    fi
     echo "source $root/constraints/${level}_func.sdc"
     echo "source $platform/setRC.tcl"
-    echo "estimate_parasitics -placement"
+    if [ -f "$spef" ]; then
+      echo "read_spef $spef"
+    else
+      echo "estimate_parasitics -placement"
+    fi
+    if [ "$odb" != "${odb%4_cts.odb}" ] || [ -f "$spef" ]; then
+      echo "set_propagated_clock [all_clocks]"
+    fi
     echo "write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib"
     if [ $corner = slow ]; then
       echo "write_abstract_lef -bloat_occupied_layers $views/$level.lef"

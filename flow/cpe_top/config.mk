@@ -13,8 +13,8 @@ include $(PROJECT)/flow/common.mk
 
 # Partition hooks of the shared settings that the top replaces with its own
 export PRE_FLOORPLAN_TCL             =
-export PRE_CTS_TCL                   =
-export POST_CTS_TCL                  =
+export PRE_CTS_TCL                   = $(TOP_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL                  = $(TOP_SCRIPTS)/cts_post.tcl
 
 # ============================================================================
 # Partition views
@@ -36,6 +36,11 @@ PARTITION_FAST_LIBS := $(shell python3 $(TOP_SCRIPTS)/ideal_views.py $(IDEAL_VIE
                          $(call view_at,cpe_lane,fast) $(call view_at,cpe_combiner,fast))
 
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/cpe_lane.lef $(PARTITION_VIEWS)/cpe_combiner.lef
+
+# The partitions' layouts, merged into the top's GDS
+PARTITION_RESULTS = $(PROJECT)/build/$(1)/results/asap7/$(1)/base
+export ADDITIONAL_GDS = $(call PARTITION_RESULTS,cpe_lane)/6_final.gds \
+                        $(call PARTITION_RESULTS,cpe_combiner)/6_final.gds
 export ADDITIONAL_LIBS += $(PARTITION_SLOW_LIBS)
 
 # ============================================================================

@@ -72,6 +72,9 @@ foreach entry $::macro_clock_pins {
 # Port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] flow.sdc]
+# The SDC's create_clock leaves the clock ideal again: the tree's latencies
+# count in the repair only once the clocks are propagated
+set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -1,0 +1,30 @@
+# ============================================================================
+# late.mk
+# ORFS settings of global routing, detailed routing and the final stage
+# ============================================================================
+# Kept apart from common.mk so that flow/stage.sh reruns only the routing
+# and final stages when one of these changes.
+
+LATE_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Repair after global routing reads the tree's latencies and the global
+# route's parasitics. The hold margin stays that of the tree stage.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# ----------------------------------------------------------------------------
+# Detailed route and antennas
+# ----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis at a level with straps there
+export PRE_FINAL_REPORT_TCL = $(LATE_SCRIPTS)/finish_layer_rc.tcl
