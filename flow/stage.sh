@@ -26,7 +26,7 @@ mkdir -p "$stamps"
 # stage's key chains the keys of all earlier stages, so a change reruns the
 # stage that reads the file and every later one, and no earlier one.
 inputs_of() {
-  local s=flow/scripts t=flow/top_scripts
+  local s=flow/scripts t=flow/top_scripts unit=${level#cpe_}
   case $1 in
     synth)
       ls rtl/*.sv flow/common.mk flow/"$level"/config.mk constraints/"$level"_*.sdc \
@@ -40,15 +40,15 @@ inputs_of() {
       ;;
     floorplan)
       ls $s/flow.sdc $s/outline.tcl $s/scan_swap.tcl $s/scan_chains.tcl $s/pdn.tcl \
-        $s/*_macros.tcl
+        $(ls $s/"$unit"_macros.tcl 2>/dev/null)
       if [ "$level" = cpe_top ]; then
         ls $t/derive_plan.py $t/floorplan.tcl $t/pins.tcl $t/pdn.tcl $t/scan.tcl \
           $t/scan_swap.tcl
       fi
       ;;
     place)
-      ls $s/scan_stitch.tcl $s/place_repair.tcl $s/pin_lists.tcl $s/*_pins.tcl \
-        $s/egress_order.tcl
+      ls $s/scan_stitch.tcl $s/place_repair.tcl $s/pin_lists.tcl $s/egress_order.tcl \
+        $(ls $s/"$unit"_pins.tcl 2>/dev/null)
       if [ "$level" = cpe_top ]; then
         ls $t/scan_stitch.tcl $t/channels_release.tcl
       fi

@@ -42,7 +42,11 @@ set height [expr {[$master getHeight] / double($dbu)}]
 set columns    [expr {($count + 1) / 2}]
 set row_height 0.27
 set track      0.054
-set stack_y    [expr {$core_y0 + floor(($core_y1 - $core_y0 - 2 * $height) / 2 / $row_height) * $row_height}]
+# The lowest output pin (rd_out[0], M4) lies 48 nm above the SRAM's edge,
+# too close to the obstruction of an SRAM abutted below it. The two of a
+# column stand a row apart.
+set stack_gap  $row_height
+set stack_y    [expr {$core_y0 + floor(($core_y1 - $core_y0 - 2 * $height - $stack_gap) / 2 / $row_height) * $row_height}]
 set free       [expr {$core_x1 - $core_x0 - $columns * $width}]
 
 set column_x [list $core_x0]
@@ -58,7 +62,7 @@ for {set index 0} {$index < $count} {incr index} {
   set column [expr {$index / 2}]
   set level  [expr {$index % 2}]
   set orient [expr {$column == 0 ? "MY" : "R0"}]
-  lappend sites [list [lindex $column_x $column] [expr {$stack_y + $level * $height}] $orient]
+  lappend sites [list [lindex $column_x $column] [expr {$stack_y + $level * ($height + $stack_gap)}] $orient]
 }
 
 foreach sram $srams site $sites {
