@@ -70,9 +70,23 @@ export TNS_END_PERCENT        = 100
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# Smaller clusters than the stock 20 sinks within 50 um keep the leaves'
+# clock slew under sign-off's 60 ps at the typical corner, which six pins of
+# the first routed combiner missed at 75 ps. Gated branches are balanced
+# by level against the free ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+                  -balance_levels
+
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Extracted wires read slower than the placement and global-route
+# estimates. The first routed combiner had 65 pins up to 40 ps over the
+# 320 ps slew limit, which repair had judged met.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # Hold inside a block read 4 to 6 ps worse in flat timing than alone
 export HOLD_SLACK_MARGIN  = 15

@@ -14,6 +14,7 @@ LATE_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts
 # Repair after global routing reads the tree's latencies and the global
 # route's parasitics. The hold margin stays that of the tree stage.
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL    = $(LATE_SCRIPTS)/route_margins.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed route and antennas

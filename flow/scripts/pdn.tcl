@@ -47,4 +47,10 @@ if {[llength $macro_names]} {
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names \
     -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
   add_pdn_connect -grid macros -layers {M4 M5}
+
+  # A register file is 8.4 um wide, so the core's M5 pitch crosses it with
+  # one or two straps of a rail, and the first routed combiner read 0.84%
+  # of drop there. Over the macros M5 is three times as dense.
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.300
+  add_pdn_connect -grid macros -layers {M5 M6}
 }
