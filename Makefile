@@ -144,6 +144,7 @@ own-checks:
 	  tests/scan/run_scan_flush.sh $$level || failed="$$failed scan:$$level"; \
 	done; \
 	$(PYTHON) flow/scripts/check_channels.py $(call results,cpe_top)/6_final.odb || failed="$$failed channels"; \
+	flow/checks/run_channel_cuts.sh || failed="$$failed channel-cuts"; \
 	tests/run_credit_loop.sh || failed="$$failed credit-loop"; \
 	flow/checks/run_flat_timing.sh || failed="$$failed flat-timing"; \
 	flow/checks/run_clock_ports.sh || failed="$$failed clock-ports"; \
