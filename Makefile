@@ -14,7 +14,7 @@ export NUM_CORES
 results = build/$(1)/results/asap7/$(1)/base
 
 .PHONY: all ci check model vectors vectors-check bench early xcheck credit-loop \
-        floorplan-check synth place finish signoff own-checks clean
+        floorplan-check synth place finish signoff own-checks bump-sources clean
 
 all: place
 
@@ -135,6 +135,11 @@ signoff: finish
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# Feed points under the assumed bumps (top floorplan, section 8), written
+# into the top's sign-off configuration from its M9 straps
+bump-sources: finish-cpe_top
+	openroad -python -exit flow/top_scripts/bump_sources.py $(call results,cpe_top)/6_final.odb signoff/cpe_top.toml
 
 # Own checks of the routed levels, each run even when another fails
 own-checks:
