@@ -183,9 +183,10 @@ Pins                                             Edge        Placement
                                                              pin of the same name
 ===============================================  ==========  ==============================================
 
-The combiner drives the egress ports directly. Each egress pin is placed on
-the M4 track nearest the combiner's pin of the same name, so the egress wires
-cross the 11.98 um gap straight and keep the combiner's order
+Each egress port is driven from the combiner's pin of the same name through
+one port buffer (BUFx2) that the flow places in the gap. Each egress pin is
+placed on the M4 track nearest the combiner's pin, so the egress wires cross
+the 9.98 um gap straight and keep the combiner's order
 (``egress_tdata[0]`` southmost, then up to ``egress_tready``). Two pins that would meet on one track stop the flow.
 
 6 Channel cuts

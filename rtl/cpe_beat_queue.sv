@@ -28,12 +28,33 @@ module cpe_beat_queue #(
 
   // One-hot pointers, so that entry enables need no decoder
   logic [DEPTH-1:0] write_ptr;
+  logic [DEPTH-1:0] next_write_ptr;
   logic [DEPTH-1:0] read_ptr;
   logic [DEPTH-1:0] used;
   logic [262:0]     entry_data [DEPTH];
 
-  assign full      = |(used & write_ptr);
-  assign out_valid = |(used & read_ptr);
+  // Write stage. The entry clock gates are clocked ahead of the flops that
+  // would drive their enables, so a write is registered here first and
+  // reaches its entry a cycle later. A staged write already owns the entry
+  // under write_ptr, so the next write needs the one after it.
+  logic         staged;
+  logic [262:0] staged_entry;
+
+  assign next_write_ptr = {write_ptr[DEPTH-2:0], write_ptr[DEPTH-1]};
+  assign full           = staged ? |(used & next_write_ptr) : |(used & write_ptr);
+  assign out_valid      = |(used & read_ptr);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_entry <= write_entry;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -41,13 +62,13 @@ module cpe_beat_queue #(
       read_ptr  <= {{(DEPTH-1){1'b0}}, 1'b1};
       used      <= '0;
     end else begin
-      if (write) begin
-        write_ptr <= {write_ptr[DEPTH-2:0], write_ptr[DEPTH-1]};
+      if (staged) begin
+        write_ptr <= next_write_ptr;
       end
       if (out_pop) begin
         read_ptr <= {read_ptr[DEPTH-2:0], read_ptr[DEPTH-1]};
       end
-      used <= (used & ~(read_ptr & {DEPTH{out_pop}})) | (write_ptr & {DEPTH{write}});
+      used <= (used & ~(read_ptr & {DEPTH{out_pop}})) | (write_ptr & {DEPTH{staged}});
     end
   end
 
@@ -58,14 +79,14 @@ module cpe_beat_queue #(
 
     cpe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write & write_ptr[e]),
+      .enable      (staged & write_ptr[e]),
       .rst         (rst),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= write_entry;
+      stored <= staged_entry;
     end
 
     assign entry_data[e] = stored;
