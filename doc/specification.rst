@@ -54,6 +54,12 @@ cycle. It sends group records to the combiner. Each lane's width converter
 reads its queue and sends the lane header and the payload to the lane over
 the 64-bit lane port.
 
+Each queue entry is written through its own clock gate. Because the gates
+are clocked ahead of the flops, a write is first registered in a one-beat
+write stage at the queue's input and reaches its entry in the next cycle.
+A beat therefore becomes readable two cycles after the parser writes it,
+and the queue reports full one entry early while a write is staged.
+
 3 Partition ports
 =================
 
