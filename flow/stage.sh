@@ -29,7 +29,13 @@ inputs_of() {
   local s=flow/scripts t=flow/top_scripts unit=${level#cpe_}
   case $1 in
     synth)
-      ls rtl/*.sv flow/common.mk flow/"$level"/config.mk constraints/"$level"_*.sdc \
+      # Only the RTL files that the level's own synthesis reads
+      if [ "$level" = cpe_top ]; then
+        python3 $t/top_rtl_files.py rtl | tr ' ' '\n' | sed "s|^$PWD/||"
+      else
+        python3 $s/rtl_files.py rtl "$level" | tr ' ' '\n' | sed "s|^$PWD/||"
+      fi
+      ls flow/common.mk flow/"$level"/config.mk constraints/"$level"_*.sdc \
         $s/rtl_files.py
       ls flow/"$level"/make_args flow/synth/* 2>/dev/null || true
       # The top's synthesis database holds the partitions' abstracts
