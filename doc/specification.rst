@@ -252,3 +252,26 @@ domain's reset, and whose test enable is ``scan_en`` or ``test_mode``.
 
 Modes are ``func`` (``scan_en`` and ``test_mode`` 0) and ``shift`` (both 1,
 both clocks at 100 MHz).
+
+Scan is inserted by the flow. Every flop becomes an ``SDFH`` scan flop and
+stands on exactly one chain, and chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``. Chains are stitched by location, so their lengths and their
+polarity (``SDFH`` has only an inverted output, so each stage may invert)
+are properties of the netlist and are traced from it by the scan flush
+check. The chains are given in the following table.
+
+=======  ===============================  ==============================
+Chain    Runs through                     Clock
+=======  ===============================  ==============================
+0, 1     ``u_lane0``, two chains          ``clk_core``
+2, 3     ``u_lane1``                      ``clk_core``
+4, 5     ``u_lane2``                      ``clk_core``
+6, 7     ``u_lane3``                      ``clk_core``
+8, 9     ``u_combiner``                   ``clk_core``
+10       the top's own core-domain flops  ``clk_core``
+11       the top's register-port flops    ``clk_reg``
+=======  ===============================  ==============================
+
+No chain crosses from one clock to the other, and no chain ends on the first
+stage of a synchronizer. In shift mode both clocks run in phase, and the
+functional inputs and resets have no effect on the shifted data.

@@ -1,4 +1,19 @@
 name,figure,value
+cpe_combiner,bench_four_lane_codes_per_cycle,4
+cpe_combiner,bench_lane_codes_per_cycle,5.96
+cpe_combiner,bench_lane_runs_per_cycle,0.99
+cpe_combiner,cell_area_um2,3229.79
+cpe_combiner,core_area_um2,7661.5
+cpe_combiner,die_area_um2,8045.24
+cpe_combiner,excepted_endpoints,0
+cpe_combiner,exceptions,4
+cpe_combiner,hold_slack_ns,0.007518
+cpe_combiner,period_ns,0.9434
+cpe_combiner,power_mw,37.7343
+cpe_combiner,setup_slack_ns,0.037301
+cpe_combiner,synth_cells,19205
+cpe_combiner,timed_endpoints,14716
+cpe_combiner,wire_length_um,141905
 cpe_lane,bench_four_lane_codes_per_cycle,4
 cpe_lane,bench_lane_codes_per_cycle,5.96
 cpe_lane,bench_lane_runs_per_cycle,0.99
