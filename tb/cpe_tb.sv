@@ -1198,6 +1198,8 @@ module cpe_tb;
     run_set("values", 1'b0);
     ready_mode = READY_STALLS;
     run_set("rowid", 1'b0);
+    ready_mode = READY_ALWAYS;
+    run_set("credits", 1'b0);
   endtask
 
   // Core reset alone in the middle of a long chunk, then the traffic that

@@ -695,6 +695,78 @@ def rowid():
     return stream
 
 
+def fast_page(generator, width, rows):
+    """Repeated runs of 24 to 64 rows and a few bit-packed groups, near one word a cycle."""
+    runs = []
+    left = rows
+    while left > 0:
+        if generator.random() < 0.1:
+            runs.append(cpe.bp_run([generator.getrandbits(width) for _ in range(8)]))
+            left -= 8
+        else:
+            count = generator.randint(24, 64)
+            runs.append(cpe.rle_run(count, generator.getrandbits(width)))
+            left -= count
+    return runs
+
+
+def held_group(stream, lane, row_base, words):
+    """Row-ID group with every row selected, eight egress beats a word."""
+    rows = 64 * words - stream.random.randint(0, 63)
+    stream.group(row_base, rows, 1 << lane, cpe.MODE_ROW_ID)
+    for first, size in split_rows(stream.random, row_base, rows, largest=4096):
+        stream.page(lane, 10, first, size, [cpe.rle_run(size, stream.random.getrandbits(10))])
+    return row_base + rows
+
+
+def credits():
+    """Words of a group produced while the combiner is still on an earlier group."""
+    stream = Stream(112)
+    generator = stream.random
+
+    # The page rule keeps the lanes of one group within 4,096 rows of each
+    # other, so the lead is built across groups. The combiner spends about
+    # 800 cycles on the 100-word row-ID group, while the next group's lane
+    # decodes its 256 words, twice its credits. Only the credits hold that
+    # lane's buffer at 128 words.
+    row_base = 1 << 24
+    for lane in (2, 3, 0, 1):
+        slow = (lane + 1) % cpe.LANES
+        stream.bitmap(slow, select_all())
+        stream.bitmap(lane, random_predicate(generator, bits=1, invert=0))
+        row_base = held_group(stream, slow, row_base, 100)
+        rows = 64 * 255 + 4
+        stream.group(row_base, rows, 1 << lane, cpe.MODE_BITMAP)
+        for first, size in split_rows(generator, row_base, rows, largest=4096):
+            stream.page(lane, 4, first, size, fast_page(generator, 4, size))
+        row_base += rows
+
+    # Every buffer full at once, pages sent in rotation
+    for lane in range(cpe.LANES):
+        stream.bitmap(lane, select_all() if lane == 1 else random_predicate(generator, bits=1, invert=0))
+    row_base = held_group(stream, 1, row_base, 100)
+    rows = 64 * 160
+    stream.group(row_base, rows, 0xF, cpe.MODE_BITMAP)
+    for first in range(row_base, row_base + rows, 2048):
+        for lane in range(cpe.LANES):
+            stream.page(lane, 4, first, 2048, fast_page(generator, 4, 2048))
+    row_base += rows
+
+    # Last words with every row selected up to the count
+    for lane in range(cpe.LANES):
+        stream.bitmap(lane, select_all())
+    for tail in (1, 2, 4, 8, 16, 32, 63, 4, 4, 4):
+        rows = 64 * generator.randint(0, 5) + tail
+        lanes = generator.randint(1, 15)
+        stream.group(row_base, rows, lanes, generator.randint(0, 1))
+        for lane in range(cpe.LANES):
+            if lanes >> lane & 1:
+                width = generator.randint(1, 10)
+                stream.page(lane, width, row_base, rows, mixed_page(generator, width, rows))
+        row_base += rows + generator.randint(0, 100)
+    return stream
+
+
 # ============================================================================
 # Reset traffic
 # ============================================================================
@@ -770,6 +842,7 @@ SETS = (
     ("values", values),
     ("groups", groups),
     ("rowid", rowid),
+    ("credits", credits),
 )
 
 
