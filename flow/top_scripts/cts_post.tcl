@@ -81,7 +81,7 @@ while {[llength $pending]} {
 
 # Each pin joins the trunk net whose arrival, plus the partition's latency
 # and about 0.5 ps for each um of wire to the pin, is nearest the mean.
-# Nets more than 80 um away are taken only when no other is left.
+# Nets more than 120 um away are taken only when no other is left.
 foreach entry $::partition_clock_pins {
   lassign $entry inst_name root
   set inst    [$block findInst $inst_name]
@@ -95,7 +95,7 @@ foreach entry $::partition_clock_pins {
   foreach candidate $trunk {
     lassign $candidate net arrival x y
     set wire [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set here [expr {abs($arrival + 0.5 * $wire - $target) + ($wire > 80 ? 1000 : 0)}]
+    set here [expr {abs($arrival + 0.5 * $wire - $target) + ($wire > 120 ? 1000 : 0)}]
     if {$best eq "NULL" || $here < $cost} {
       set best $net
       set cost $here
@@ -238,8 +238,12 @@ utl::info FLW 986 "cts_post: $added delay buffers ahead of [llength $gates] cloc
 # Repair
 # ----------------------------------------------------------------------------
 
+# The spread of the top's register tree (about 130 ps at FF) needs more hold
+# buffers than the 20% of the instances that repair may add by default, at
+# which the first full run stopped (RSZ-0060)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing -verbose -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT) -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
