@@ -29,3 +29,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis at a level with straps there
 export PRE_FINAL_REPORT_TCL = $(LATE_SCRIPTS)/finish_layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# At the corner of the row and column channels west of the combiner the
+# top's global route ended with 36 overflowing gcells after 60 iterations
+# (GRT-0116). The top's route goes on to detailed routing, which resolves
+# them or reports them as violations.
+ifeq ($(DESIGN_NAME),cpe_top)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+endif

@@ -16,39 +16,49 @@ returns bitmaps or packed row IDs on a 256-bit AXI4-Stream to the host DMA.
 The block has three levels: `cpe_top`, four copies of the hardened
 `cpe_lane` and one hardened `cpe_combiner`.
 
-![Placed cpe_top, with the four lanes and the combiner as blocks](runs/img/cpe_top_placed.png)
+![Routed cpe_lane, with its six bitmap SRAMs in three columns](runs/img/cpe_lane_routed.png)
 
-The design is **not signed off**. Every level is placed on its floorplan:
-the L-shaped die of 366 x 244 um holds the top's own cells in a west strip
-and the channels, four lanes and the combiner. Clock trees, routing, GDS,
-IR drop, flat timing and the full sign-off run are still open. A first clock
-tree of both partitions (`runs/cts_trial.rst`) leaves the lane at +48.2 ps of
-setup and the combiner at -3.0 ps, with hold misses of 9 to 17 ps at SRAM
-pins.
+The design is **not signed off**. Every level has been taken from RTL to
+routed database and GDS, and the sign-off command has run in full on each.
+`cpe_lane` gives SIGNOFF PASS. `cpe_combiner` meets setup and hold in both
+modes at every corner but misses its IR-drop share and the clock slew limit
+at three pins. `cpe_top` is routed with timing misses in its own clock tree.
+Every open item stands in `signoff/pending` and in `runs/`.
+
+The RTL is frozen at commit 0343c03 (the last RTL change, the lane queues'
+write stage). A later RTL change needs a reason from a report, a review or a
+failing test. The outline at the freeze is the following. The die is the
+L-shaped polygon (0, 0), (366, 0), (366, 122), (244, 122), (244, 244),
+(0, 244) um, in a bounding box of 366 x 244 um, with the 122 x 122 um notch
+in the northeast corner. `cpe_lane` is 105.84 x 100.98 um and `cpe_combiner`
+96.12 x 83.70 um, from their target utilizations of 54% and 52%. The
+partition origins are given in the top floorplan, section 3.
 
 ## Targets and measured results
 
 Each figure names the commit and the run record (in `runs/`) behind it.
+The partitions' figures are from the sign-off runs of
+`runs/partition_signoff.rst` (flow inputs of fb21517).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Lane codes a cycle (one lane) | at least 3.9 | 5.96 | b149c8e, bench `test=workload` |
-| Lane run headers a cycle | at least 0.95 | 0.99 | b149c8e, bench `test=workload` |
-| Codes a cycle a lane, four lanes | 4 | 4.00 | b149c8e, bench `test=workload` |
-| Lane placed setup WNS, SS, func | 0 ps or more | +113.1 ps | 166ec09, `runs/placement.rst` |
-| Combiner placed setup WNS, SS, func | 0 ps or more | +30.9 ps | b149c8e, `runs/placement.rst` |
-| Top placed setup WNS and TNS, SS, func | 0 ps or more | +1.5 ps, 0 | dfbbfad, `runs/placement.rst` |
-| Die (bounding rectangle) | 360 x 240 um planned | 366 x 244 um | dfbbfad, `runs/placement.rst` |
-| Lane utilization | 54% | 53.3% | 166ec09, `runs/placement.rst` |
-| Combiner utilization | 52% | 51.4% | b149c8e, `runs/placement.rst` |
-| SLVT share, lane and combiner | at most 35% | 17.7%, 5.2% | 166ec09, b149c8e, `runs/placement.rst` |
-| Credit round trip | at most 8 cycles | 8 (5 on the top's nets, 3 in the lane) | b149c8e, `tests/run_credit_loop.sh` |
-| Lane cells | 21,000 planned | 9,520 | 55be326, `runs/trial_synthesis.rst` |
-| Combiner cells | 20,000 planned | 18,135 | 55be326, `runs/trial_synthesis.rst` |
-| Top's own cells | 11,000 planned | 21,304 (22,568 placed) | 55be326, `runs/trial_synthesis.rst` |
-| RTL line and branch coverage | at least 90% | 98.8%, 98.0% | b149c8e, `signoff --only coverage` |
-| Mutants caught, all and control | 85%, 70% | 90% (27 of 30), 100% (20 of 20) | b149c8e, `signoff --only mutants` |
-| Static IR drop per rail | at most 3% | not measured yet | |
+| Lane codes a cycle (one lane) | at least 3.9 | 5.96 | 173e636, bench `test=workload` |
+| Lane run headers a cycle | at least 0.95 | 0.99 | 173e636, bench `test=workload` |
+| Codes a cycle a lane, four lanes | 4 | 4.00 | 173e636, bench `test=workload` |
+| Lane setup / hold WNS, func, SS / FF | 0 ps or more | +82.4 / +6.8 ps | fb21517, `runs/partition_signoff.rst` |
+| Combiner setup / hold WNS, func, SS / FF | 0 ps or more | +37.3 / +7.5 ps | fb21517, `runs/partition_signoff.rst` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS | fb21517, `runs/partition_signoff.rst` |
+| Combiner sign-off | SIGNOFF PASS | FAIL: IR drop, clock slew | fb21517, `runs/partition_signoff.rst` |
+| Lane utilization (routed) | 54% | 54.8% | fb21517, `flow/checks/usage.py` |
+| Combiner utilization (routed) | 52% | 57.5% (51.3% placed) | fb21517, `flow/checks/usage.py` |
+| SLVT share, lane and combiner | at most 35% | 18.6%, 5.1% | fb21517, `flow/checks/usage.py` |
+| Static IR drop, lane / combiner | 0.8% each | 0.36% / 0.89% | fb21517, `runs/partition_signoff.rst` |
+| Credit round trip | at most 8 cycles | 8 (5 on the top's nets, 3 in the lane) | 0343c03, `tests/run_credit_loop.sh` |
+| Lane cells (synthesis) | 21,000 planned | 9,514 | fb21517, `runs/partition_signoff.rst` |
+| Combiner cells (synthesis) | 20,000 planned | 19,205 | fb21517, `runs/partition_signoff.rst` |
+| RTL line and branch coverage | at least 90% | 100%, 99.5% (lane sign-off) | fb21517, `signoff --only coverage` |
+| Mutants caught, combiner, all and control | 85%, 70% | 90% (27 of 30), 100% (20 of 20) | 173e636, `signoff --only mutants` |
+| Scan chains flushed, lane and combiner | every chain | 2 of 2, 2 of 2 | fb21517, `tests/scan/run_scan_flush.sh` |
 | Channels between partitions | at most 12 um | 9.98 to 10.56 um | dfbbfad, `flow/scripts/check_channels.py` |
 
 ## Building and testing
@@ -61,9 +71,17 @@ the partitions, the flow through placement of both partitions with
 `signoff run --early` on their placed databases and on the top's netlist,
 and the floorplan checker with its negative test.
 
-`make place` takes every level through placement. Flow stages are redone
-only when the content of their inputs changes (`flow/stage.sh`). `make
-NUM_CORES=8 ...` sets the thread count of the flow.
+`make place` takes every level through placement and `make finish` to the
+routed database and GDS. Flow stages are redone only when the content of
+their inputs changes (`flow/stage.sh`), each at six threads, so that a run
+repeats exactly. `make signoff` builds every level from a clean checkout to
+GDS, runs `signoff run` in full on each level, then the project's own
+checks (`make own-checks`): utilization and SLVT share of each level, the
+scan flush of every chain, the channel widths and the global route at each
+channel cut, the credit loop, flat timing across the hierarchy, the clock
+arrival at the partitions' clock pins and the sum of the levels' IR drops.
+`make bump-sources` writes the top's supply feed points into its sign-off
+configuration.
 
 The project needs these tools, installed on the build machine:
 `signoff` (the sign-off command, which judges every level), OpenROAD-flow-scripts
