@@ -12,8 +12,8 @@ Each run that decided something is listed in the following table, with its
 record. WNS and TNS are setup at SS in functional mode, hold is at FF before
 the clock tree (after it, with the tree's own hold repair, for the cts rows),
 and utilization is the cells, taps and macros over the core.
-Overflow and DRC counts need global and detailed routing, which no run has
-reached yet.
+From run 9 on, the figures of routed runs are the sign-off command's:
+setup at SS and hold at FF in functional mode, with extracted parasitics.
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -26,4 +26,8 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 6    dfbbfad     cpe_top         placement    +1.5       0       -3.2      n/a       n/a    62.6%            ``placement.rst`` 5
 7    f324a56     cpe_lane        cts          +48.2      0       -17.3     n/a       n/a    53.9%            ``cts_trial.rst``
 8    f324a56     cpe_combiner    cts          -3.0       -6.1    -9.0      n/a       n/a    53.2%            ``cts_trial.rst``
+9    e98a5b5     cpe_combiner    sign-off     -12.0      -239    met       0         n/a    n/a              ``partition_signoff.rst``
+10   4efa82f     cpe_lane        sign-off     +68.2      0       +2.8      0         0      54.7%            ``partition_signoff.rst``
+11   fb21517     cpe_lane        sign-off     +82.4      0       +6.8      0         0      54.8%            ``partition_signoff.rst``
+12   fb21517     cpe_combiner    sign-off     +37.3      0       +7.5      0         0      57.5%            ``partition_signoff.rst``
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
