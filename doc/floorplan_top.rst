@@ -192,41 +192,56 @@ the 9.98 um gap straight and keep the combiner's order
 6 Channel cuts
 ==============
 
-The wires crossing each channel cut are counted against the cut's tracks in
-the following table. The counts were taken on the previous outline, with
-the lane at 81.0 x 132.3 um and the die at 457.2 x 304.8 um, and have not
-been taken again on the present one, where the row channel is shorter and
-the links of ``u_lane0`` reach the combiner across a 10 um column channel. A wire is counted where the bounding box of its net's
-placed pins straddles the cut line and overlaps the channel. The counts come
-from the placed layout and include the top's own nets, such as queue outputs
-that run to a port slice near its lane. Tracks are those of the signal layers
-that run along the channel, less the top's power straps, with 75% usable (the
-global router's layer adjustment of 0.25). M2 also runs east and west, with
-166 usable tracks in a 10.1 um channel, but it is shared with the pins of the
-top's cells in the channels and is left out of the use figure.
+The wires across each channel are checked at the cuts of the table below.
+A cut is a line across a channel, placed from the partitions' placed
+outlines, so the cuts move with the outline. Cuts in the row and south
+channels stand on the mid-lines of the column channels above or below them,
+except S0, which stands under the middle of ``u_lane1``. Cuts in the column
+channels stand at the middle of the height that the two partitions share,
+and E1 stands on the mid-line of the egress gap. Both rows start at the
+strip, so R1 and R2 coincide on the present outline.
 
-===  =========================================  =====  ================  ======  ===
-Cut  Line                                       Wires  Tracks (layers)   Usable  Use
-===  =========================================  =====  ================  ======  ===
-R1   row channel, x = 190.7 um                  189    356 (M4, M6)      267     71%
-R2   row channel, x = 268.2 um                  105    356 (M4, M6)      267     39%
-R3   row channel under the notch, x = 359.2 um  104    354 (M4, M6)      265     39%
-S0   south channel, x = 222.7 um                120    357 (M4, M6)      267     45%
-S1   south channel, x = 268.2 um                138    357 (M4, M6)      267     52%
-S2   south channel, x = 359.2 um                78     357 (M4, M6)      267     29%
-U1   upper column channel, y = 194 um           1      738 (M3, M5, M7)  553     0%
-L1   lower column channel, y = 76 um, west      2      636 (M3, M5, M7)  477     0%
-L2   lower column channel, y = 76 um, east      0      636 (M3, M5, M7)  477     0%
-E1   egress gap, x = 298.8 um                   387    2900 (M4, M6)     2175    18%
-===  =========================================  =====  ================  ======  ===
+A wire is counted where the bounding box of its net's pin shapes straddles
+the cut line and overlaps the channel. Clock nets are counted and supply
+nets are not. The count is an upper bound, because many of these nets are
+routed through a column channel or the north band. Routed is the number of
+nets whose global route crosses the gcell edge nearest the cut line within
+the channel, and usable is the router's capacity there after its layer
+adjustment, the power straps and the blockages. Only layers that run along
+the channel are counted: M4 and M6 across the row and south channels and
+the egress gap, and M3, M5 and M7 across the column channels. M2 also runs
+east and west, but it carries the pins of the top's cells in the channels,
+so it is given apart and left out of the use figure. The channel-cut check
+(``flow/checks/run_channel_cuts.sh``) reads the top's database after global
+routing and fails on an overflow in any gcell on a cut.
 
-Cut R1, west of the combiner, is the busiest. It carries the group records
-(76 wires), the links of ``u_lane0`` (46) and the combiner's side of the
-link stations (36), events and test pins (9), and 22 of the top's own nets.
-It stands at 71% of the M4 and M6 tracks and must be confirmed by global
-routing. If it overflows, the remedies, in order, are to keep top cells out
-of the row channel west of the combiner, so that M2 (166 usable tracks) is
-free there, and to widen the row channel to its 12 um limit.
+The cuts on the present outline, from a global route of the placed top of
+commit dfbbfad before its clock tree, are given in the following table.
+
+===  ==============================  =====  ======================  ============  ===  ========
+Cut  Line                            Wires  Routed / usable         M2            Use  Overflow
+===  ==============================  =====  ======================  ============  ===  ========
+R1   row channel, x = 132.89 um      434    180 / 283 (M4, M6)      107 / 152     64%  0
+R2   row channel, x = 132.89 um      434    180 / 283 (M4, M6)      107 / 152     64%  0
+R3   under the notch, x = 248.77 um  218    157 / 268 (M4, M6)      58 / 142      59%  0
+S0   south channel, x = 74.95 um     141    172 / 255 (M4, M6)      100 / 146     67%  0
+S1   south channel, x = 132.89 um    117    61 / 270 (M4, M6)       40 / 155      23%  0
+S2   south channel, x = 248.77 um    56     19 / 270 (M4, M6)       32 / 166      7%   0
+U1   upper column, y = 163.91 um     73     206 / 428 (M3, M5, M7)  n/a           48%  0
+L1   lower column west, y = 61.05    91     144 / 448 (M3, M5, M7)  n/a           32%  0
+L2   lower column east, y = 61.05    56     71 / 478 (M3, M5, M7)   n/a           15%  0
+E1   egress gap, x = 239.01 um       648    296 / 2187 (M4, M6)     436 / 1040    14%  0
+===  ==============================  =====  ======================  ============  ===  ========
+
+No cut overflows there. S0 under ``u_lane1`` and R1 west of the combiner are
+the busiest, at about two thirds of their tracks. The first full run of the
+top (``runs/top_first_pass.rst``) added 1,052 write-stage flops, the tree and
+3,438 hold buffers, and its global route ended with 36 overflowing gcells.
+Its congestion reports during the iterations put nearly all the congested
+gcells between x = 80 and 140 um and y = 100 and 140 um, where R1 meets the
+column channels. If that persists, the remedies, in order, are to keep the
+top's cells out of the row channel west of the combiner, so that M2 is free
+there, and to widen that channel to its 12 um limit.
 
 7 Power grid
 ============
