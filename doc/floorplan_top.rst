@@ -129,14 +129,15 @@ Instance        Module            Origin (um)          Orientation  Size (um)
 ==============  ================  ===================  ===========  =============
 ``u_lane1``     ``cpe_lane``      (22.032, 10.560)     R0           105.84 x 100.98
 ``u_lane2``     ``cpe_lane``      (137.904, 10.560)    R0           105.84 x 100.98
-``u_lane3``     ``cpe_lane``      (253.776, 10.560)    MY           105.84 x 100.98
+``u_lane3``     ``cpe_lane``      (253.800, 10.560)    MY           105.84 x 100.98
 ``u_lane0``     ``cpe_lane``      (22.032, 122.064)    MX           105.84 x 100.98
 ``u_combiner``  ``cpe_combiner``  (137.904, 122.064)   R0           96.12 x 83.7
 ==============  ================  ===================  ===========  =============
 
 The flow derives these numbers from the partitions' LEF outlines each time it
 runs, by the rules of section 2, so a new partition outline moves the die
-with it.
+with it. ``u_lane3`` is derived at x = 253.776 um, and ``place_macro`` moves
+the mirrored copy 24 nm east so that its pins fall on their tracks.
 
 4 Channels
 ==========
