@@ -18,11 +18,13 @@ The block has three levels: `cpe_top`, four copies of the hardened
 
 ![Routed cpe_lane, with its six bitmap SRAMs in three columns](runs/img/cpe_lane_routed.png)
 
-The design is **not signed off**. Every level has been taken from RTL to
+The design is **not signed off**. Both partitions have been taken from RTL to
 routed database and GDS, and the sign-off command has run in full on each.
 `cpe_lane` gives SIGNOFF PASS. `cpe_combiner` meets setup and hold in both
 modes at every corner but misses its IR-drop share and the clock slew limit
-at three pins. `cpe_top` is routed with timing misses in its own clock tree.
+at three pins. `cpe_top` has its clock tree and global route, with timing misses in its
+own tree and 36 overflowing gcells; its detailed routing, GDS and sign-off
+are still to run.
 Every open item stands in `signoff/pending` and in `runs/`.
 
 The RTL is frozen at commit 0343c03 (the last RTL change, the lane queues'
@@ -59,7 +61,13 @@ The partitions' figures are from the sign-off runs of
 | RTL line and branch coverage | at least 90% | 100%, 99.5% (lane sign-off) | fb21517, `signoff --only coverage` |
 | Mutants caught, combiner, all and control | 85%, 70% | 90% (27 of 30), 100% (20 of 20) | 173e636, `signoff --only mutants` |
 | Scan chains flushed, lane and combiner | every chain | 2 of 2, 2 of 2 | fb21517, `tests/scan/run_scan_flush.sh` |
-| Channels between partitions | at most 12 um | 9.98 to 10.56 um | dfbbfad, `flow/scripts/check_channels.py` |
+| Channels between partitions | at most 12 um | 9.98 to 10.56 um | 997a240, `flow/scripts/check_channels.py` |
+| Top setup / hold WNS after its tree, func | 0 ps or more | -101.2 / -91.6 ps (placement parasitics) | 997a240, `runs/top_first_pass.rst` |
+| Top global route overflow | none | 36 gcells | 997a240, `runs/top_first_pass.rst` |
+| Scan chains flushed, top with partitions | 12 chains | 12 of 12, 15,654 flops (top netlist after its tree) | 997a240, `tests/scan/run_scan_flush.sh` |
+| SLVT share, top | at most 35% | 4.2% (after its tree) | 997a240, `flow/checks/usage.py` |
+| Placed cells, whole block | about 115,000 | 104,586 (top 38,941 after its tree, 4 x 10,381, 24,173) | 997a240, fb21517 |
+| Top sign-off, flat timing, IR split | SIGNOFF PASS, met, 3% | not run yet (top not routed) | |
 
 ## Building and testing
 
