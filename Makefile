@@ -14,7 +14,7 @@ export NUM_CORES
 results = build/$(1)/results/asap7/$(1)/base
 
 .PHONY: all ci check model vectors vectors-check bench early xcheck credit-loop \
-        floorplan-check synth place finish signoff own-checks bump-sources clean
+        floorplan-check synth place finish signoff own-checks own-negative bump-sources clean
 
 all: place
 
@@ -135,6 +135,13 @@ signoff: finish
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# Each own check seen to fail on a bad input
+own-negative:
+	tests/scan/check_scan_negative.sh
+	tests/check_own_negative.sh
+	$(PYTHON) flow/scripts/check_channels.py --self-test
+	tests/check_floorplan_negative.sh $(call results,cpe_lane)/3_place.odb
 
 # Feed points under the assumed bumps (top floorplan, section 8), written
 # into the top's sign-off configuration from its M9 straps
