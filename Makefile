@@ -14,7 +14,7 @@ export NUM_CORES
 results = build/$(1)/results/asap7/$(1)/base
 
 .PHONY: all ci check model vectors vectors-check bench early xcheck credit-loop \
-        floorplan-check synth place finish signoff own-checks own-negative bump-sources clean
+        floorplan-check synth place finish signoff own-checks own-negative bump-sources handoff clean
 
 all: place
 
@@ -135,6 +135,20 @@ signoff: finish
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# Hand-off views of every level in build/handoff: GDS, netlist, SPEF and
+# SDC of each level, and the partitions' LEF and Liberty views
+HANDOFF := build/handoff
+
+handoff: finish views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  for kind in gds v spef sdc; do \
+	    cp $(call results,$$level)/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; \
+	  done; \
+	done
+	cp build/views/*.lef build/views/*.lib $(HANDOFF)/
 
 # Each own check seen to fail on a bad input
 own-negative:
