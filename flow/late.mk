@@ -38,6 +38,12 @@ export PRE_FINAL_REPORT_TCL = $(LATE_SCRIPTS)/finish_layer_rc.tcl
 # top's global route ended with 36 overflowing gcells after 60 iterations
 # (GRT-0116). The top's route goes on to detailed routing, which resolves
 # them or reports them as violations.
+#
+# The repair after the top's global route then added 1,347 buffers, and the
+# incremental route that follows it stopped at GRT-0232. The top skips that
+# repair until its channels are relieved, so its timing after routing is
+# that of the tree's repair.
 ifeq ($(DESIGN_NAME),cpe_top)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
 endif
