@@ -67,8 +67,13 @@ Scan flush, top tree netlist        12 of 12 chains, 15,654 flops, PASS
 ==================================  ==========================================
 
 The first full run stopped in the tree's repair at RSZ-0060 and the second
-at GRT-0116. The global route now may end with overflow, and detailed
-routing is to resolve or report it. The scan flush ran on the netlist of
+at GRT-0116. The third, allowed to end its global route with overflow,
+repaired slew and capacitance with 1,347 buffers and then stopped in the
+incremental route at GRT-0232 (congestion too high, with a hint to lower
+the layer adjustment from 25% to 22%). The fourth skips the repair after
+global routing, so the top's timing after routing is that of the tree's
+repair, and goes on to detailed routing, which is to resolve the overflow
+or report it. The scan flush ran on the netlist of
 the top after its tree, linked with both partitions' final netlists, in
 Verilator, since the top's final netlist did not exist yet.
 
