@@ -36,8 +36,9 @@ export PRE_FINAL_REPORT_TCL = $(LATE_SCRIPTS)/finish_layer_rc.tcl
 
 # At the corner of the row and column channels west of the combiner the
 # top's global route ended with 36 overflowing gcells after 60 iterations
-# (GRT-0116). The top's route goes on to detailed routing, which resolves
-# them or reports them as violations.
+# (GRT-0116). The top's main global route is allowed to end so, though the
+# flow's incremental route after power recovery still stops on the same
+# overflow until the channels are relieved.
 #
 # The repair after the top's global route then added 1,347 buffers, and the
 # incremental route that follows it stopped at GRT-0232. The top skips that

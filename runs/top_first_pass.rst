@@ -49,9 +49,9 @@ of 20% of the instances (RSZ-0060) and now may add 60%.
 3 Results so far
 ================
 
-The results of the full run are given in the following table. The sign-off command has not run on the
-top yet, because the run had not reached its final stage at the time of
-this record.
+The results of the full runs are given in the following table. The
+sign-off command has not run on the top, because no run reached the final
+stage.
 
 ==================================  ==========================================
 Figure                              Value
@@ -70,15 +70,24 @@ The first full run stopped in the tree's repair at RSZ-0060 and the second
 at GRT-0116. The third, allowed to end its global route with overflow,
 repaired slew and capacitance with 1,347 buffers and then stopped in the
 incremental route at GRT-0232 (congestion too high, with a hint to lower
-the layer adjustment from 25% to 22%). The fourth skips the repair after
-global routing, so the top's timing after routing is that of the tree's
-repair, and goes on to detailed routing, which is to resolve the overflow
-or report it. The scan flush ran on the netlist of
+the layer adjustment from 25% to 22%). The fourth skipped the repair after
+global routing. Its global route again ended with overflow after 18 min 40 s
+of iterations, and the flow's incremental route around the power recovery
+step, which follows every global route and does not take the overflow
+allowance, stopped at GRT-0116. The top therefore ends this pass at its
+global route, without detailed routing, GDS or a sign-off run. Each global
+route of the top takes about 20 minutes of single-threaded iterations. The scan flush ran on the netlist of
 the top after its tree, linked with both partitions' final netlists, in
 Verilator, since the top's final netlist did not exist yet.
 
 4 What follows
 ==============
+
+- The channels must carry the top's cells and wires without overflow
+  before the top can be routed. The remedies, in order, are to keep the
+  top's cells (hold buffers and the queues' write stage among them) out of
+  the row channel west of the combiner, to widen that channel to its 12 um
+  limit, and to lower the hold buffer count by a better tree, as below.
 
 - The ingress skid gate's enable, like the queue gates' before it, comes from
   a long path through the parser and misses setup once the tree is built. It
@@ -88,5 +97,6 @@ Verilator, since the top's final netlist did not exist yet.
   the channels (a trunk per channel, with the sinks of each channel on its
   own branch) rather than more hold buffers.
 - Flat timing, the clock arrival at the partition pins, the channel-cut
-  congestion, the IR split and the top's full sign-off run on the routed
-  top once it exists.
+  check on the top's own global route, the IR split and the top's full
+  sign-off run on the routed top once it exists. None of them has run on
+  the top.

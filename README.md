@@ -22,9 +22,11 @@ The design is **not signed off**. Both partitions have been taken from RTL to
 routed database and GDS, and the sign-off command has run in full on each.
 `cpe_lane` gives SIGNOFF PASS. `cpe_combiner` meets setup and hold in both
 modes at every corner but misses its IR-drop share and the clock slew limit
-at three pins. `cpe_top` has its clock tree and global route, with timing misses in its
-own tree and 36 overflowing gcells; its detailed routing, GDS and sign-off
-are still to run.
+at three pins. `cpe_top` has its clock tree and a global route with 36 overflowing
+gcells at the corner of its channels west of the combiner, where the flow
+stops (GRT-0116). It has timing misses in its own tree, and its detailed
+routing, GDS, flat timing and sign-off are still to run
+(`runs/top_first_pass.rst`).
 Every open item stands in `signoff/pending` and in `runs/`.
 
 The RTL is frozen at commit 0343c03 (the last RTL change, the lane queues'
@@ -67,7 +69,7 @@ The partitions' figures are from the sign-off runs of
 | Scan chains flushed, top with partitions | 12 chains | 12 of 12, 15,654 flops (top netlist after its tree) | 997a240, `tests/scan/run_scan_flush.sh` |
 | SLVT share, top | at most 35% | 4.2% (after its tree) | 997a240, `flow/checks/usage.py` |
 | Placed cells, whole block | about 115,000 | 104,586 (top 38,941 after its tree, 4 x 10,381, 24,173) | 997a240, fb21517 |
-| Top sign-off, flat timing, IR split | SIGNOFF PASS, met, 3% | not run yet (top not routed) | |
+| Top sign-off, flat timing, IR split | SIGNOFF PASS, met, 3% | not run (the top stops at its global route) | 28f5442, `runs/top_first_pass.rst` |
 
 ## Building and testing
 
