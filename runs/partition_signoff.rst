@@ -113,12 +113,26 @@ and this from round 2's::
             fail drop/VSS: 0.88514 % (at most 0.8), 6.2 mV at clkbuf_leaf_55_clk_core_regs (10.098, 70.74)
     SIGNOFF PASS cpe_lane: 27 passed
 
-4 What follows
+4 Combiner trial
+================
+
+A trial of the combiner with the core's M5 straps at 2.7 um pitch in place
+of 5.4 um, and the tree's clusters at 10 sinks within 20 um, was built in a
+scratch folder from the flow of fb21517 with those two settings given on
+make's command line, and judged by ``signoff run --only
+ir,clocks,slack,electrical,drc``. Its static drop fell to 0.42% (2.9 mV),
+within the 0.8% share, and slack, electrical checks and DRC passed
+(setup +24.7 ps, hold +4.9 ps). The clock slew still failed at two pins,
+67.8 ps at TT, so the smaller clusters do not cure it. These settings are
+not committed yet.
+
+5 What follows
 ==============
 
-- Combiner: M5 at half the core pitch near the register files, or over the
-  whole core, for the drop; smaller clusters under the gated branches for the
-  clock slew; and a balance of the gated branches, as the top now does,
+- Combiner: M5 at half the core pitch (section 4) for the drop; the clock
+  pins over the slew limit lie under clock gates and need the gates' own
+  branches looked at, since smaller clusters did not help; and a balance of
+  the gated branches, as the top now does,
   which should also return most of the 4,072 hold buffers and bring the
   utilization back towards 52%.
 - The mutation survivors need better tests. The design is not changed for
