@@ -31,7 +31,7 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 11   fb21517     cpe_lane        sign-off     +82.4      0       +6.8      0         0      54.8%            ``partition_signoff.rst``
 12   fb21517     cpe_combiner    sign-off     +37.3      0       +7.5      0         0      57.5%            ``partition_signoff.rst``
 13   0343c03     cpe_top         cts          -24.6      n/a     -63.6     n/a       n/a    n/a              ``top_first_pass.rst`` 2
-14   63766bb     cpe_top         cts          -16.2      n/a     -65.2     n/a       n/a    n/a              ``top_first_pass.rst`` 2
+14   ba8e105     cpe_top         cts          -16.2      n/a     -65.2     n/a       n/a    n/a              ``top_first_pass.rst`` 2
 15   997a240     cpe_top         cts          -101.2     n/a     -91.6     n/a       n/a    77.5%            ``top_first_pass.rst`` 3
 16   28f5442     cpe_top         global rte   n/a        n/a     n/a       36        n/a    n/a              ``top_first_pass.rst`` 3
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
