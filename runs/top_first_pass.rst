@@ -80,6 +80,34 @@ route of the top takes about 20 minutes of single-threaded iterations. The scan 
 the top after its tree, linked with both partitions' final netlists, in
 Verilator, since the top's final netlist did not exist yet.
 
+The flat timing script (``flow/checks/run_flat_timing.sh``) ran on the
+top's netlist after its tree, with placement-estimated parasitics for the
+top (written by ``estimate_parasitics -placement -spef_file``) and the
+partitions' final netlists and extracted SPEF, each copy read by path.
+The top's figures are therefore estimates. The summary reads::
+
+    func slow    setup  spef    0  104666    -101.2     -1709.2       74
+    func fast    hold   spef    0  104666     -91.6     -6806.6      337
+    shift slow   setup  spef    0  104666    5081.5         0.0        0
+    shift fast   hold   spef    0  104666     -91.6     -6848.2      339
+
+The worst paths that cross each partition's boundary, in each placed
+context, are given in the following table (slack in ps, func mode, setup
+at SS and hold at FF). Every one is met, so the misses are the top's own.
+
+==============  ========  =========  =======  ========
+Partition       Setup in  Setup out  Hold in  Hold out
+==============  ========  =========  =======  ========
+``u_lane0``     +130.9    +168.3     +100.9   +20.5
+``u_lane1``     +311.5    +303.7     +17.3    +23.8
+``u_lane2``     +212.2    +246.2     +23.7    +31.9
+``u_lane3``     +94.3     +38.3      +20.9    +30.1
+``u_combiner``  +39.8     +107.0     +7.1     +31.7
+==============  ========  =========  =======  ========
+
+In shift mode the boundary setup slacks are 5.2 to 5.8 ns and the hold
+slacks those of func mode.
+
 4 What follows
 ==============
 
@@ -96,7 +124,7 @@ Verilator, since the top's final netlist did not exist yet.
 - The register tree's spread of about 130 ps at FF needs a tree built along
   the channels (a trunk per channel, with the sinks of each channel on its
   own branch) rather than more hold buffers.
-- Flat timing, the clock arrival at the partition pins, the channel-cut
-  check on the top's own global route, the IR split and the top's full
-  sign-off run on the routed top once it exists. None of them has run on
-  the top.
+- Flat timing with the top's extracted SPEF, the clock arrival at the
+  partition pins, the channel-cut check on the top's own global route, the
+  IR split and the top's full sign-off run on the routed top once it
+  exists. Of these only the flat timing has run, on the estimate above.

@@ -69,7 +69,9 @@ The partitions' figures are from the sign-off runs of
 | Scan chains flushed, top with partitions | 12 chains | 12 of 12, 15,654 flops (top netlist after its tree) | 997a240, `tests/scan/run_scan_flush.sh` |
 | SLVT share, top | at most 35% | 4.2% (after its tree) | 997a240, `flow/checks/usage.py` |
 | Placed cells, whole block | about 115,000 | 104,586 (top 38,941 after its tree, 4 x 10,381, 24,173) | 997a240, fb21517 |
-| Top sign-off, flat timing, IR split | SIGNOFF PASS, met, 3% | not run (the top stops at its global route) | 28f5442, `runs/top_first_pass.rst` |
+| Flat timing, paths across each partition boundary | met | met in all five contexts, worst +7.1 ps hold (top parasitics estimated) | 997a240, `runs/top_first_pass.rst` |
+| Flat timing, whole block, func | met | -101.2 ps setup, -91.6 ps hold, in the top (estimated) | 997a240, `runs/top_first_pass.rst` |
+| Top sign-off, IR split | SIGNOFF PASS, 3% | not run (the top stops at its global route) | 28f5442, `runs/top_first_pass.rst` |
 
 ## Building and testing
 
