@@ -73,7 +73,11 @@ module cpe_ingress_reg (
   assign accept    = in_valid & in_ready;
   assign advance   = out_ready | ~out_valid;
   assign out_load  = advance & (skid_valid | accept);
-  assign skid_load = accept & ~advance;
+  // The skid register takes every accepted beat while it is empty, which
+  // is whenever in_ready is high, and is read only once skid_valid is set.
+  // Its gate then needs no term of out_ready, whose path from the parser
+  // missed setup at the gate's enable by 101 ps after the top's tree.
+  assign skid_load = accept;
 
   always_comb begin
     skid_next = skid_valid;
