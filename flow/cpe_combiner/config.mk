@@ -27,6 +27,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/combiner_macros.tcl
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 1.08
 
+# The core's M5 straps at 5.4 um left 0.80% (VDD) and 0.89% (VSS) of drop
+# at a leaf clock buffer beside the westmost register file. At 2.7 um a
+# trial read 0.42%.
+export CORE_M5_PITCH = 2.7
+
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/combiner_pins.tcl
 export POST_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/egress_order.tcl
 

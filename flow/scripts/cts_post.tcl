@@ -29,7 +29,7 @@ proc clock_root {net} {
 # Macro clock pins
 # ----------------------------------------------------------------------------
 
-# Each pin joins the leaf net of the nearest flop on its own clock
+# Leaf nets of the flops, with the clock net above their buffers
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -40,9 +40,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A macro clock pin loads its net with 25 fF, as much as 40 flops, and a
+# leaf that carried both pins of a register file broke the clock slew limit
+# at its flops. Each macro therefore gets a leaf buffer of its own beside its
+# pins, of the leaf's own cell, driven from the net above the leaf of the
+# nearest flop, so that the macro is clocked with that leaf's flops.
+set macro_leaves {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  if {[dict exists $macro_leaves $inst_name]} {
+    $iterm connect [dict get $macro_leaves $inst_name]
+    continue
+  }
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best     NULL
   set distance 0
@@ -61,9 +72,40 @@ foreach entry $::macro_clock_pins {
   if {$best eq "NULL"} {
     utl::error FLW 971 "cts_post: no flop on $root near $inst_name/$pin_name"
   }
-  $iterm connect $best
-  utl::info FLW 972 "cts_post: $inst_name/$pin_name on [$best getName]"
+
+  set leaf_buffer NULL
+  foreach other [$best getITerms] {
+    if {[$other isOutputSignal]} {
+      set leaf_buffer [$other getInst]
+    }
+  }
+  if {$leaf_buffer eq "NULL" || [$leaf_buffer findITerm A] eq "NULL"} {
+    utl::error FLW 973 "cts_post: [$best getName] has no leaf buffer above $inst_name"
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set index  [dict size $macro_leaves]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_${index}"]
+  set net    [odb::dbNet_create $block "clknet_macro_${index}"]
+  $net setSigType CLOCK
+
+  # Beside the pin, outside the macro's halo, for legalization to settle
+  set box [$inst getBBox]
+  set units [$block getDbUnitsPerMicron]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 4 * $units}]
+  } else {
+    set x [expr {[$box xMax] + 2 * $units}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  dict set macro_leaves $inst_name $net
+  utl::info FLW 972 [format "cts_post: %s/%s on %s below %s, %.1f um from its nearest flop" \
+    $inst_name $pin_name [$net getName] [$parent getName] [expr {$distance / double($units)}]]
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Constraints and repair
