@@ -35,16 +35,12 @@ export PRE_FINAL_REPORT_TCL = $(LATE_SCRIPTS)/finish_layer_rc.tcl
 # ----------------------------------------------------------------------------
 
 # At the corner of the row and column channels west of the combiner the
-# top's global route ended with 36 overflowing gcells after 60 iterations
-# (GRT-0116). The top's main global route is allowed to end so, though the
-# flow's incremental route after power recovery still stops on the same
-# overflow until the channels are relieved.
-#
-# The repair after the top's global route then added 1,347 buffers, and the
-# incremental route that follows it stopped at GRT-0232. The top skips that
-# repair until its channels are relieved, so its timing after routing is
-# that of the tree's repair.
+# top's first global route ended with 36 overflowing gcells after 60
+# iterations (GRT-0116). The row channel west of the lanes' link pins is now
+# closed to cells, and the top's global route ends without overflow. Its main
+# global route keeps the allowance to end with overflow, so that the
+# congestion report of a failing route stays readable, while the flow's
+# incremental routes that follow still stop on any overflow.
 ifeq ($(DESIGN_NAME),cpe_top)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
 endif

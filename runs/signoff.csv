@@ -2,30 +2,30 @@ name,figure,value
 cpe_combiner,bench_four_lane_codes_per_cycle,4
 cpe_combiner,bench_lane_codes_per_cycle,5.96
 cpe_combiner,bench_lane_runs_per_cycle,0.99
-cpe_combiner,cell_area_um2,3229.79
+cpe_combiner,cell_area_um2,3222.66
 cpe_combiner,core_area_um2,7661.5
 cpe_combiner,die_area_um2,8045.24
 cpe_combiner,excepted_endpoints,0
 cpe_combiner,exceptions,4
-cpe_combiner,hold_slack_ns,0.007518
+cpe_combiner,hold_slack_ns,0.008609
 cpe_combiner,period_ns,0.9434
-cpe_combiner,power_mw,37.7343
-cpe_combiner,setup_slack_ns,0.037301
+cpe_combiner,power_mw,37.826
+cpe_combiner,setup_slack_ns,0.000391
 cpe_combiner,synth_cells,19205
 cpe_combiner,timed_endpoints,14716
-cpe_combiner,wire_length_um,141905
+cpe_combiner,wire_length_um,140661
 cpe_lane,bench_four_lane_codes_per_cycle,4
 cpe_lane,bench_lane_codes_per_cycle,5.96
 cpe_lane,bench_lane_runs_per_cycle,0.99
-cpe_lane,cell_area_um2,1352.53
+cpe_lane,cell_area_um2,1350.04
 cpe_lane,core_area_um2,10245.7
 cpe_lane,die_area_um2,10687.7
 cpe_lane,excepted_endpoints,0
 cpe_lane,exceptions,4
-cpe_lane,hold_slack_ns,0.006788
+cpe_lane,hold_slack_ns,0.001608
 cpe_lane,period_ns,0.9434
-cpe_lane,power_mw,36.0422
-cpe_lane,setup_slack_ns,0.082374
+cpe_lane,power_mw,36.1224
+cpe_lane,setup_slack_ns,0.079626
 cpe_lane,synth_cells,9514
 cpe_lane,timed_endpoints,6086
-cpe_lane,wire_length_um,65457.1
+cpe_lane,wire_length_um,64889.3

@@ -102,4 +102,7 @@ export POST_GLOBAL_PLACE_TCL         = $(TOP_SCRIPTS)/scan_stitch.tcl
 
 export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/channels_release.tcl
 
-export PLACE_DENSITY = 0.55
+# At 0.55 the flops behind each lane queue entry's clock gate spread over
+# up to 120 x 180 um, and the gated branches grew wires of 89 ps and 268 ps
+# of slew. At 0.70 a trial global placement halved that spread.
+export PLACE_DENSITY = 0.70

@@ -79,15 +79,19 @@ while {[llength $pending]} {
 # Partition clock pins
 # ----------------------------------------------------------------------------
 
-# Each pin joins the trunk net whose arrival, plus the partition's latency
-# and about 0.5 ps for each um of wire to the pin, is nearest the mean.
-# Nets more than 120 um away are taken only when no other is left.
+# Each partition's clock pin gets a buffer of the tree's own cell beside it,
+# whose input joins the trunk net that meets the mean of the top's flops
+# with the partition's latency, the buffer (about 18 ps) and 0.3 ps for
+# each um of buffered wire to it. A trial that hung the pins on trunk nets
+# up to 120 um away read 800 ps on those wires after global routing, since
+# they ran round the partitions, so nets within 60 um are preferred.
+set partition_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 foreach entry $::partition_clock_pins {
   lassign $entry inst_name root
   set inst    [$block findInst $inst_name]
   set iterm   [$inst findITerm clk_core]
   set latency [view_latency [[$inst getMaster] getName]]
-  set target  [expr {$top_mean - $latency}]
+  set target  [expr {$top_mean - $latency - 18.0}]
   lassign [$iterm getAvgXY] found pin_x pin_y
 
   set best NULL
@@ -95,7 +99,7 @@ foreach entry $::partition_clock_pins {
   foreach candidate $trunk {
     lassign $candidate net arrival x y
     set wire [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set here [expr {abs($arrival + 0.5 * $wire - $target) + ($wire > 120 ? 1000 : 0)}]
+    set here [expr {abs($arrival + 0.3 * $wire - $target) + ($wire > 60 ? 2 * ($wire - 60) : 0)}]
     if {$best eq "NULL" || $here < $cost} {
       set best $net
       set cost $here
@@ -106,10 +110,26 @@ foreach entry $::partition_clock_pins {
   if {$best eq "NULL"} {
     utl::error FLW 983 "cts_post: no trunk net for $inst_name"
   }
-  $iterm connect $best
-  utl::info FLW 984 [format "cts_post: %s/clk_core on %s (%.0f ps, %.0f um), latency %.0f ps, top flops %.0f ps" \
+
+  # Outside the partition's halo, in the channel that its pin faces
+  set box [$inst getBBox]
+  if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+    set buffer_y [expr {[$box yMin] - 3 * $dbu}]
+  } else {
+    set buffer_y [expr {[$box yMax] + 2 * $dbu}]
+  }
+  set buffer [odb::dbInst_create $block $partition_cell "clkbuf_partition_${inst_name}"]
+  set net    [odb::dbNet_create $block "clknet_partition_${inst_name}"]
+  $net setSigType CLOCK
+  $buffer setLocation $pin_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  utl::info FLW 984 [format "cts_post: %s/clk_core below %s (%.0f ps, %.0f um), latency %.0f ps, top flops %.0f ps" \
     $inst_name [$best getName] $best_arrival $best_wire $latency $top_mean]
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Clock gates
@@ -233,6 +253,14 @@ for {set round 0} {$round < 3} {incr round} {
 }
 global_connect
 utl::info FLW 986 "cts_post: $added delay buffers ahead of [llength $gates] clock gates"
+
+# Arrivals at the partitions' pins
+estimate_parasitics -placement
+foreach entry $::partition_clock_pins {
+  set name [lindex $entry 0]
+  utl::info FLW 988 [format "cts_post: %s/clk_core arrival %.0f ps" $name \
+    [get_property [get_pins $name/clk_core] arrival_max_rise]]
+}
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -127,6 +127,56 @@ foreach first $boxes {
   }
 }
 
+# The first full run's global route overflowed in 36 gcells at the row
+# channel's mouth on the strip, where lane queue flops that had spread into
+# the channel met the strip's cells. West of the lanes' link pins the row
+# channel carries only the links and is closed to cells.
+set lower [[$block findInst u_lane1] getBBox]
+set upper [[$block findInst u_lane0] getBBox]
+set link_west [$lower xMax]
+foreach name {u_lane0 u_lane1} {
+  set lane [$block findInst $name]
+  foreach iterm [$lane getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found && $y > [$lower yMax] - $units && $y < [$upper yMin] + $units} {
+      set link_west [expr {min($link_west, $x)}]
+    }
+  }
+}
+set mouth_west [$lower xMin]
+set mouth_east [expr {$link_west - 2 * $units}]
+
+# The rows are cut there, since taps placed under a blockage fail the
+# placement check
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [$upper yMin] || [$box yMax] <= [$lower yMax] ||
+      [$box xMin] >= $mouth_west || [$box xMax] <= $mouth_east} {
+    continue
+  }
+  set site       [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set row_name   [$row getName]
+  set row_orient [$row getOrient]
+  set row_end    [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($mouth_west - $row_x) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block $row_name $site $row_x $row_y $row_orient HORIZONTAL $west_sites $site_width
+  }
+  set east_x [expr {$row_x + (($mouth_east - $row_x + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {($row_end - $east_x) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block "${row_name}_east" $site $east_x $row_y $row_orient HORIZONTAL $east_sites $site_width
+  }
+}
+utl::info FLW 706 [format "Row channel closed to cells from x = %.2f to %.2f um" \
+  [expr {$mouth_west / double($units)}] [expr {$mouth_east / double($units)}]]
+
 # ============================================================================
 # Pins
 # ============================================================================
