@@ -13,6 +13,10 @@ export NUM_CORES
 
 results = build/$(1)/results/asap7/$(1)/base
 
+# A level whose final comes from an ECO names that variant in its
+# final_variant file
+final = build/$(1)/results/asap7/$(1)/$(or $(file <flow/$(1)/final_variant),base)
+
 .PHONY: all ci check model vectors vectors-check bench early xcheck credit-loop \
         floorplan-check synth place finish signoff own-checks own-negative bump-sources handoff clean
 
@@ -75,8 +79,13 @@ route-%: cts-%
 finish-%: route-%
 	flow/stage.sh $* finish
 
-# Partition views for the top, from each partition's routed database
-views-%: finish-%
+# A level's final database: the finished stage, and an ECO round on it for
+# a level that names one in its final_variant file
+final-%: finish-%
+	if [ -f flow/$*/final_variant ]; then flow/eco.sh $*; fi
+
+# Partition views for the top, from each partition's final database
+views-%: final-%
 	flow/write_views.sh $*
 
 views: $(addprefix views-,$(PARTITIONS))
@@ -123,7 +132,7 @@ ci:
 
 SIGNOFF_OUT := build/signoff
 
-finish: $(addprefix finish-,$(LEVELS))
+finish: $(addprefix final-,$(LEVELS))
 
 # The command's full run on each level, then the project's own checks of
 # what it does not measure. Every step runs, and the target fails at the
@@ -145,7 +154,7 @@ handoff: finish views
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  for kind in gds v spef sdc; do \
-	    cp $(call results,$$level)/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; \
+	    cp $(call final,$$level)/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; \
 	  done; \
 	done
 	cp build/views/*.lef build/views/*.lib $(HANDOFF)/
@@ -159,17 +168,17 @@ own-negative:
 
 # Feed points under the assumed bumps (top floorplan, section 8), written
 # into the top's sign-off configuration from its M9 straps
-bump-sources: finish-cpe_top
-	openroad -python -exit flow/top_scripts/bump_sources.py $(call results,cpe_top)/6_final.odb signoff/cpe_top.toml
+bump-sources: final-cpe_top
+	openroad -python -exit flow/top_scripts/bump_sources.py $(call final,cpe_top)/6_final.odb signoff/cpe_top.toml
 
 # Own checks of the routed levels, each run even when another fails
 own-checks:
 	@failed=""; \
 	for level in $(LEVELS); do \
-	  $(PYTHON) flow/checks/usage.py $$level $(call results,$$level)/6_final.odb || failed="$$failed usage:$$level"; \
+	  $(PYTHON) flow/checks/usage.py $$level $(call final,$$level)/6_final.odb || failed="$$failed usage:$$level"; \
 	  tests/scan/run_scan_flush.sh $$level || failed="$$failed scan:$$level"; \
 	done; \
-	$(PYTHON) flow/scripts/check_channels.py $(call results,cpe_top)/6_final.odb || failed="$$failed channels"; \
+	$(PYTHON) flow/scripts/check_channels.py $(call final,cpe_top)/6_final.odb || failed="$$failed channels"; \
 	flow/checks/run_channel_cuts.sh || failed="$$failed channel-cuts"; \
 	tests/run_credit_loop.sh || failed="$$failed credit-loop"; \
 	flow/checks/run_flat_timing.sh || failed="$$failed flat-timing"; \

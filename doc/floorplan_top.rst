@@ -301,3 +301,69 @@ The rectangular outline is kept as a fallback (``TOP_OUTLINE=rectangle``).
 There the notch is closed by a placement blockage, by routing obstructions on
 every metal and by rows cut back to its edge, and pdngen leaves it free. No
 stage has needed it.
+
+10 Clock structure
+==================
+
+Over a partition the top has only M7, which runs north and south, so a top
+clock net that crosses a partition from east to west is routed round it
+through the channels. The tree builder estimates every net as a straight
+Steiner tree, and the first top trees, built over the whole die, read 450 to
+1,200 ps at the flops after global routing against 410 ps estimated. The
+top's clock is therefore built from the floorplan in three levels.
+
+==========================  ==================================================
+Level                       Structure
+==========================  ==================================================
+Spine                       a chain of BUFx24 on the row channel's mid-line,
+                            from the ``clk_core`` pin on the west edge, one
+                            for each column of regional roots and partition
+                            pins, merged within 30 um
+Regional roots              one BUFx24 for each region of the table below,
+                            at the centroid of its sinks and joined to the
+                            nearest spine buffer by a straight wire, which
+                            runs north or south on M7 where it crosses a
+                            partition
+Regional trees              built by the tree builder from each root, inside
+                            its region's rectangle
+Partition pins              a BUFx24 beside each partition's ``clk_core``
+                            pin, on the nearest spine buffer
+==========================  ==================================================
+
+The regions are the rectangles between the partitions, given in the
+following table, each derived from the partitions' placed outlines. A sink
+outside every region, in a halo, joins the nearest one.
+
+=============  ==================================================================
+Region         Rectangle
+=============  ==================================================================
+``strip``      west of ``u_lane1``, the whole height
+``south_w``    under ``u_lane1`` and the lower west column channel
+``south_c``    under ``u_lane2`` and the lower east column channel
+``south_e``    under ``u_lane3`` to the east edge
+``col_l1``     between ``u_lane1`` and ``u_lane2``
+``col_l2``     between ``u_lane2`` and ``u_lane3``
+``east``       east of ``u_lane3``
+``row_w``      row channel west of ``u_combiner``
+``row_c``      row channel under ``u_combiner`` to ``u_lane3``
+``row_e``      row channel under the notch
+``col_u``      between ``u_lane0`` and ``u_combiner``
+``north_0``    north of ``u_lane0``
+``north_c``    north of ``u_combiner``
+``egress``     between ``u_combiner`` and the notch
+=============  ==================================================================
+
+The flops behind one lane queue entry's clock gate spread over several
+regions, so each region that holds some of them gets a copy of the gate on
+the same enable and test enable, placed at the centroid of those flops. The
+first placement of this structure gave 76 copies of the 19 gates, and the
+equivalence check proved every register's clock equal to the synthesized
+netlist's.
+
+After the trees are built, three balancing steps follow with placement
+parasitics, each by chains of BUFx2 delay buffers. Each clock gate is
+delayed until its flops' mean arrival meets that of its region's free
+flops, each regional root until its region's mean meets that of the latest
+region, and each partition buffer until the pin's arrival plus the
+partition's own latency from its slow view is within 12 ps of the mean of
+the top's flops.

@@ -76,6 +76,11 @@ inputs_of() {
       ls $s/finish_*.tcl 2>/dev/null || true
       if [ "$level" = cpe_top ]; then
         ls $t/finish_*.tcl 2>/dev/null || true
+        # The partitions' final layouts, which the top's GDS merges
+        for part in cpe_lane cpe_combiner; do
+          variant=$(cat flow/$part/final_variant 2>/dev/null || echo base)
+          ls build/$part/results/asap7/$part/$variant/6_final.gds 2>/dev/null || true
+        done
       fi
       ;;
   esac

@@ -17,7 +17,14 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 results=build/$level/results/asap7/$level/base
 odb=${2:-}
-# The latest stage that flow/stage.sh finished on the current inputs
+# The ECO's database where the level takes its final from an ECO, else the
+# latest stage that flow/stage.sh finished on the current inputs
+if [ -z "$odb" ] && [ -f "flow/$level/final_variant" ]; then
+  variant=$(cat "flow/$level/final_variant")
+  if [ -f "build/$level/stamps/$variant" ] && [ -f "build/$level/results/asap7/$level/$variant/6_final.odb" ]; then
+    odb=build/$level/results/asap7/$level/$variant/6_final.odb
+  fi
+fi
 if [ -z "$odb" ]; then
   for pair in finish:6_final route:5_route cts:4_cts place:3_place; do
     stage=${pair%%:*}

@@ -8,8 +8,8 @@ design = "designs/cpe_lane.json"
 
 [files]
 synth = "build/cpe_lane/results/asap7/cpe_lane/base/1_2_yosys.v"
-odb   = "build/cpe_lane/results/asap7/cpe_lane/base/6_final.odb"
-gds   = "build/cpe_lane/results/asap7/cpe_lane/base/6_final.gds"
+odb   = "build/cpe_lane/results/asap7/cpe_lane/eco/6_final.odb"
+gds   = "build/cpe_lane/results/asap7/cpe_lane/eco/6_final.gds"
 
 # Modes
 [[mode]]

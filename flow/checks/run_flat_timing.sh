@@ -18,7 +18,8 @@ use_spef=1
 
 declare -A netlist spef
 for level in $levels; do
-  results=$root/build/$level/results/asap7/$level/base
+  variant=$(cat "$root/flow/$level/final_variant" 2>/dev/null || echo base)
+  results=$root/build/$level/results/asap7/$level/$variant
   netlist[$level]=$results/6_final.v
   spef[$level]=$results/6_final.spef
 done

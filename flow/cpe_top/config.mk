@@ -38,7 +38,9 @@ PARTITION_FAST_LIBS := $(shell python3 $(TOP_SCRIPTS)/ideal_views.py $(IDEAL_VIE
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/cpe_lane.lef $(PARTITION_VIEWS)/cpe_combiner.lef
 
 # The partitions' layouts, merged into the top's GDS
-PARTITION_RESULTS = $(PROJECT)/build/$(1)/results/asap7/$(1)/base
+# A partition whose final comes from an ECO names that variant in its
+# final_variant file
+PARTITION_RESULTS = $(PROJECT)/build/$(1)/results/asap7/$(1)/$(or $(file <$(PROJECT)/flow/$(1)/final_variant),base)
 export ADDITIONAL_GDS = $(call PARTITION_RESULTS,cpe_lane)/6_final.gds \
                         $(call PARTITION_RESULTS,cpe_combiner)/6_final.gds
 export ADDITIONAL_LIBS += $(PARTITION_SLOW_LIBS)

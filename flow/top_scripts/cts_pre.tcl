@@ -1,27 +1,309 @@
 # ============================================================================
 # cts_pre.tcl
-# Clock wire model and partition clock pins before the tree
+# Top clock spine, regional roots and clock gate copies
 # ============================================================================
 
 # The platform models clock wires at 51 ohm/um, and the tree runs on M5
 set_wire_rc -clock -layer M5
 
-# Balanced against the partitions' insertion delay, the tree builder padded
-# the whole register tree by up to 170 ps and left the clock-gated branches
-# early, which cost setup at the gates' enables and hold between branches.
-# The partitions' clock pins are taken off here, the tree is built for the
-# top's own sinks, and each partition is hung afterwards on the trunk net
-# whose arrival plus the partition's own latency meets the top's flops.
-set ::partition_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+# Hooks are sourced inside a procedure, so what the procedures below share
+# is global
+set ::block [ord::get_db_block]
+set ::dbu   [$::block getDbUnitsPerMicron]
+set block   $::block
+set dbu     $::dbu
+set tree_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+
+# Over a partition the top has only M7, which runs north and south, so a
+# clock net that the tree builder draws across a partition from east to
+# west is routed round it. After global routing the first trees read 450
+# to 1,200 ps at the flops against 410 ps estimated. The top's clock is
+# therefore a spine of buffers along the row channel, each region between
+# the partitions gets a root of its own, joined to the spine in a straight
+# line, and the tree builder works only inside the regions.
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+foreach name {u_lane0 u_lane1 u_lane2 u_lane3 u_combiner} {
+  set box [[$block findInst $name] getBBox]
+  set part($name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lassign $part(u_lane0)    l0x0 l0y0 l0x1 l0y1
+lassign $part(u_lane1)    l1x0 l1y0 l1x1 l1y1
+lassign $part(u_lane2)    l2x0 l2y0 l2x1 l2y1
+lassign $part(u_lane3)    l3x0 l3y0 l3x1 l3y1
+lassign $part(u_combiner) cx0  cy0  cx1  cy1
+set core [$block getCoreArea]
+set kx0 [$core xMin]
+set ky0 [$core yMin]
+set kx1 [$core xMax]
+set ky1 [$core yMax]
+
+# Each region is a rectangle that no partition crosses
+set ::regions [dict create \
+  strip   [list $kx0  $ky0  $l1x0 $ky1 ] \
+  south_w [list $l1x0 $ky0  $l2x0 $l1y0] \
+  south_c [list $l2x0 $ky0  $l3x0 $l1y0] \
+  south_e [list $l3x0 $ky0  $kx1  $l1y0] \
+  col_l1  [list $l1x1 $l1y0 $l2x0 $l1y1] \
+  col_l2  [list $l2x1 $l2y0 $l3x0 $l2y1] \
+  east    [list $l3x1 $l3y0 $kx1  $l3y1] \
+  row_w   [list $l1x0 $l1y1 $cx0  $l0y0] \
+  row_c   [list $cx0  $l1y1 $l3x0 $cy0 ] \
+  row_e   [list $l3x0 $l1y1 $kx1  $cy0 ] \
+  col_u   [list $l0x1 $l0y0 $cx0  $ky1 ] \
+  north_0 [list $l0x0 $l0y1 $l0x1 $ky1 ] \
+  north_c [list $cx0  $cy1  $cx1  $ky1 ] \
+  egress  [list $cx1  $cy0  $kx1  $ky1 ]]
+
+proc region_of {x y} {
+  set best ""
+  set best_distance 0
+  dict for {name box} $::regions {
+    lassign $box x0 y0 x1 y1
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    set distance [expr {$dx + $dy}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
   }
-  set iterm [$inst findITerm clk_core]
+  return $best
+}
+
+proc clamp_into {name x y} {
+  lassign [dict get $::regions $name] x0 y0 x1 y1
+  set margin [expr {2 * $::dbu}]
+  set x [expr {max($x0 + $margin, min($x1 - $margin, $x))}]
+  set y [expr {max($y0 + $margin, min($y1 - $margin, $y))}]
+  return [list $x $y]
+}
+
+proc new_buffer {master name x y input output} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# The partitions' pins are taken off the net here and hung on the spine
+set root_net [[$block findBTerm clk_core] getNet]
+
+# Placement may have buffered the port's long wire: the root is the net
+# after such a buffer
+while {1} {
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    break
+  }
+  set root_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
+
+set ::partition_clock_pins {}
+foreach name {u_lane0 u_lane1 u_lane2 u_lane3 u_combiner} {
+  set iterm [[$block findInst $name] findITerm clk_core]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     continue
   }
-  lappend ::partition_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
+  lappend ::partition_clock_pins [list $name [[$iterm getNet] getName]]
   $iterm disconnect
 }
-utl::info FLW 981 "cts_pre: [llength $::partition_clock_pins] partition clock pins held off the tree"
+
+# ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+
+# The flops behind one lane queue entry's gate spread over several regions.
+# Each region that holds some of them gets its own copy of the gate, on the
+# same enable and test enable, beside those flops.
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  if {[[$gate findITerm CLK] getNet] ne $root_net} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend groups [region_of $x $y] [list $iterm $x $y]
+    }
+  }
+  set largest ""
+  dict for {name members} $groups {
+    if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} {
+      set largest $name
+    }
+  }
+  dict for {name members} $groups {
+    set sx 0
+    set sy 0
+    foreach member $members {
+      set sx [expr {$sx + [lindex $member 1]}]
+      set sy [expr {$sy + [lindex $member 2]}]
+    }
+    lassign [clamp_into $name [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]] x y
+    if {$name eq $largest} {
+      $gate setLocation [expr {int($x)}] [expr {int($y)}]
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_${name}"]
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect $root_net
+    set net [new_clock_net "[$gated_net getName]_${name}"]
+    [$copy findITerm GCLK] connect $net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr copies
+  }
+}
+utl::info FLW 962 "cts_pre: $copies clock gate copies"
+
+# ----------------------------------------------------------------------------
+# Regional roots
+# ----------------------------------------------------------------------------
+
+# Every sink on the root net joins its region's root, a buffer at the
+# centroid of the region's sinks
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend sinks [region_of $x $y] [list $iterm $x $y]
+  }
+}
+set ::region_roots {}
+set ::clock_nets {}
+dict for {name members} $sinks {
+  set sx 0
+  set sy 0
+  foreach member $members {
+    set sx [expr {$sx + [lindex $member 1]}]
+    set sy [expr {$sy + [lindex $member 2]}]
+  }
+  lassign [clamp_into $name [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]] x y
+  set net [new_clock_net "clknet_region_${name}"]
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set ::region_roots $name [list $x $y $net]
+  lappend ::clock_nets [$net getName]
+}
+
+# ----------------------------------------------------------------------------
+# Spine
+# ----------------------------------------------------------------------------
+
+# One spine buffer on the row channel's mid-line for each column of roots
+# and partition pins, merged within 30 um, chained from the clock port
+set spine_y [expr {($l1y1 + $l0y0) / 2}]
+set columns {}
+dict for {name root} $::region_roots {
+  lappend columns [lindex $root 0]
+}
+foreach entry $::partition_clock_pins {
+  lassign [[[$block findInst [lindex $entry 0]] findITerm clk_core] getAvgXY] found x y
+  lappend columns $x
+}
+set spine_x {}
+foreach x [lsort -integer $columns] {
+  if {[llength $spine_x] && $x - [lindex $spine_x end] < 30 * $dbu} {
+    continue
+  }
+  lappend spine_x $x
+}
+
+set input $root_net
+set ::spine {}
+set index 0
+foreach x $spine_x {
+  set net [new_clock_net "clknet_spine_${index}"]
+  new_buffer $tree_cell "clkbuf_spine_${index}" $x $spine_y $input $net
+  lappend ::spine [list $x $net]
+  set input $net
+  incr index
+}
+
+proc spine_net_near {x} {
+  set best ""
+  set best_distance 0
+  foreach node $::spine {
+    set distance [expr {abs([lindex $node 0] - $x)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $node 1]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+dict for {name root} $::region_roots {
+  lassign $root x y net
+  new_buffer $tree_cell "clkbuf_region_${name}" $x $y [spine_net_near $x] $net
+}
+
+# Partition pins on a buffer of their own beside the pin, outside the halo
+foreach entry $::partition_clock_pins {
+  set inst  [$block findInst [lindex $entry 0]]
+  set iterm [$inst findITerm clk_core]
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - 3 * $dbu}]
+  } else {
+    set y [expr {[$box yMax] + 2 * $dbu}]
+  }
+  set net [new_clock_net "clknet_partition_[$inst getName]"]
+  new_buffer $tree_cell "clkbuf_partition_[$inst getName]" $x $y [spine_net_near $x] $net
+  $iterm connect $net
+}
+global_connect
+utl::info FLW 963 "cts_pre: [llength $::spine] spine buffers, [dict size $::region_roots] regional roots"
+
+# ----------------------------------------------------------------------------
+# Nets for the tree builder
+# ----------------------------------------------------------------------------
+
+# The tree builder is given the regional nets and every gated net, so that
+# the spine is left as placed
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    lappend ::clock_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+}
+set reg_net [[$block findBTerm clk_reg] getNet]
+lappend ::clock_nets [$reg_net getName]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $::clock_nets { }]}"
+utl::info FLW 964 "cts_pre: [llength $::clock_nets] nets for the tree builder"

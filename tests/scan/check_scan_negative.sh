@@ -9,7 +9,8 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/scan
 level=${1:-cpe_lane}
-netlist=${2:-$root/build/$level/results/asap7/$level/base/6_final.v}
+variant=$(cat "$root/flow/$level/final_variant" 2>/dev/null || echo base)
+netlist=${2:-$root/build/$level/results/asap7/$level/$variant/6_final.v}
 work=$root/build/work_scan/negative
 status=0
 

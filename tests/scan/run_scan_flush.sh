@@ -27,7 +27,9 @@ EOF
 }
 
 final_netlist() {
-  echo "$root/build/$1/results/asap7/$1/base/6_final.v"
+  local variant
+  variant=$(cat "$root/flow/$1/final_variant" 2>/dev/null || echo base)
+  echo "$root/build/$1/results/asap7/$1/$variant/6_final.v"
 }
 
 # ============================================================================
