@@ -216,33 +216,31 @@ so it is given apart and left out of the use figure. The channel-cut check
 (``flow/checks/run_channel_cuts.sh``) reads the top's database after global
 routing and fails on an overflow in any gcell on a cut.
 
-The cuts on the present outline, from a global route of the placed top of
-commit dfbbfad before its clock tree, are given in the following table.
+The cuts on the present outline, from the global route of the top's run 6
+(commit e76033d, after its tree and the route's own repair), are given in
+the following table.
 
-===  ==============================  =====  ======================  ============  ===  ========
-Cut  Line                            Wires  Routed / usable         M2            Use  Overflow
-===  ==============================  =====  ======================  ============  ===  ========
-R1   row channel, x = 132.89 um      434    180 / 283 (M4, M6)      107 / 152     64%  0
-R2   row channel, x = 132.89 um      434    180 / 283 (M4, M6)      107 / 152     64%  0
-R3   under the notch, x = 248.77 um  218    157 / 268 (M4, M6)      58 / 142      59%  0
-S0   south channel, x = 74.95 um     141    172 / 255 (M4, M6)      100 / 146     67%  0
-S1   south channel, x = 132.89 um    117    61 / 270 (M4, M6)       40 / 155      23%  0
-S2   south channel, x = 248.77 um    56     19 / 270 (M4, M6)       32 / 166      7%   0
-U1   upper column, y = 163.91 um     73     206 / 428 (M3, M5, M7)  n/a           48%  0
-L1   lower column west, y = 61.05    91     144 / 448 (M3, M5, M7)  n/a           32%  0
-L2   lower column east, y = 61.05    56     71 / 478 (M3, M5, M7)   n/a           15%  0
-E1   egress gap, x = 239.01 um       648    296 / 2187 (M4, M6)     436 / 1040    14%  0
-===  ==============================  =====  ======================  ============  ===  ========
+===  ==============================  =====  ===========================  ============  ===  ========
+Cut  Line                            Wires  Routed / usable              M2            Use  Overflow
+===  ==============================  =====  ===========================  ============  ===  ========
+R1   row channel, x = 132.89 um      332    156 / 280 (M4, M6)           87 / 142      56%  0
+R2   row channel, x = 132.89 um      332    156 / 280 (M4, M6)           87 / 142      56%  0
+R3   under the notch, x = 248.77 um  207    130 / 268 (M4, M6)           78 / 143      49%  0
+S0   south channel, x = 74.95 um     249    164 / 254 (M4, M6)           88 / 163      65%  0
+S1   south channel, x = 132.89 um    239    121 / 270 (M4, M6)           92 / 145      45%  0
+S2   south channel, x = 248.77 um    56     28 / 270 (M4, M6)            27 / 171      10%  0
+U1   upper column, y = 163.91 um     354    340 / 423 (M3, M5, M7)       n/a           80%  0
+L1   lower column west, y = 61.05    145    141 / 438 (M3, M5, M7)       n/a           32%  0
+L2   lower column east, y = 61.05    52     65 / 477 (M3, M5, M7)        n/a           14%  0
+E1   egress gap, x = 239.01 um       690    346 / 2166 (M4, M6)          337 / 1106    16%  0
+===  ==============================  =====  ===========================  ============  ===  ========
 
-No cut overflows there. S0 under ``u_lane1`` and R1 west of the combiner are
-the busiest, at about two thirds of their tracks. The first full run of the
-top (``runs/top_first_pass.rst``) added 1,052 write-stage flops, the tree and
-3,438 hold buffers, and its global route ended with 36 overflowing gcells.
-Its congestion reports during the iterations put nearly all the congested
-gcells between x = 80 and 140 um and y = 100 and 140 um, where R1 meets the
-column channels. If that persists, the remedies, in order, are to keep the
-top's cells out of the row channel west of the combiner, so that M2 is free
-there, and to widen that channel to its 12 um limit.
+No cut overflows. The upper column channel between ``u_lane0`` and
+``u_combiner`` is the busiest, at 80% of its tracks, and S0 under
+``u_lane1`` follows at 65%. The first full run of the top, with the row
+channel open to cells, ended its global route with 36 overflowing gcells at
+the row channel's mouth on the strip (``runs/top_first_pass.rst``), which is
+why the row channel west of the lanes' link pins now has no rows.
 
 7 Power grid
 ============

@@ -34,4 +34,10 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 14   ba8e105     cpe_top         cts          -16.2      n/a     -65.2     n/a       n/a    n/a              ``top_first_pass.rst`` 2
 15   997a240     cpe_top         cts          -101.2     n/a     -91.6     n/a       n/a    77.5%            ``top_first_pass.rst`` 3
 16   28f5442     cpe_top         global rte   n/a        n/a     n/a       36        n/a    n/a              ``top_first_pass.rst`` 3
+17   14a8448     cpe_combiner    sign-off     +0.4       0       +8.6      0         0      57.5%            ``second_pass.rst`` 1.1
+18   14a8448     cpe_lane        sign-off     +79.6      0       +1.6      0         0      54.8%            ``second_pass.rst`` 1.2
+19   e76033d     cpe_lane        ECO          +80.3      0       +12.7     0         0      54.8%            ``second_pass.rst`` 1.2
+20   30bcef3     cpe_top         global rte   -1,088.6   n/a     -694.6    0         n/a    n/a              ``second_pass.rst`` 2.2
+21   e76033d     cpe_top         cts          -18.0      n/a     -12.8     0         n/a    n/a              ``second_pass.rst`` 2.2
+22   e76033d     cpe_top         cts          -1.4       n/a     +12.8     0         n/a    n/a              ``second_pass.rst`` 2.3
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

@@ -1,0 +1,181 @@
+..
+   ===========================================================================
+   second_pass.rst
+   Run record of the partitions' re-runs and the top's second pass
+   ===========================================================================
+
+==============================================
+Run record: partition re-runs, top second pass
+==============================================
+
+1 Partitions
+============
+
+1.1 Combiner clock slew and drop
+--------------------------------
+
+The combiner's first sign-off failed on clock slew (63.4 ps at TT against
+60 ps) and on drop (0.80% VDD, 0.89% VSS against 0.8%). Both misses sat on
+leaves that carried a register file's two clock pins. Each pin loads its net
+with 25 fF (the fakeregfile's Liberty), as much as 40 flops, and the leaf
+buffer drove them with its own flops 30 um away. The clock stage now hangs
+each macro on a leaf buffer of its own beside its pins, driven from the net
+above the nearest flop's leaf, and the combiner's core M5 straps go from
+5.4 to 2.7 um. Both changes are in commit 14a8448.
+
+The lane takes the same clock change. Its flow re-ran from the floorplan,
+since the grid script changed, with the lane's own pitch left at 5.4 um.
+
+The sign-off figures before and after are given in the following table
+(``signoff run ... --record``, setup at SS and hold at FF in func mode).
+
+==========================  ================  ================  ================  ================
+Figure                      Combiner before   Combiner after    Lane before       Lane after ECO
+==========================  ================  ================  ================  ================
+Verdict                     FAIL              PASS              PASS              PASS
+Setup WNS (ps)              +37.3             +0.4              +82.4             +80.3
+Hold WNS (ps)               +7.5              +8.6              +6.8              +12.7
+Drop, worst rail            0.89%             0.39%             0.36%             0.44%
+Clock pin slew at TT (ps)   63.4              45.0              n/a               18.5
+Power (mW)                  37.7              37.8              36.0              36.1
+Utilization                 57.5%             57.5%             54.8%             54.8%
+Hold buffers of the tree    4,072             3,791             965               917
+==========================  ================  ================  ================  ================
+
+The combiner's setup margin fell from 37.3 to 0.4 ps. Its utilization stays
+5.5 points over the 52% target because of the hold buffers, which the
+utilization check lists as a miss.
+
+1.2 Lane slew and the ECO stage
+-------------------------------
+
+The lane's re-run failed sign-off's electrical check::
+
+    slew/func/SS fail 14 pins over; worst _15397_/B 0.3268 ns (at most 0.32)
+
+Net ``net1065``, driven by the placement repair buffer ``place1066``
+(BUFx10), has 103 loads and reached 327 ps of slew once routed. The flow's
+repair had met the target on placement and global route parasitics. The
+fix is an ECO round on the routed database, ``flow/eco.sh``, which re-reads
+the SPEF per corner, runs repair_design and the setup and hold repair with
+the flow's margins, legalizes only new and resized cells, reroutes the nets
+that changed and writes the variant ``eco``. It added 3 buffers for the
+slew and 60 hold buffers, and the lane then passed sign-off (commit
+e76033d). The lane names the variant in ``flow/cpe_lane/final_variant``,
+so its views, the top's GDS merge, the sign-off configuration and the own
+checks take the ECO's database.
+
+2 Top
+=====
+
+2.1 Congestion
+--------------
+
+The first pass's global route ended with 36 overflowing gcells, all at
+x = 22.8 um and y = 111 to 122 um, the row channel's mouth on the strip.
+The nets there were lane queue entries whose flops had spread into the
+channel, with their write bus from the parser in the strip. The row channel
+west of the lanes' link pins (x = 22.03 to 66.70 um) now has no rows, and
+the top places at a density of 0.70 in place of 0.55, which in a trial
+global placement halved the spread of each queue entry's flops. The global
+route of trial A then ended without overflow in 4 min 46 s.
+
+Closing the whole row channel west of the combiner (trial B) and placing
+the queues in region fences (trial F) were tried and dropped. In trial F
+the global placer diverged (GPL-0323) and left the queue flops outside
+their fence.
+
+2.2 Clock
+---------
+
+Trial A's figures after its tree were good (setup -8.0 ps, hold -60.6 ps,
+1,463 hold buffers), but after global routing its worst setup read
+-1,088.6 ps and hold -694.6 ps. The flops' clock arrivals, with global
+route parasitics at SS, are given in the following table, against 410 ps
+in the tree's own estimate.
+
+======================  =======  =======  =======  =======
+Sinks                   10th     50th     90th     Most
+======================  =======  =======  =======  =======
+Gated flops (5,045)     470      550      733      1,185
+Free flops (2,199)      434      532      603      1,048
+======================  =======  =======  =======  =======
+
+The clock pins of ``u_lane2`` and ``u_combiner`` read 983 and 884 ps, with
+2.4 and 2.1 ns of slew. The tree builder estimates each net as a Steiner
+tree, but over a partition the top has only M7, which runs north and
+south, so every net drawn across a partition from east to west was routed
+round it. A queue entry's gate drove flops in up to seven channels.
+
+The top's clock is now built along the channels (Fellah-CPE Top Floorplan,
+section 10): a spine of buffers on the row channel, a root for each region
+between the partitions, a copy of a clock gate for each region that holds
+some of its flops, the tree builder working only inside the regions, and
+delay chains that balance gates, regions and partition pins. On trial A's
+placement (trial A3) the tree's hold repair added 54 buffers, and after
+global routing the flops read as given in the following table.
+
+======================  =======  =======  =======  =======
+Trial                   10th     50th     90th     Most
+======================  =======  =======  =======  =======
+A, tree over the die    459      545      730      1,185
+A3, regional trees      460      524      600      635
+======================  =======  =======  =======  =======
+
+The partition pins read 307 to 426 ps with 17 to 18 ps of slew. The
+signoff equivalence check (``--only equiv`` on trial A3's database) proved
+all 7,300 registers' clocks and edges equal to the synthesized netlist with
+the 76 gate copies in place.
+
+2.3 Trials
+----------
+
+The top's trials and runs are given in the following table. Setup and hold
+are the flow's worst slacks after the tree's repair, with placement
+parasitics, unless marked.
+
+=====  =======  =============================================  =========  =========  ============  ========
+Trial  Commit   Change                                         Setup      Hold       Hold buffers  Overflow
+=====  =======  =============================================  =========  =========  ============  ========
+A      30bcef3  mouth closed, density 0.70, with fa1dce8's     -8.0       -60.6      1,463         0
+                partition clock hang
+B      30bcef3  row channel closed to the combiner, long       -51.4      -49.7      12,728        stopped
+                clock nets buffered ahead of the balance
+F      30bcef3  A with the queues in region fences             n/a        n/a        n/a           n/a
+5      30bcef3  A with a buffer at each partition pin          -50.6      -92.1      13,552        24
+A3     e76033d  A's placement, clock along the channels        -18.0      -12.8      54            0
+6      e76033d  full run, clock along the channels             -1.4       +12.8      8,977         0
+=====  =======  =============================================  =========  =========  ============  ========
+
+Trials A, B and F ran on the working tree before commit 30bcef3, which
+holds A's floorplan and density. Trial F stopped in global placement. Runs 5 and B were stopped once their
+tree's figures were read. Trial A3's global route used the placement's
+SDC, so its port paths were not judged.
+
+2.4 Run 6 after global routing
+------------------------------
+
+Run 6's global route ended without overflow, and the channel-cut check on
+its database passed on all ten cuts (Fellah-CPE Top Floorplan, section 6).
+The flow's repair after the global route added 1,519 buffers for slew and
+capacitance, 133 for setup and 159 for hold, and ended as given in the
+following table (global route parasitics, the flow's own figures).
+
+=========================  ================  ================
+Figure                     Setup             Hold
+=========================  ================  ================
+WNS (ps)                   -288.8            -165.3
+TNS (ps)                   -50,883           -4,009
+Violating endpoints        246               41
+=========================  ================  ================
+
+A separate global route of run 6's database after its tree, without the
+repair, showed the two causes. The flops' clock arrivals read 456, 528 and
+657 ps at the 10th, 50th and 90th percentiles, but six flops of the lane 0
+link station read 1,034 ps: their leaf net, 35 um long in the row channel
+below ``u_lane0``'s link pins, read 548 ps of wire delay and 1.65 ns of
+slew once routed. Its hold slack there was -586 ps. The worst setup path
+ran from ``u_combiner/grp_ready`` to the group records through nets that
+the placement estimate took as short and that read 465 to 648 ps a gate
+once routed, for -920 ps before the repair. Both are nets in or beside the
+row channel under the lanes' 100 link pins each.

@@ -41,22 +41,23 @@ partition origins are given in the top floorplan, section 3.
 ## Targets and measured results
 
 Each figure names the commit and the run record (in `runs/`) behind it.
-The partitions' figures are from the sign-off runs of
-`runs/partition_signoff.rst` (flow inputs of fb21517).
+The partitions' sign-off figures are from the runs of `runs/second_pass.rst`
+(commit 14a8448 for the combiner, the lane's ECO of e76033d), the rest from
+`runs/partition_signoff.rst` (flow inputs of fb21517) where so named.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Lane codes a cycle (one lane) | at least 3.9 | 5.96 | 173e636, bench `test=workload` |
 | Lane run headers a cycle | at least 0.95 | 0.99 | 173e636, bench `test=workload` |
 | Codes a cycle a lane, four lanes | 4 | 4.00 | 173e636, bench `test=workload` |
-| Lane setup / hold WNS, func, SS / FF | 0 ps or more | +82.4 / +6.8 ps | fb21517, `runs/partition_signoff.rst` |
-| Combiner setup / hold WNS, func, SS / FF | 0 ps or more | +37.3 / +7.5 ps | fb21517, `runs/partition_signoff.rst` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS | fb21517, `runs/partition_signoff.rst` |
-| Combiner sign-off | SIGNOFF PASS | FAIL: IR drop, clock slew | fb21517, `runs/partition_signoff.rst` |
-| Lane utilization (routed) | 54% | 54.8% | fb21517, `flow/checks/usage.py` |
-| Combiner utilization (routed) | 52% | 57.5% (51.3% placed) | fb21517, `flow/checks/usage.py` |
-| SLVT share, lane and combiner | at most 35% | 18.6%, 5.1% | fb21517, `flow/checks/usage.py` |
-| Static IR drop, lane / combiner | 0.8% each | 0.36% / 0.89% | fb21517, `runs/partition_signoff.rst` |
+| Lane setup / hold WNS, func, SS / FF | 0 ps or more | +80.3 / +12.7 ps | e76033d, `runs/second_pass.rst` 1.2 |
+| Combiner setup / hold WNS, func, SS / FF | 0 ps or more | +0.4 / +8.6 ps | 14a8448, `runs/second_pass.rst` 1.1 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (after its ECO) | e76033d, `runs/second_pass.rst` 1.2 |
+| Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS | 14a8448, `runs/second_pass.rst` 1.1 |
+| Lane utilization (routed) | 54% | 54.8% | e76033d, sign-off `utilisation_pct` |
+| Combiner utilization (routed) | 52% | 57.5% (51.3% placed), 3,791 hold buffers | 14a8448, sign-off `utilisation_pct` |
+| SLVT share, lane and combiner | at most 35% | 18.6%, 5.1% | e76033d, 14a8448, `flow/checks/usage.py` |
+| Static IR drop, lane / combiner | 0.8% each | 0.44% / 0.39% | e76033d, 14a8448, `runs/second_pass.rst` 1.1 |
 | Credit round trip | at most 8 cycles | 8 (5 on the top's nets, 3 in the lane) | 0343c03, `tests/run_credit_loop.sh` |
 | Lane cells (synthesis) | 21,000 planned | 9,514 | fb21517, `runs/partition_signoff.rst` |
 | Combiner cells (synthesis) | 20,000 planned | 19,205 | fb21517, `runs/partition_signoff.rst` |
@@ -64,8 +65,10 @@ The partitions' figures are from the sign-off runs of
 | Mutants caught, combiner, all and control | 85%, 70% | 90% (27 of 30), 100% (20 of 20) | 173e636, `signoff --only mutants` |
 | Scan chains flushed, lane and combiner | every chain | 2 of 2, 2 of 2 | fb21517, `tests/scan/run_scan_flush.sh` |
 | Channels between partitions | at most 12 um | 9.98 to 10.56 um | 997a240, `flow/scripts/check_channels.py` |
-| Top setup / hold WNS after its tree, func | 0 ps or more | -101.2 / -91.6 ps (placement parasitics) | 997a240, `runs/top_first_pass.rst` |
-| Top global route overflow | none | 36 gcells | 997a240, `runs/top_first_pass.rst` |
+| Channel cuts, top global route | no overflow | 0 on 10 cuts, busiest 80% (upper column) | e76033d run 6, `flow/checks/run_channel_cuts.sh` |
+| Top setup / hold WNS after its tree, func | 0 ps or more | -1.4 / +12.8 ps (placement parasitics), 8,977 hold buffers | e76033d run 6, `runs/second_pass.rst` 2.3 |
+| Top setup / hold WNS after global route | 0 ps or more | -288.8 / -165.3 ps (global route parasitics) | e76033d run 6, `runs/second_pass.rst` 2.3 |
+| Top global route overflow | none | 0 (36 gcells in the first pass) | e76033d run 6, `runs/second_pass.rst` 2.1 |
 | Scan chains flushed, top with partitions | 12 chains | 12 of 12, 15,654 flops (top netlist after its tree) | 997a240, `tests/scan/run_scan_flush.sh` |
 | SLVT share, top | at most 35% | 4.2% (after its tree) | 997a240, `flow/checks/usage.py` |
 | Placed cells, whole block | about 115,000 | 104,586 (top 38,941 after its tree, 4 x 10,381, 24,173) | 997a240, fb21517 |
