@@ -179,3 +179,72 @@ ran from ``u_combiner/grp_ready`` to the group records through nets that
 the placement estimate took as short and that read 465 to 648 ps a gate
 once routed, for -920 ps before the repair. Both are nets in or beside the
 row channel under the lanes' 100 link pins each.
+
+2.5 Run 6 to GDS
+----------------
+
+Run 6 (commit e76033d, with the final report's fix of efaa6dd) is the
+top's first routed database and GDS. The detailed route took 1 h 12 min on
+six threads and ended without violations after eight optimization passes.
+The stock final report first stopped on ODB-1111, because it deletes every
+obstruction before it writes the DEF and the L-shaped die's notch is held by
+reserved obstructions. Those are now released in the final report's hook.
+
+The figures of the routed top are given in the following table. The flow's
+slacks are from its final report with the extracted SPEF, the flat figures
+from ``flow/checks/run_flat_timing.sh`` with every level's final netlist and
+SPEF.
+
+======================================  ==========================================
+Figure                                  Value
+======================================  ==========================================
+Standard cells                          43,613 (37,202 without taps)
+Utilization of the L-shaped core        77.9% (64.7% of its bounding box)
+SLVT share                              7.2%
+Global route overflow                   0
+Detailed route violations               0
+Setup WNS / TNS, func, SS (flow)        -267.7 ps / -47,077 ps
+Hold WNS / TNS, FF (flow)               -91.1 ps / -1,920 ps
+Setup WNS / TNS, func, SS (flat)        -267.7 ps / -46,301 ps, 287 endpoints
+Hold WNS / TNS, FF (flat)               -99.2 ps / -1,997 ps, 47 endpoints
+Scan flush, final netlists              12 of 12 chains, 15,654 flops, PASS
+Channels                                15 sides, 9.98 to 10.56 um, no miss
+Clock pins of the partitions, spread    116.8 ps at FF against 30 ps, MISS
+======================================  ==========================================
+
+The worst flat paths across each partition's boundary are given in the
+following table (slack in ps, func mode, setup at SS and hold at FF, each
+copy with its own SPEF).
+
+==============  ========  =========  =======  ========
+Partition       Setup in  Setup out  Hold in  Hold out
+==============  ========  =========  =======  ========
+``u_lane0``     +79.9     -241.2     +46.3    -86.5
+``u_lane1``     +279.4    +24.6      +39.3    +18.7
+``u_lane2``     +199.4    +243.8     +35.1    +26.0
+``u_lane3``     +167.9    +88.2      +44.7    +54.9
+``u_combiner``  -256.3    -103.4     -21.2    +73.7
+==============  ========  =========  =======  ========
+
+In shift mode the boundary setup slacks are 5.2 to 5.8 ns and the hold
+slacks those of func mode. The misses at ``u_lane0``'s outputs end at the
+lane 0 link station in the row channel, whose leaf net is the one of
+section 2.4. The combiner's input setup miss runs from ``scan_in[9]`` on the
+south edge to the combiner's west edge, and its output miss is the group
+record path of section 2.4. The hold miss at the combiner's input runs
+from the ``egress_tready`` port. The clock arrival check reads ``u_lane3``
+96 ps after the top's flops at FF and ``u_lane0`` 15 ps before them.
+
+3 What follows
+==============
+
+- The row channel's leaf nets beside the lanes' link pins read far more
+  wire delay after routing than the tree builder estimated. Why that 35 um
+  net was routed so long has not been found yet.
+- The partitions' clock pins must be balanced with the routed parasitics,
+  by an ECO round on the top's database (``flow/eco.sh``) once the tree's
+  own misses are known: ``u_lane3`` is late by 96 ps at FF.
+- The nets that the placement estimate takes as short and that run round a
+  partition need repair before the tree, with global route parasitics.
+- The combiner's utilization is 5.5 points over its target because of
+  3,791 hold buffers.

@@ -16,22 +16,23 @@ returns bitmaps or packed row IDs on a 256-bit AXI4-Stream to the host DMA.
 The block has three levels: `cpe_top`, four copies of the hardened
 `cpe_lane` and one hardened `cpe_combiner`.
 
-![Routed cpe_lane, with its six bitmap SRAMs in three columns](runs/img/cpe_lane_routed.png)
+![Routed cpe_top, the L-shaped die with its five partitions under the M7 to M9 grid](runs/img/cpe_top_routed.png)
 
-The design is **not signed off**. Both partitions have been taken from RTL to
-routed database and GDS, and the sign-off command has run in full on each.
-`cpe_lane` gives SIGNOFF PASS. `cpe_combiner` meets setup and hold in both
-modes at every corner but misses its IR-drop share and the clock slew limit
-at three pins. `cpe_top` has its clock tree and a global route with 36 overflowing
-gcells at the corner of its channels west of the combiner, where the flow
-stops (GRT-0116). It has timing misses in its own tree, and its detailed
-routing, GDS, flat timing and sign-off are still to run
-(`runs/top_first_pass.rst`).
-Every open item stands in `signoff/pending` and in `runs/`.
+The design is **not signed off**. Both partitions have been taken from RTL
+to routed database and GDS and give SIGNOFF PASS: `cpe_combiner` as routed,
+`cpe_lane` after one scripted ECO round for slew (`runs/second_pass.rst`).
+`cpe_top` has its first routed database and GDS (run 6), with no overflow
+and no routing violation, its clock built along the channels between the
+partitions. It misses setup by 267.7 ps and hold by 91.1 ps, and the
+partitions' clock pins are 117 ps apart. Its sign-off run was started on
+that database. Every open item stands in `signoff/pending` and in `runs/`.
 
-The RTL is frozen at commit 0343c03 (the last RTL change, the lane queues'
-write stage). A later RTL change needs a reason from a report, a review or a
-failing test. The outline at the freeze is the following. The die is the
+The RTL is frozen at commit 0343c03 (the lane queues' write stage). A later
+RTL change needs a reason from a report, a review or a failing test. One has
+followed: fa1dce8 loads the ingress skid register on every accepted beat,
+because its clock gate's enable missed setup by 101.2 ps after the top's
+tree (`runs/top_first_pass.rst`); bench, coverage, four-state check, credit
+loop and mutants passed again on it. The outline at the freeze is the following. The die is the
 L-shaped polygon (0, 0), (366, 0), (366, 122), (244, 122), (244, 244),
 (0, 244) um, in a bounding box of 366 x 244 um, with the 122 x 122 um notch
 in the northeast corner. `cpe_lane` is 105.84 x 100.98 um and `cpe_combiner`
@@ -67,14 +68,17 @@ The partitions' sign-off figures are from the runs of `runs/second_pass.rst`
 | Channels between partitions | at most 12 um | 9.98 to 10.56 um | 997a240, `flow/scripts/check_channels.py` |
 | Channel cuts, top global route | no overflow | 0 on 10 cuts, busiest 80% (upper column) | e76033d run 6, `flow/checks/run_channel_cuts.sh` |
 | Top setup / hold WNS after its tree, func | 0 ps or more | -1.4 / +12.8 ps (placement parasitics), 8,977 hold buffers | e76033d run 6, `runs/second_pass.rst` 2.3 |
-| Top setup / hold WNS after global route | 0 ps or more | -288.8 / -165.3 ps (global route parasitics) | e76033d run 6, `runs/second_pass.rst` 2.3 |
-| Top global route overflow | none | 0 (36 gcells in the first pass) | e76033d run 6, `runs/second_pass.rst` 2.1 |
-| Scan chains flushed, top with partitions | 12 chains | 12 of 12, 15,654 flops (top netlist after its tree) | 997a240, `tests/scan/run_scan_flush.sh` |
-| SLVT share, top | at most 35% | 4.2% (after its tree) | 997a240, `flow/checks/usage.py` |
-| Placed cells, whole block | about 115,000 | 104,586 (top 38,941 after its tree, 4 x 10,381, 24,173) | 997a240, fb21517 |
-| Flat timing, paths across each partition boundary | met | met in all five contexts, worst +7.1 ps hold (top parasitics estimated) | 997a240, `runs/top_first_pass.rst` |
-| Flat timing, whole block, func | met | -101.2 ps setup, -91.6 ps hold, in the top (estimated) | 997a240, `runs/top_first_pass.rst` |
-| Top sign-off, IR split | SIGNOFF PASS, 3% | not run (the top stops at its global route) | 28f5442, `runs/top_first_pass.rst` |
+| Top setup / hold WNS after global route | 0 ps or more | -288.8 / -165.3 ps (global route parasitics) | e76033d run 6, `runs/second_pass.rst` 2.4 |
+| Top setup / hold WNS routed, func, SS / FF | 0 ps or more | -267.7 / -91.1 ps (extracted) | efaa6dd run 6, `runs/second_pass.rst` 2.5 |
+| Top detailed route violations | 0 | 0 | efaa6dd run 6, `runs/second_pass.rst` 2.5 |
+| Clock pins of the partitions, spread | at most 30 ps | 116.8 ps at FF | efaa6dd run 6, `flow/checks/run_clock_ports.sh` |
+| Top global route overflow | none | 0 (36 gcells in the first pass) | e76033d run 6, `runs/second_pass.rst` 2.4 |
+| Scan chains flushed, top with partitions | 12 chains | 12 of 12, 15,654 flops (final netlists) | efaa6dd run 6, `tests/scan/run_scan_flush.sh` |
+| SLVT share, top | at most 35% | 7.2% (routed) | efaa6dd run 6, `flow/checks/usage.py` |
+| Placed cells, whole block | about 115,000 | 109,237 (top 43,613, 4 x 10,392, 24,056) | efaa6dd run 6, e76033d, 14a8448 |
+| Flat timing, paths across each partition boundary | met | misses at `u_lane0` out (-241.2 setup, -86.5 hold) and `u_combiner` (-256.3 setup in, -103.4 out, -21.2 hold in); the other three met | efaa6dd run 6, `runs/second_pass.rst` 2.5 |
+| Flat timing, whole block, func | met | -267.7 ps setup, -99.2 ps hold (extracted) | efaa6dd run 6, `runs/second_pass.rst` 2.5 |
+| Top sign-off, IR split | SIGNOFF PASS, 3% | started on run 6, not read at the time of this record | efaa6dd run 6 |
 
 ## Building and testing
 
