@@ -235,6 +235,38 @@ record path of section 2.4. The hold miss at the combiner's input runs
 from the ``egress_tready`` port. The clock arrival check reads ``u_lane3``
 96 ps after the top's flops at FF and ``u_lane0`` 15 ps before them.
 
+2.6 Sign-off of run 6
+---------------------
+
+The sign-off command ran in full on run 6 (``signoff run
+signoff/cpe_top.toml -j 6 --record``, 35 minutes of DRC among the rest).
+Its verdict was SIGNOFF FAIL with 24 checks passed, among them drc (0
+violations), lvs, equiv, rtl, gatesim, routing, placement, grid, macros,
+structure and mutants (90%). The failed checks are given in the following
+table.
+
+============  ==================================================================
+Check         Worst item
+============  ==================================================================
+slack         setup -267.7 ps at SS (306 of 15,458 endpoints), -66.6 ps at TT;
+              hold -99.2 ps at FF (43 endpoints), -28.5 ps at TT
+electrical    25 pins over 320 ps of slew at SS, 814 ps at the inputs of the
+              row channel's clock leaf buffers below ``u_lane0``'s link pins
+clocks        clock pin slew 154 ps at TT at 7 of 7,300 pins (limit 60 ps);
+              port skew 82.5 ps at 4 of 533 ingress port registers (limit 47.2)
+ir            3.98% (VDD) and 22.56% (VSS) against 2.2%, VSS worst at
+              (67.4, 121.0) um
+crossings     the register handshake's two entries named the same registers
+============  ==================================================================
+
+The crossings entries were split after this run, the synchronizer entry
+naming the handshake levels and the qualified entry the held fields, and
+``--only crossings`` then passed on the same database. The VSS drop's worst
+point lies in the row channel just east of the cut rows, and the own IR
+split check reads 22.98% for VSS with the lane's share, against 3%. Its
+cause has not been analysed. Power at TT on the bench workload is
+196.1 mW.
+
 3 What follows
 ==============
 
@@ -248,3 +280,5 @@ from the ``egress_tready`` port. The clock arrival check reads ``u_lane3``
   partition need repair before the tree, with global route parasitics.
 - The combiner's utilization is 5.5 points over its target because of
   3,791 hold buffers.
+- The top's VSS drop of 22.6% in the row channel must be traced to the
+  grid there before any other repair.

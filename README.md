@@ -24,8 +24,9 @@ to routed database and GDS and give SIGNOFF PASS: `cpe_combiner` as routed,
 `cpe_top` has its first routed database and GDS (run 6), with no overflow
 and no routing violation, its clock built along the channels between the
 partitions. It misses setup by 267.7 ps and hold by 91.1 ps, and the
-partitions' clock pins are 117 ps apart. Its sign-off run was started on
-that database. Every open item stands in `signoff/pending` and in `runs/`.
+partitions' clock pins are 117 ps apart. Its full sign-off gives SIGNOFF
+FAIL on slack, slew, clocks and IR drop (22.6% on VSS in the row channel),
+with DRC, LVS and equivalence passing. Every open item stands in `signoff/pending` and in `runs/`.
 
 The RTL is frozen at commit 0343c03 (the lane queues' write stage). A later
 RTL change needs a reason from a report, a review or a failing test. One has
@@ -78,7 +79,9 @@ The partitions' sign-off figures are from the runs of `runs/second_pass.rst`
 | Placed cells, whole block | about 115,000 | 109,237 (top 43,613, 4 x 10,392, 24,056) | efaa6dd run 6, e76033d, 14a8448 |
 | Flat timing, paths across each partition boundary | met | misses at `u_lane0` out (-241.2 setup, -86.5 hold) and `u_combiner` (-256.3 setup in, -103.4 out, -21.2 hold in); the other three met | efaa6dd run 6, `runs/second_pass.rst` 2.5 |
 | Flat timing, whole block, func | met | -267.7 ps setup, -99.2 ps hold (extracted) | efaa6dd run 6, `runs/second_pass.rst` 2.5 |
-| Top sign-off, IR split | SIGNOFF PASS, 3% | started on run 6, not read at the time of this record | efaa6dd run 6 |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir (crossings fixed after the run); DRC 0, LVS, equiv pass | efaa6dd run 6, `runs/second_pass.rst` 2.6 |
+| IR drop, top plus partition share | at most 3% a rail | 4.42% VDD, 22.98% VSS | efaa6dd run 6, `flow/checks/ir_split.py` |
+| Top power (TT, bench workload) | none given | 196.1 mW | efaa6dd run 6, sign-off `power_mw` |
 
 ## Building and testing
 
