@@ -41,4 +41,5 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 21   e76033d     cpe_top         cts          -18.0      n/a     -12.8     0         n/a    n/a              ``second_pass.rst`` 2.2
 22   e76033d     cpe_top         cts          -1.4       n/a     +12.8     0         n/a    n/a              ``second_pass.rst`` 2.3
 23   efaa6dd     cpe_top         finish       -267.7     -47077  -91.1     0         0      77.9%            ``second_pass.rst`` 2.5
+24   efaa6dd     cpe_top         sign-off     -267.7     -47050  -99.2     0         0      77.9%            ``second_pass.rst`` 2.6
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
