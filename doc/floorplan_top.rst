@@ -21,10 +21,13 @@ holds ``u_lane0`` and ``u_combiner``, west of the notch. The top's own cells
 register block) are placed in a strip along the west edge, in a band along
 the north edge and in the channels between the partitions.
 
-Over a partition only M7 is free for top signals, and it runs north and
-south. Every east-west top wire therefore runs in a channel or band. The
-lane ports run in the south channel, the selection links in the row channel
-and the egress wires across the gap between the combiner and the notch.
+A partition blocks M1 to M6, so over it the top's signals have M7, which
+runs north and south, and M8, which runs east and west between the grid's
+straps. Up to run 7c the top routed on M7 at most, and every east-west top
+wire ran in a channel or band; from run 8 it routes on M8 too (section 10).
+The lane ports run in the south channel, the selection links in the row
+channel and the egress wires across the gap between the combiner and the
+notch.
 
 2 Outline
 =========
@@ -254,16 +257,17 @@ Layer    Direction       Width (um)  Pitch (um)  Use
 M1, M2   east-west       0.018       0.54        rails of the top's rows
 M5       north-south     0.12        5.4         top rows only, cut at the partitions
 M6       east-west       0.288       5.4         top rows only, cut at the partitions
-M7       north-south     0.544       10.8        whole die, over the partitions too
-M8       east-west       1.6         10.0        whole die
-M9       north-south     1.6         10.0        whole die, the block's supply pins
+M7       north-south     0.544       5.4         whole die, over the partitions too
+M8       east-west       1.92        10.0        whole die
+M9       north-south     1.92        10.0        whole die, the block's supply pins
 =======  ==============  ==========  ==========  =========================================
 
 Each pitch holds one VDD and one VSS strap. M7 meets the partitions' M6 pins
 with vias at a cut pitch of 0.078 um and M8 meets M9 at 0.114 um, because the
 default via arrays break the deck's spacing between cuts. The partitions' grid
-has its own halo of 1.08 um, so the top's M5 and M6 straps stop short of the
-partitions' edges.
+has its own halo of 0.54 um, so the top's M5 and M6 straps stop short of the
+partitions' edges; with the rows' halo of 1.08 um the last rail of a channel
+had no via up within 60 um (run 6, ``runs/third_pass.rst`` section 1.1).
 
 8 Bumps
 =======

@@ -273,5 +273,13 @@ Chain    Runs through                     Clock
 =======  ===============================  ==============================
 
 No chain crosses from one clock to the other, and no chain ends on the first
-stage of a synchronizer. In shift mode both clocks run in phase, and the
+stage of a synchronizer.
+
+The top's chains 10 and 11 run through the top's cell regions (top
+floorplan, section 10) one after another, along each channel in turn, each
+region in a serpentine over 2.7 um bands across it. A link longer than
+25 um gets a buffer beside its driving flop, so that the flop's functional
+net does not carry the link's wire. Up to run 7c the chains ran in one
+serpentine over the whole die, and 74 links crossed a partition with up to
+101 um of wire on a functional net. In shift mode both clocks run in phase, and the
 functional inputs and resets have no effect on the shifted data.

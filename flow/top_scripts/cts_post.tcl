@@ -136,6 +136,12 @@ foreach net [$block getNets] {
       continue
     }
     set master [[$inst getMaster] getName]
+    # The tree builder's dummy loads stay on the leaf. In run 7c a leaf
+    # with one of them went unsplit with flops 130 um apart, and read 62.7
+    # ps of clock slew at TT.
+    if {[string match clkload* [$inst getName]]} {
+      continue
+    }
     if {![string match SDFH* $master] && ![string match DFF* $master]} {
       set leaf 0
       break
