@@ -33,7 +33,8 @@ done
 # ECO's own scripts have changed
 stamp=$work/stamps/eco
 [ -f "$work/stamps/finish" ] || fail "the finish stage of $level has no stamp"
-key=$(cat "$work/stamps/finish" flow/eco.sh flow/scripts/eco.tcl $(ls "flow/$level/eco_args" 2>/dev/null) | sha256sum | cut -c1-16)
+key=$(cat "$work/stamps/finish" flow/eco.sh flow/scripts/eco.tcl \
+  $(ls "flow/$level/eco_args" "flow/$level/eco_pre_repair.tcl" 2>/dev/null) | sha256sum | cut -c1-16)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ] && [ -s "$eco/6_final.gds" ]; then
   echo "eco.sh: $level eco is current ($key)"
   exit 0
@@ -54,6 +55,10 @@ fi
 if [ -f "flow/$level/eco_args" ]; then
   mapfile -t eco_extra < <(grep -v '^#' "flow/$level/eco_args" | sed '/^$/d')
   flow_make+=("${eco_extra[@]}")
+fi
+# A level's own step ahead of the repair
+if [ -f "flow/$level/eco_pre_repair.tcl" ]; then
+  flow_make+=(ECO_PRE_REPAIR_TCL="$root/flow/$level/eco_pre_repair.tcl")
 fi
 flow_make+=(FLOW_VARIANT=eco)
 

@@ -164,6 +164,14 @@ set figures [eco_figures base]
 set cells_before [eco_cells]
 set nets_before  [eco_nets]
 
+# A level's own step ahead of the repair (flow/LEVEL/eco_pre_repair.tcl,
+# which flow/eco.sh names). Its new cells and nets are placed and routed
+# with the repair's.
+if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+  lappend figures {*}[eco_figures "own step"]
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

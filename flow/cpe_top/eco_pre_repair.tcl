@@ -1,0 +1,301 @@
+# ============================================================================
+# eco_pre_repair.tcl
+# The top's clock balanced on the routed database, ahead of the ECO's repair
+# ============================================================================
+
+# Sourced by flow/scripts/eco.tcl after it has read the routed SPEF, so the
+# arrivals here are extracted ones, at SS. The tree stage balances the
+# regions and the partition pins on placement parasitics, with every clock
+# wire taken as M5; routed, run 7c read a leaf of the strip's tree 87 ps
+# before the port registers' mean (u_ingress.in_ready, port skew 86.5 ps
+# against 47.2 ps) and u_lane3's pin 79.5 ps after the top's flops at FF.
+#  - each leaf (a net that drives only flops) whose flops' mean is over
+#    15 ps before its region's mean gets delay buffers ahead of its driver;
+#  - each region's root gets delay buffers until its mean meets the middle
+#    region's, or the latest partition pin with the partition's own latency;
+#  - each partition's buffer gets delay buffers until the pin with its
+#    latency meets the mean of the top's flops, to the nearest buffer.
+# Buffers are only added, never removed. A trial of the same balance on the
+# global route (run 8, runs/fourth_pass.rst) was undone by the next global
+# route from scratch, which moved the regions by up to 86 ps; on the routed
+# database only the new buffers' own nets are routed again. The ECO's
+# legalization, routing and hold repair follow.
+
+set block [ord::get_db_block]
+set ::eco_clock_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set ::eco_clock_count 0
+
+namespace eval eco_clock {
+  # A chain of delay buffers ahead of one clock pin, beside it
+  proc delay {iterm count} {
+    set block [ord::get_db_block]
+    lassign [[$iterm getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set parent [$iterm getNet]
+      set name "eco_clock_delay_${::eco_clock_count}"
+      set buffer [odb::dbInst_create $block $::eco_clock_cell $name]
+      set net [odb::dbNet_create $block "eco_clock_net_${::eco_clock_count}"]
+      $net setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $parent
+      $iterm disconnect
+      $iterm connect $net
+      [$buffer findITerm Y] connect $net
+      incr ::eco_clock_count
+    }
+  }
+
+  # The clock input of a tree cell
+  proc clock_input {inst} {
+    foreach pin {A CLK} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL"} {
+        return $iterm
+      }
+    }
+    return NULL
+  }
+
+  proc arrivals {} {
+    set found {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+      dict set found [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
+    }
+    return $found
+  }
+
+  proc mean {values} {
+    if {![llength $values]} {
+      return ""
+    }
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    return [expr {$sum / [llength $values]}]
+  }
+
+  # Flops and leaf drivers below a net, through buffers and clock gates.
+  # A leaf driver is a buffer or gate whose output drives only flops.
+  proc tree_below {net} {
+    set flops {}
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set here {}
+      set pure 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match clkload* [$inst getName]]} {
+          continue
+        }
+        if {[string match BUFx* $master]} {
+          lappend pending [[$inst findITerm Y] getNet]
+          set pure 0
+        } elseif {[string match ICG* $master]} {
+          lappend pending [[$inst findITerm GCLK] getNet]
+          set pure 0
+        } elseif {[string match SDFH* $master]} {
+          # The database escapes the brackets that timing names leave bare
+          lappend here [string map {\\ ""} [$inst getName]]
+        }
+      }
+      lappend flops {*}$here
+      # Only a net that drives nothing but flops is a leaf: delaying the
+      # driver of a mixed net would delay the branches below it too
+      if {[llength $here] && $pure} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend leaves [list [$iterm getInst] $here]
+          }
+        }
+      }
+    }
+    return [list $flops $leaves]
+  }
+
+  proc values_of {arrivals names} {
+    set values {}
+    foreach name $names {
+      if {[dict exists $arrivals $name]} {
+        lappend values [dict get $arrivals $name]
+      }
+    }
+    return $values
+  }
+
+  # Midway between the slow view's min and max clock tree path, in ps
+  proc view_latency {master} {
+    foreach path $::env(SLOW_LIB_FILES) {
+      if {![string match *${master}*.lib $path]} {
+        continue
+      }
+      set file [open $path]
+      set text [read $file]
+      close $file
+      set values {}
+      foreach kind {min max} {
+        if {[regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*?values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+          lappend values $value
+        }
+      }
+      if {[llength $values] == 2} {
+        return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+      }
+    }
+    utl::error FLW 741 "eco_clock: no clock tree latency for $master in the slow views"
+  }
+
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+set regions {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_region_* [$inst getName]]} {
+    dict set regions [string range [$inst getName] 14 end] $inst
+  }
+}
+set partitions {}
+foreach name {u_lane0 u_lane1 u_lane2 u_lane3 u_combiner} {
+  set inst [$block findInst clkbuf_partition_$name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 742 "eco_clock: no clock buffer for $name"
+  }
+  dict set partitions $name [list $inst [eco_clock::view_latency [[[$block findInst $name] getMaster] getName]]]
+}
+
+proc eco_clock_report {label} {
+  upvar regions regions partitions partitions
+  set arrivals [eco_clock::arrivals]
+  set all [dict values $arrivals]
+  set top [eco_clock::mean $all]
+  set lines [format "eco_clock: %s: top flops %.0f ps (%.0f to %.0f)" $label $top \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+  dict for {name root} $regions {
+    set values [eco_clock::values_of $arrivals [lindex [eco_clock::tree_below [[$root findITerm Y] getNet]] 0]]
+    if {[llength $values]} {
+      append lines [format "\n  region %-8s %5.0f ps (%.0f to %.0f)" $name [eco_clock::mean $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+  dict for {name entry} $partitions {
+    lassign $entry buffer latency
+    set arrival [get_property [get_pins $name/clk_core] arrival_max_rise]
+    append lines [format "\n  %-10s pin %5.0f ps, with its latency %5.0f ps" $name $arrival [expr {$arrival + $latency}]]
+  }
+  utl::info FLW 743 $lines
+}
+eco_clock_report "routed"
+
+# ----------------------------------------------------------------------------
+# Delays
+# ----------------------------------------------------------------------------
+
+# A BUFx2 ahead of a clock pin adds about 25 ps at SS.
+set step 25.0
+set arrivals [eco_clock::arrivals]
+set added {}
+proc eco_clock_shift {added name} {
+  if {[dict exists $added $name]} {
+    return [dict get $added $name]
+  }
+  return 0.0
+}
+
+# Leaves: each up to its region's mean
+set leaf_buffers 0
+set region_flops {}
+dict for {name root} $regions {
+  lassign [eco_clock::tree_below [[$root findITerm Y] getNet]] flops leaves
+  dict set region_flops $name $flops
+  set region_mean [eco_clock::mean [eco_clock::values_of $arrivals $flops]]
+  if {$region_mean eq ""} {
+    continue
+  }
+  foreach leaf $leaves {
+    lassign $leaf driver names
+    set leaf_mean [eco_clock::mean [eco_clock::values_of $arrivals $names]]
+    if {$leaf_mean eq "" || $region_mean - $leaf_mean <= 15.0} {
+      continue
+    }
+    set count [expr {int(round(($region_mean - $leaf_mean) / $step))}]
+    if {$count > 0} {
+      eco_clock::delay [eco_clock::clock_input $driver] $count
+      incr leaf_buffers $count
+      foreach flop $names {
+        dict set added $flop [expr {$count * $step}]
+      }
+    }
+  }
+}
+utl::info FLW 744 "eco_clock: $leaf_buffers delay buffers ahead of early leaves"
+
+# Regions: each up to the middle region's mean, or to the latest partition
+# pin with its latency if that is later. A region later than the target
+# keeps its arrival: on a global route of run 7c's tree database one region
+# read 1,159 ps (its root's wire went round the partitions), and balancing
+# the rest to it took every flop to 1,364 ps with 756 buffers.
+set means {}
+dict for {name flops} $region_flops {
+  set values {}
+  foreach flop $flops {
+    if {[dict exists $arrivals $flop]} {
+      lappend values [expr {[dict get $arrivals $flop] + [eco_clock_shift $added $flop]}]
+    }
+  }
+  if {[llength $values]} {
+    dict set means $name [eco_clock::mean $values]
+  }
+}
+set sorted [lsort -real [dict values $means]]
+set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+dict for {name entry} $partitions {
+  lassign $entry buffer latency
+  set target [expr {max($target, [get_property [get_pins $name/clk_core] arrival_max_rise] + $latency)}]
+}
+set region_buffers 0
+dict for {name mean} $means {
+  set count [expr {int(floor(($target - $mean) / $step + 0.5))}]
+  if {$count > 0} {
+    eco_clock::delay [[dict get $regions $name] findITerm A] $count
+    incr region_buffers $count
+    foreach flop [dict get $region_flops $name] {
+      dict set added $flop [expr {[eco_clock_shift $added $flop] + $count * $step}]
+    }
+  }
+  utl::info FLW 746 [format "eco_clock: region %-8s %5.0f ps, %d delay buffers, target %.0f ps" \
+    $name $mean [expr {max($count, 0)}] $target]
+}
+
+# Partition pins: each to the mean of the top's flops as they will be
+set sum 0.0
+dict for {flop arrival} $arrivals {
+  set sum [expr {$sum + $arrival + [eco_clock_shift $added $flop]}]
+}
+set top [expr {$sum / [dict size $arrivals]}]
+set pin_buffers 0
+dict for {name entry} $partitions {
+  lassign $entry buffer latency
+  set arrival [get_property [get_pins $name/clk_core] arrival_max_rise]
+  set count [expr {int(floor(($top - $latency - $arrival) / $step + 0.5))}]
+  if {$count > 0} {
+    eco_clock::delay [$buffer findITerm A] $count
+    incr pin_buffers $count
+  }
+  utl::info FLW 747 [format "eco_clock: %-10s at %.0f ps with its latency, %d delay buffers, top flops %.0f ps" \
+    $name [expr {$arrival + $latency}] [expr {max($count, 0)}] $top]
+}
+utl::info FLW 745 "eco_clock: $::eco_clock_count delay buffers in all"
