@@ -22,26 +22,27 @@
 # legalization, routing and hold repair follow.
 
 set block [ord::get_db_block]
-set ::eco_clock_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set ::eco_clock_cell BUFx2_ASAP7_75t_R
 set ::eco_clock_count 0
 
+# insert_buffer legalizes each new buffer with the detailed placer, which
+# stopped with a floating-point exception (in pointOffMacro) before the
+# placer had read the rows; check_placement reads them.
+check_placement
+
 namespace eval eco_clock {
-  # A chain of delay buffers ahead of one clock pin, beside it
+  # A chain of delay buffers ahead of one clock pin, beside it. The
+  # resizer's insert_buffer keeps the estimator's parasitics in step, which
+  # direct database edits did not (EST-0104 in the repair that follows).
   proc delay {iterm count} {
-    set block [ord::get_db_block]
-    lassign [[$iterm getInst] getLocation] x y
+    set inst [$iterm getInst]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     for {set index 0} {$index < $count} {incr index} {
-      set parent [$iterm getNet]
-      set name "eco_clock_delay_${::eco_clock_count}"
-      set buffer [odb::dbInst_create $block $::eco_clock_cell $name]
-      set net [odb::dbNet_create $block "eco_clock_net_${::eco_clock_count}"]
-      $net setSigType CLOCK
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $parent
-      $iterm disconnect
-      $iterm connect $net
-      [$buffer findITerm Y] connect $net
+      insert_buffer -buffer_cell $::eco_clock_cell -load_pins $pin -location $location \
+        -buffer_name eco_clock_delay -net_name eco_clock_net
       incr ::eco_clock_count
     }
   }

@@ -166,7 +166,9 @@ set nets_before  [eco_nets]
 
 # A level's own step ahead of the repair (flow/LEVEL/eco_pre_repair.tcl,
 # which flow/eco.sh names). Its new cells and nets are placed and routed
-# with the repair's.
+# with the repair's. It edits the netlist through the resizer's commands:
+# a direct database edit leaves the estimator's parasitics invalid, and the
+# repair then stops with EST-0104.
 if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
   source $::env(ECO_PRE_REPAIR_TCL)
   lappend figures {*}[eco_figures "own step"]
