@@ -307,9 +307,9 @@ stage has needed it.
 10 Clock structure
 ==================
 
-Over a partition the top has only M7, which runs north and south, so a top
-clock net that crosses a partition from east to west is routed round it
-through the channels. The tree builder estimates every net as a straight
+Up to run 7c the top had only M7 over a partition, which runs north and
+south, so a top clock net that crossed a partition from east to west was
+routed round it through the channels. The tree builder estimates every net as a straight
 Steiner tree, and the first top trees, built over the whole die, read 450 to
 1,200 ps at the flops after global routing against 410 ps estimated. The
 top's clock is therefore built from the floorplan in three levels.
@@ -320,10 +320,13 @@ Level                       Structure
 Spine                       a chain of BUFx24 on the row channel's mid-line,
                             from the ``clk_core`` pin on the west edge, one
                             for each column of regional roots and partition
-                            pins, merged within 30 um
+                            pins, merged within 30 um; from run 9 each spine
+                            buffer drives the next one and a tap buffer
+                            beside it, and the tap drives its column's roots
+                            and partition buffers
 Regional roots              one BUFx24 for each region of the table below,
                             at the centroid of its sinks and joined to the
-                            nearest spine buffer by a straight wire, which
+                            nearest spine tap by a straight wire, which
                             runs north or south on M7 where it crosses a
                             partition
 Regional trees              built by the tree builder from each root, inside
@@ -369,3 +372,21 @@ flops, each regional root until its region's mean meets that of the latest
 region, and each partition buffer until the pin's arrival plus the
 partition's own latency from its slow view is within 12 ps of the mean of
 the top's flops.
+
+In run 8 the spine's second net carried the next spine buffer and the
+roots north and south of it (72 fF in all), and the next spine buffer's
+input read 229 ps of slew and 76.6 ps of wire delay at FF. A wire's delay
+does not shrink at FF as a delay buffer's does, so the regions behind it
+were late at FF against those behind delay chains (hold -54.8 ps in run
+8's final report). Hence the taps of run 9, which leave each spine net a
+short wire with two loads.
+
+The routed clock differs from the placement estimate by tens of ps, so the
+top's ECO round balances it again on the routed database's extracted
+arrivals (``flow/cpe_top/eco_pre_repair.tcl``), by delay buffers only:
+early leaves up to their region's mean, regions up to the middle region
+(or the latest partition pin with its latency), and partition buffers to
+the top flops' mean. The same balance run on the global route, ahead of
+the flow's own, was not kept: the flow's global route from scratch moved
+the regions by up to 86 ps against the route that the balance had read
+(``runs/fourth_pass.rst`` 2.1).

@@ -10,7 +10,8 @@
 # before the port registers' mean (u_ingress.in_ready, port skew 86.5 ps
 # against 47.2 ps) and u_lane3's pin 79.5 ps after the top's flops at FF.
 #  - each leaf (a net that drives only flops) whose flops' mean is over
-#    15 ps before its region's mean gets delay buffers ahead of its driver;
+#    15 ps before its region's mean gets delay buffers ahead of its driver,
+#    as many as fit below that mean;
 #  - each region's root gets delay buffers until its mean meets the middle
 #    region's, or the latest partition pin with the partition's own latency;
 #  - each partition's buffer gets delay buffers until the pin with its
@@ -205,7 +206,10 @@ eco_clock_report "routed"
 # Delays
 # ----------------------------------------------------------------------------
 
-# A BUFx2 ahead of a clock pin adds about 25 ps at SS.
+# A BUFx2 ahead of a clock pin adds about 25 ps at SS. Leaves and regions
+# take the whole buffers that fit below their target, never one past it:
+# in run 8's round, with counts rounded to the nearest, u_ingress.held[16]
+# came out 63.7 ps after the port registers' mean at SS (limit 47.2 ps).
 set step 25.0
 set arrivals [eco_clock::arrivals]
 set added {}
@@ -232,7 +236,7 @@ dict for {name root} $regions {
     if {$leaf_mean eq "" || $region_mean - $leaf_mean <= 15.0} {
       continue
     }
-    set count [expr {int(round(($region_mean - $leaf_mean) / $step))}]
+    set count [expr {int(floor(($region_mean - $leaf_mean) / $step))}]
     if {$count > 0} {
       eco_clock::delay [eco_clock::clock_input $driver] $count
       incr leaf_buffers $count
@@ -269,7 +273,7 @@ dict for {name entry} $partitions {
 }
 set region_buffers 0
 dict for {name mean} $means {
-  set count [expr {int(floor(($target - $mean) / $step + 0.5))}]
+  set count [expr {int(floor(($target - $mean) / $step))}]
   if {$count > 0} {
     eco_clock::delay [[dict get $regions $name] findITerm A] $count
     incr region_buffers $count

@@ -210,13 +210,22 @@ foreach x [lsort -integer $columns] {
   lappend spine_x $x
 }
 
+# Each spine buffer drives the next one and a tap buffer of its own beside
+# it, and the tap drives the regional roots and partition buffers of its
+# column. In run 8 the spine's second net also carried the roots north and
+# south of it (72 fF in all), and the third spine buffer's input read 229 ps
+# of slew and 76.6 ps of wire delay at FF: the regions behind it were late
+# at FF against those behind delay buffers, whose delay shrinks at FF while
+# a wire's does not (hold -54.8 ps, run 8's final report).
 set input $root_net
 set ::spine {}
 set index 0
 foreach x $spine_x {
   set net [new_clock_net "clknet_spine_${index}"]
   new_buffer $tree_cell "clkbuf_spine_${index}" $x $spine_y $input $net
-  lappend ::spine [list $x $net]
+  set tap [new_clock_net "clknet_spine_tap_${index}"]
+  new_buffer $tree_cell "clkbuf_spine_tap_${index}" $x $spine_y $net $tap
+  lappend ::spine [list $x $tap]
   set input $net
   incr index
 }
@@ -255,7 +264,7 @@ foreach entry $::partition_clock_pins {
   $iterm connect $net
 }
 global_connect
-utl::info FLW 963 "cts_pre: [llength $::spine] spine buffers, [dict size $::region_roots] regional roots"
+utl::info FLW 963 "cts_pre: [llength $::spine] spine buffers with a tap each, [dict size $::region_roots] regional roots"
 
 # ----------------------------------------------------------------------------
 # Nets for the tree builder
