@@ -1,6 +1,7 @@
 # ============================================================================
 # eco_pre_repair.tcl
-# The top's clock balanced on the routed database, ahead of the ECO's repair
+# The top's clock balanced on the routed database, and its longest wires
+# buffered, ahead of the ECO's repair
 # ============================================================================
 
 # Sourced by flow/scripts/eco.tcl after it has read the routed SPEF, so the
@@ -14,6 +15,8 @@
 #    as many as fit below that mean;
 #  - each region's root gets delay buffers until its mean meets the middle
 #    region's, or the latest partition pin with the partition's own latency;
+#  - each leaf with port registers gets delay buffers up to 20 ps before
+#    the latest such leaf (port skew);
 #  - each partition's buffer gets delay buffers until the pin with its
 #    latency meets the mean of the top's flops, to the nearest buffer.
 # Buffers are only added, never removed. A trial of the same balance on the
@@ -126,6 +129,77 @@ namespace eval eco_clock {
     return [list $flops $leaves]
   }
 
+  # Flops that a functional port reaches through logic alone: forwards
+  # from each input to the flops' data pins, backwards from each output to
+  # the flops that drive it. Clocks, scan and test ports are left out, as
+  # functional mode holds scan_en and test_mode at 0.
+  proc port_registers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}
+          || [regexp {^(clk_|scan_|test_mode)} $name]} {
+        continue
+      }
+      set pending [list [list $net 0]]
+      set seen {}
+      while {[llength $pending]} {
+        lassign [lindex $pending 0] net depth
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]] || $depth > 8} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        if {[$bterm getIoType] eq "INPUT"} {
+          foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+              continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+              continue
+            }
+            if {[$master isSequential]} {
+              if {[[$iterm getMTerm] getName] eq "D"} {
+                dict set found [string map {\\ ""} [$inst getName]] 1
+              }
+              continue
+            }
+            foreach out [$inst getITerms] {
+              if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend pending [list [$out getNet] [expr {$depth + 1}]]
+              }
+            }
+          }
+        } else {
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+              continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+              continue
+            }
+            if {[$master isSequential]} {
+              dict set found [string map {\\ ""} [$inst getName]] 1
+              continue
+            }
+            foreach in [$inst getITerms] {
+              if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+                lappend pending [list [$in getNet] [expr {$depth + 1}]]
+              }
+            }
+          }
+        }
+      }
+    }
+    return $found
+  }
+
   proc values_of {arrivals names} {
     set values {}
     foreach name $names {
@@ -223,6 +297,7 @@ proc eco_clock_shift {added name} {
 # Leaves: each up to its region's mean
 set leaf_buffers 0
 set region_flops {}
+set all_leaves {}
 dict for {name root} $regions {
   lassign [eco_clock::tree_below [[$root findITerm Y] getNet]] flops leaves
   dict set region_flops $name $flops
@@ -230,6 +305,7 @@ dict for {name root} $regions {
   if {$region_mean eq ""} {
     continue
   }
+  lappend all_leaves {*}$leaves
   foreach leaf $leaves {
     lassign $leaf driver names
     set leaf_mean [eco_clock::mean [eco_clock::values_of $arrivals $names]]
@@ -285,6 +361,44 @@ dict for {name mean} $means {
     $name $mean [expr {max($count, 0)}] $target]
 }
 
+# Port registers: sign-off holds each within 5% of the period of their mean
+# (port skew). In run 9 the gated branch of u_ingress's capture registers
+# came out 80 ps after that mean at SS, 45 of 533 port registers over. Each
+# leaf that holds port registers is delayed, as far as whole buffers fit,
+# up to 20 ps before the latest such leaf's mean.
+set port_flops [eco_clock::port_registers]
+set port_leaves {}
+foreach leaf $all_leaves {
+  lassign $leaf driver names
+  set values {}
+  foreach flop $names {
+    if {[dict exists $port_flops $flop] && [dict exists $arrivals $flop]} {
+      lappend values [expr {[dict get $arrivals $flop] + [eco_clock_shift $added $flop]}]
+    }
+  }
+  if {[llength $values]} {
+    lappend port_leaves [list $driver $names [eco_clock::mean $values]]
+  }
+}
+set port_buffers 0
+if {[llength $port_leaves]} {
+  set latest [tcl::mathfunc::max {*}[lmap leaf $port_leaves {lindex $leaf 2}]]
+  set port_target [expr {$latest - 20.0}]
+  foreach leaf $port_leaves {
+    lassign $leaf driver names mean
+    set count [expr {int(floor(($port_target - $mean) / $step))}]
+    if {$count > 0} {
+      eco_clock::delay [eco_clock::clock_input $driver] $count
+      incr port_buffers $count
+      foreach flop $names {
+        dict set added $flop [expr {[eco_clock_shift $added $flop] + $count * $step}]
+      }
+    }
+  }
+  utl::info FLW 748 [format "eco_clock: %d port registers on %d leaves, latest leaf %.0f ps, %d delay buffers" \
+    [dict size $port_flops] [llength $port_leaves] $latest $port_buffers]
+}
+
 # Partition pins: each to the mean of the top's flops as they will be
 set sum 0.0
 dict for {flop arrival} $arrivals {
@@ -304,3 +418,51 @@ dict for {name entry} $partitions {
     $name [expr {$arrival + $latency}] [expr {max($count, 0)}] $top]
 }
 utl::info FLW 745 "eco_clock: $::eco_clock_count delay buffers in all"
+
+# ----------------------------------------------------------------------------
+# Long wires
+# ----------------------------------------------------------------------------
+
+# Run 9's slew misses sat at the ends of wires from the strip to col_l1,
+# 113 um across u_lane1 (place5306 to place5305 read 657 ps at SS, and its
+# path missed setup by 85.0 ps). The round's slew repair left them: each
+# net's pins stand in the strip and the column, and it buffered none of
+# them. Here each data pin over the slew limit at SS whose driver stands
+# over 40 um away gets a BUFx4 halfway along, which the round's
+# legalization moves to the nearest row outside the partition.
+set long_buffers 0
+tee -quiet -variable report "report_check_types -max_slew -violators -scenes slow"
+foreach line [split $report \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  # The database escapes the brackets of instance names
+  set name [string map {[ \\[ ] \\]} $name]
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x1 y1
+  lassign [$driver getAvgXY] found x0 y0
+  set units [$block getDbUnitsPerMicron]
+  if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units) <= 40.0} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name] \
+    -location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]] \
+    -buffer_name eco_long_wire -net_name eco_long_net
+  incr long_buffers
+}
+utl::info FLW 749 "eco_clock: $long_buffers buffers halfway along long wires over the slew limit"
