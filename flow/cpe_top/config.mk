@@ -91,16 +91,13 @@ export PDN_TCL            = $(TOP_SCRIPTS)/pdn.tcl
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 1.08
 
-# A partition blocks M1 to M6, so over it the top had only M7, which runs
-# north and south. In run 7c a net from the strip to the columns east of
-# u_lane1 went round the partition through the row or south channel: the
-# worst setup path (-378.4 ps) crossed 67.6 fF of such wire with 977 ps of
-# slew. M8 runs east and west over every partition, between the grid's
-# straps (1.92 um every 10 um).
-export MAX_ROUTING_LAYER = M8
+# The top routes signals up to M7, which runs north and south over the
+# partitions, and leaves M8 and M9 to the grid (requirements, Targets, layers). Run
+# 9 routed on M8 as well, and sign-off's routing check failed on 407 nets
+# above M7 (runs/fourth_pass.rst).
+export MAX_ROUTING_LAYER = M7
 
-# The top's global route gives M8 the resistance that the platform leaves
-# out, then takes the shared margins and its own slew margin
+# The top's global route takes the shared margins and its own slew margin
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/route_layers.tcl
 
 # ============================================================================
