@@ -21,13 +21,13 @@ holds ``u_lane0`` and ``u_combiner``, west of the notch. The top's own cells
 register block) are placed in a strip along the west edge, in a band along
 the north edge and in the channels between the partitions.
 
-A partition blocks M1 to M6, so over it the top's signals have M7, which
-runs north and south, and M8, which runs east and west between the grid's
-straps. Up to run 7c the top routed on M7 at most, and every east-west top
-wire ran in a channel or band; from run 8 it routes on M8 too (section 10).
-The lane ports run in the south channel, the selection links in the row
-channel and the egress wires across the gap between the combiner and the
-notch.
+A partition blocks M1 to M6, and the top routes signals up to M7, which
+runs north and south, so every east-west top wire runs in a channel or
+band. The lane ports run in the south channel, the selection links in the
+row channel and the egress wires across the gap between the combiner and
+the notch. Runs 8 and 9 routed on M8 as well, which the layer rule leaves
+to the grid, and sign-off's routing check failed on it
+(``runs/fourth_pass.rst``); run 10 routes up to M7 again.
 
 2 Outline
 =========
@@ -307,9 +307,9 @@ stage has needed it.
 10 Clock structure
 ==================
 
-Up to run 7c the top had only M7 over a partition, which runs north and
-south, so a top clock net that crossed a partition from east to west was
-routed round it through the channels. The tree builder estimates every net as a straight
+Over a partition the top has only M7, which runs north and south, so a
+top clock net that crosses a partition from east to west is routed round
+it through the channels. The tree builder estimates every net as a straight
 Steiner tree, and the first top trees, built over the whole die, read 450 to
 1,200 ps at the flops after global routing against 410 ps estimated. The
 top's clock is therefore built from the floorplan in three levels.
