@@ -15,11 +15,14 @@
 #    as many as fit below that mean;
 #  - each region's root gets delay buffers until its mean meets the middle
 #    region's, or the latest partition pin with the partition's own latency;
-#  - each leaf with port registers gets delay buffers up to 20 ps before
-#    the latest such leaf (port skew);
 #  - each partition's buffer gets delay buffers until the pin with its
 #    latency meets the mean of the top's flops, to the nearest buffer.
-# Buffers are only added, never removed. A trial of the same balance on the
+# Then each data pin over the slew limit whose driver stands far away gets
+# a buffer halfway along (the end of this file).
+# Buffers are only added, never removed. A step that delayed the leaves of
+# the port registers up to 20 ps before the latest of them (round 9b) was
+# taken out: sign-off read 122 port registers over the limit after it
+# against 6 before, with the worst unchanged. A trial of the same balance on the
 # global route (run 8, runs/fourth_pass.rst) was undone by the next global
 # route from scratch, which moved the regions by up to 86 ps; on the routed
 # database only the new buffers' own nets are routed again. The ECO's
@@ -129,77 +132,6 @@ namespace eval eco_clock {
     return [list $flops $leaves]
   }
 
-  # Flops that a functional port reaches through logic alone: forwards
-  # from each input to the flops' data pins, backwards from each output to
-  # the flops that drive it. Clocks, scan and test ports are left out, as
-  # functional mode holds scan_en and test_mode at 0.
-  proc port_registers {} {
-    set block [ord::get_db_block]
-    set found {}
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      set net [$bterm getNet]
-      if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}
-          || [regexp {^(clk_|scan_|test_mode)} $name]} {
-        continue
-      }
-      set pending [list [list $net 0]]
-      set seen {}
-      while {[llength $pending]} {
-        lassign [lindex $pending 0] net depth
-        set pending [lrange $pending 1 end]
-        if {[dict exists $seen [$net getName]] || $depth > 8} {
-          continue
-        }
-        dict set seen [$net getName] 1
-        if {[$bterm getIoType] eq "INPUT"} {
-          foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-              continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock]} {
-              continue
-            }
-            if {[$master isSequential]} {
-              if {[[$iterm getMTerm] getName] eq "D"} {
-                dict set found [string map {\\ ""} [$inst getName]] 1
-              }
-              continue
-            }
-            foreach out [$inst getITerms] {
-              if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                lappend pending [list [$out getNet] [expr {$depth + 1}]]
-              }
-            }
-          }
-        } else {
-          foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-              continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock]} {
-              continue
-            }
-            if {[$master isSequential]} {
-              dict set found [string map {\\ ""} [$inst getName]] 1
-              continue
-            }
-            foreach in [$inst getITerms] {
-              if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
-                lappend pending [list [$in getNet] [expr {$depth + 1}]]
-              }
-            }
-          }
-        }
-      }
-    }
-    return $found
-  }
-
   proc values_of {arrivals names} {
     set values {}
     foreach name $names {
@@ -297,7 +229,6 @@ proc eco_clock_shift {added name} {
 # Leaves: each up to its region's mean
 set leaf_buffers 0
 set region_flops {}
-set all_leaves {}
 dict for {name root} $regions {
   lassign [eco_clock::tree_below [[$root findITerm Y] getNet]] flops leaves
   dict set region_flops $name $flops
@@ -305,7 +236,6 @@ dict for {name root} $regions {
   if {$region_mean eq ""} {
     continue
   }
-  lappend all_leaves {*}$leaves
   foreach leaf $leaves {
     lassign $leaf driver names
     set leaf_mean [eco_clock::mean [eco_clock::values_of $arrivals $names]]
@@ -359,44 +289,6 @@ dict for {name mean} $means {
   }
   utl::info FLW 746 [format "eco_clock: region %-8s %5.0f ps, %d delay buffers, target %.0f ps" \
     $name $mean [expr {max($count, 0)}] $target]
-}
-
-# Port registers: sign-off holds each within 5% of the period of their mean
-# (port skew). In run 9 the gated branch of u_ingress's capture registers
-# came out 80 ps after that mean at SS, 45 of 533 port registers over. Each
-# leaf that holds port registers is delayed, as far as whole buffers fit,
-# up to 20 ps before the latest such leaf's mean.
-set port_flops [eco_clock::port_registers]
-set port_leaves {}
-foreach leaf $all_leaves {
-  lassign $leaf driver names
-  set values {}
-  foreach flop $names {
-    if {[dict exists $port_flops $flop] && [dict exists $arrivals $flop]} {
-      lappend values [expr {[dict get $arrivals $flop] + [eco_clock_shift $added $flop]}]
-    }
-  }
-  if {[llength $values]} {
-    lappend port_leaves [list $driver $names [eco_clock::mean $values]]
-  }
-}
-set port_buffers 0
-if {[llength $port_leaves]} {
-  set latest [tcl::mathfunc::max {*}[lmap leaf $port_leaves {lindex $leaf 2}]]
-  set port_target [expr {$latest - 20.0}]
-  foreach leaf $port_leaves {
-    lassign $leaf driver names mean
-    set count [expr {int(floor(($port_target - $mean) / $step))}]
-    if {$count > 0} {
-      eco_clock::delay [eco_clock::clock_input $driver] $count
-      incr port_buffers $count
-      foreach flop $names {
-        dict set added $flop [expr {[eco_clock_shift $added $flop] + $count * $step}]
-      }
-    }
-  }
-  utl::info FLW 748 [format "eco_clock: %d port registers on %d leaves, latest leaf %.0f ps, %d delay buffers" \
-    [dict size $port_flops] [llength $port_leaves] $latest $port_buffers]
 }
 
 # Partition pins: each to the mean of the top's flops as they will be
