@@ -16,6 +16,11 @@ From run 9 on, the figures of routed runs are the sign-off command's:
 setup at SS and hold at FF in functional mode, with extracted parasitics.
 Rows 25 to 27 are the top's run 7 and its trials 7b and 7c after the flow's
 global route stage (the flow's own figures), and rows 28 and 29 run 7c.
+Rows 30 to 37 are the top's runs 8 and 9 and their ECO rounds, which routed
+signals on M8 against the requirements' layers and are trials only: the
+global route rows give the flow's own figures, the finish and ECO rows
+those of the sign-off command's slack, clocks and electrical checks, and
+row 37 the full sign-off of round 9c.
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -49,4 +54,12 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 27   f80d0f2     cpe_top         global rte   -106.4     n/a     -47.7     0         n/a    n/a              ``third_pass.rst`` 3
 28   f80d0f2     cpe_top         finish       -378.4     -76636  -73.9     0         0      78.0%            ``third_pass.rst`` 4.2
 29   4c1e8f1     cpe_top         sign-off     -378.4     -76560  -67.5     0         0      78.0%            ``third_pass.rst`` 4.3
+30   e3a4dd4     cpe_top         global rte   +21.3      0       -14.2     0         n/a    n/a              ``fourth_pass.rst`` 2
+31   e3a4dd4     cpe_top         finish       -49.2      -1293   -55.3     0         0      n/a              ``fourth_pass.rst`` 3
+32   d9c3999     cpe_top         global rte   +20.4      0       +5.4      0         n/a    n/a              ``fourth_pass.rst`` 3
+33   d9c3999     cpe_top         finish       -85.0      -101    met       0         0      n/a              ``fourth_pass.rst`` 3
+34   2ea00a5     cpe_top         ECO          -5.4       -7      -25.6     0         0      n/a              ``fourth_pass.rst`` 4
+35   d9c3999     cpe_top         ECO          -57.4      -57     -1.7      0         0      n/a              ``fourth_pass.rst`` 4
+36   407b773     cpe_top         ECO          -31.3      -31     -0.7      0         0      n/a              ``fourth_pass.rst`` 4
+37   407b773     cpe_top         sign-off     +16.0      0       -0.6      0         230    77.5%            ``fourth_pass.rst`` 5
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

@@ -21,16 +21,32 @@ The block has three levels: `cpe_top`, four copies of the hardened
 The design is **not signed off**. Both partitions have been taken from RTL
 to routed database and GDS and give SIGNOFF PASS: `cpe_combiner` as routed,
 `cpe_lane` after one scripted ECO round for slew (`runs/second_pass.rst`).
-`cpe_top` run 7c (`runs/third_pass.rst`) is routed to GDS with no overflow
-and no routing violation. Its power grid now reaches every rail and passes
-the drop check (2.03%, run 6 had 22.6%), and its clock tree splits long
-leaves and waits for the latest partition pin. It misses setup by 378.4 ps
-on a clock gate's enable, hold by 67.5 ps, slew on 34 pins and port skew
-at 5 to 18 port registers; its full sign-off gives SIGNOFF OPEN (not
-signed off), with slack, slew and clocks open under their pending rows and
-DRC, LVS, equivalence and drop passing. An ECO round
-on the routed top did not close its detailed route. Every open item stands
-in `signoff/pending` and in `runs/`.
+
+The last full sign-off of `cpe_top` within the requirements' layers is run
+7c (`runs/third_pass.rst`): routed to GDS with no overflow and no routing
+violation, drop 2.03% (limit 2.2%), SIGNOFF OPEN with setup -378.4 ps, hold
+-67.5 ps, slew on 34 pins and port skew open under their pending rows, and
+DRC, LVS, equivalence and drop passing.
+
+Runs 8 and 9 (`runs/fourth_pass.rst`) found the causes of run 7c's misses
+and changed the top's flow: the scan chains run region by region along the
+channels with a buffer on each long link (74 links over 40 um had loaded
+functional nets), each clock spine buffer has a tap for its column, and the
+top's final database is an ECO round that balances the clock on the
+extracted arrivals and buffers long wires before its repairs. Those runs
+also routed signals on M8, which the requirements leave to the grid. Round
+9c's full sign-off read setup +16.0 ps, every slew met, hold -0.6 ps (func)
+and -6.0 ps (shift), port skew 75.7 ps against 47.2 ps, and failed on 407
+nets above M7 and 230 M8 spacing markers, so runs 8 and 9 are trials only.
+Run 10 takes the same flow within the layers (signals on M2 to M7, commit
+8acadeb): its tree stage met setup (+7.3 ps) and hold (+3.7 ps) with
+placement parasitics, and its global route ended without overflow at
+501,540 um of wire, but the stage's incremental route after the slew
+repair (1,633 buffers on 716 nets) had not finished after 38 minutes and
+was stopped at the end of the session. The top's build folder holds round
+9c, so its results are not those of the committed flow until the top is
+built again.
+Every open item stands in `signoff/pending` and in `runs/`.
 
 The RTL is frozen at commit 0343c03 (the lane queues' write stage). A later
 RTL change needs a reason from a report, a review or a failing test. One has
@@ -85,6 +101,11 @@ The partitions' sign-off figures are from the runs of `runs/second_pass.rst`
 | Flat timing, paths across each partition boundary | met | misses at `u_lane0` (-243.4 setup in, -47.5 out, scan ports) and `u_combiner` (-143.8 setup in, -97.2 out, -21.8 hold in); the other three met | 4c1e8f1 run 7c, `runs/third_pass.rst` 4.4 |
 | Flat timing, whole block, func | met | -378.4 ps setup, -67.5 ps hold (extracted) | 4c1e8f1 run 7c, `runs/third_pass.rst` 4.4 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, clocks open (pending); DRC 0, LVS, equiv, ir pass | 4c1e8f1 run 7c, `runs/third_pass.rst` 4.3 |
+| Top sign-off, round 9c (M8 trial, outside the layer rule) | SIGNOFF PASS | SIGNOFF FAIL: routing (407 nets on M8), drc (230 M8 spacing markers), electrical (a pending row with nothing failing); slack and clocks open; LVS, equiv, ir pass | 407b773 round 9c, `runs/fourth_pass.rst` 5 |
+| Top setup / hold WNS, round 9c (M8 trial) | 0 ps or more | +16.0 ps / -0.6 ps (func FF), -6.0 ps (shift FF, `rst_reg_n`) | 407b773 round 9c, `runs/fourth_pass.rst` 5 |
+| Top slew and port skew, round 9c (M8 trial) | 320 ps; 47.2 ps | slew met; port skew 75.7 ps at SS (122 registers) | 407b773 round 9c, `runs/fourth_pass.rst` 5 |
+| Top scan links over 40 um | none on a functional net | 74 (run 7c, up to 101.5 um); 5, each behind a link buffer (run 8) | e3a4dd4 run 8, `runs/fourth_pass.rst` 1.2 |
+| Flat timing, whole block, round 9c (M8 trial) | met | -15.7 ps setup (into `u_combiner`), -0.6 ps hold, -6.0 ps shift hold | 407b773 round 9c, `runs/fourth_pass.rst` 6 |
 | Static IR drop, top | 2.2% a rail | 1.77% VDD, 2.03% VSS (22.56% VSS in run 6) | 4c1e8f1 run 7c, `runs/third_pass.rst` 4.3 |
 | IR drop, top plus partition share | at most 3% a rail | 2.21% VDD, 2.44% VSS | 4c1e8f1 run 7c, `flow/checks/ir_split.py` |
 | Top power (TT, bench workload) | none given | 196.6 mW | 4c1e8f1 run 7c, sign-off `power_mw` |
