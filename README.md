@@ -43,9 +43,9 @@ Run 10 takes the same flow within the layers (signals on M2 to M7, commit
 placement parasitics, and its global route ended without overflow at
 501,540 um of wire, but the stage's incremental route after the slew
 repair (1,633 buffers on 716 nets) had not finished after 38 minutes and
-was stopped at the end of the session. The top's build folder holds round
-9c, so its results are not those of the committed flow until the top is
-built again.
+was stopped at the end of the session. No routed result of the committed
+top flow exists yet.
+
 Every open item stands in `signoff/pending` and in `runs/`.
 
 The RTL is frozen at commit 0343c03 (the lane queues' write stage). A later
