@@ -1,12 +1,12 @@
 ..
    ===========================================================================
    fourth_pass.rst
-   Run record: the top's scan links, M8 and clock balance, run 8
+   Run record: the top's scan links, clock taps and ECO round, runs 8 to 10
    ===========================================================================
 
-=================================================================
-Run record: the top's scan links, M8 and clock balance, run 8
-=================================================================
+========================================================================
+Run record: the top's scan links, clock taps and ECO round, runs 8 to 10
+========================================================================
 
 1 Causes in run 7c
 ==================
@@ -49,9 +49,9 @@ and ``col_l2``, 116 um) cannot be avoided; it and the other long links are
 behind link buffers.
 
 The tree stage's hold repair still found 7,166 endpoints, almost all scan
-inputs, and inserted 9,866 hold buffers (run 7c: 7,091 and 9,531): a scan
-input's hold is missed by the scan flop's own clock-to-output at FF, not by
-the links' length.
+inputs, and inserted 9,866 hold buffers (run 7c: 7,091 and 9,531): the count did not
+fall with the links' wire, so those misses do not come from the links'
+length.
 
 1.3 Routing over the partitions
 -------------------------------
@@ -71,23 +71,27 @@ since 34 pins of run 7c were over the limit once routed.
 2 Run 8 to global route
 =======================
 
-Run 8 ran from synthesis through the tree stage in the top's build folder
-(flow inputs of commit e3a4dd4's parents, see section 2.2), and its global
-route stage in a trial folder from that tree database. The flow's own
+Run 8 ran from synthesis through the tree stage in the top's build folder,
+and its global route stage in a trial folder from that tree database, both
+with the flow of commit e3a4dd4 (section 2.2). The flow's own
 figures after the global route stage, against run 7c's, are given in the
 following table.
 
-==========================================  ===============  ===============
-Figure (flow's own, global route parasitics) Run 7c          Run 8
-==========================================  ===============  ===============
-Setup WNS after the tree, SS                 -86.4 ps         -0.7 ps
-Hold buffers of the tree stage               9,531            9,866
-Global route wirelength                      567,288 um       436,906 um
-Setup WNS before the global-route repair     -359.0 ps        -5.9 ps
-Setup WNS after it                           -413.0 ps        +21.3 ps
-Hold WNS after it                            -74.0 ps         -14.2 ps
-Standard-cell area                           6,265 um2        5,875 um2
-==========================================  ===============  ===============
+==============================================  ===============  ===============
+Figure (the flow's own)                         Run 7c           Run 8
+==============================================  ===============  ===============
+Setup WNS after the tree, SS                    -86.4 ps         -0.7 ps
+Hold buffers of the tree stage                  9,531            9,866
+Global route wirelength                         567,288 um       436,906 um
+Setup WNS before the global-route repair        -359.0 ps        -5.9 ps
+Setup WNS after it                              -413.0 ps        +21.3 ps
+Hold WNS after it                               -74.0 ps         -14.2 ps
+Standard-cell area                              6,265 um2        5,875 um2
+==============================================  ===============  ===============
+
+The setup figures after the tree and after the repair are with the tree's
+placement parasitics and the global route's parasitics, at the end of
+each stage (the stage's metrics).
 
 2.1 Clock balance on the global route (not kept)
 ------------------------------------------------
@@ -176,7 +180,8 @@ the pins over 320 ps at SS, and port skew is the worst port register's
 distance from the port registers' mean at SS (limit 47.2 ps) with the
 registers over it. The rounds 8 and 9 are those of commits 2ea00a5 and
 d9c3999, the rounds 9b and 9c ran in trial folders from run 9's finished
-database, and round 9c is the committed round (section 5).
+database, and round 9c is the round of commit 407b773 (section 5). Commit
+637c4f5 took round 9b's port step out again.
 
 Every round routed without violations. In round 8 the hold misses are
 ``egress_tready`` into ``u_combiner`` (-25.6 ps at FF) and
@@ -191,11 +196,12 @@ Round 9b adds a step for the port registers: each leaf that holds some is
 delayed up to 20 ps before the latest such leaf. The step read the latest
 port leaf at 565 ps and added 25 buffers; sign-off then read 122 to 124
 port registers over the limit against 6, with the worst unchanged at
-75.7 ps. The step's arrivals (the flow's extraction, the tree step's
-estimate of a buffer's delay) do not agree with sign-off's closely enough
-for a window of 47 ps, and the late branch itself, behind
-``u_ingress.u_out_gate``, cannot be made earlier by adding buffers. The
-step stands in the committed round, and the miss is open.
+75.7 ps. The step's own arrivals (the flow's extraction) put the latest
+port leaf at 565 ps where sign-off put the latest port register at 548 ps
+and their mean at 472 ps; why the step found so few leaves to delay was not
+found. The late branch itself, behind ``u_ingress.u_out_gate``, cannot be
+made earlier by adding buffers. The step was taken out again (commit
+637c4f5), and the miss is open.
 
 Round 9c adds buffers halfway along long wires: each data pin over the
 slew limit at SS whose driver stands over 40 um away. It placed 19, the
@@ -237,18 +243,18 @@ there: that file keeps the figures of a run of the committed flow.
 The own checks of the top ran on round 9c's database (trial, M8). Their
 figures are given in the following table.
 
-=========================================  ==============================================  =======
-Check                                      Figure                                          Verdict
-=========================================  ==============================================  =======
-Utilization and SLVT (``usage.py``)        77.5% of the L-shaped core, SLVT 5.1%           pass
-Rail vias (``rail_vias.py``)               5.08 um (VDD), 4.89 um (VSS)                    pass
-Scan flush (``run_scan_flush.sh``)         12 of 12 chains, 15,654 flops                   pass
-Channels (``check_channels.py``)           every channel at most 12 um                     pass
-Channel cuts (``run_channel_cuts.sh``)     no overflow on 10 cuts                          pass
-Flat timing (``run_flat_timing.sh``)       setup -15.7 ps, hold -0.6 ps, shift hold -6.0   MISS
-Clock pins of the partitions               spread 35.3 ps at FF against 30 ps             MISS
-IR split (``ir_split.py``)                 2.21% (VDD), 2.39% (VSS) against 3%            pass
-=========================================  ==============================================  =======
+======================================  ================================================  =======
+Check                                   Figure                                            Verdict
+======================================  ================================================  =======
+Utilization and SLVT (``usage.py``)     77.5% of the L-shaped core, SLVT 5.1%             pass
+Rail vias (``rail_vias.py``)            5.08 um (VDD), 4.89 um (VSS)                      pass
+Scan flush (``run_scan_flush.sh``)      12 of 12 chains, 15,654 flops                     pass
+Channels (``check_channels.py``)        every channel at most 12 um                       pass
+Channel cuts (``run_channel_cuts.sh``)  no overflow on 10 cuts                            pass
+Flat timing (``run_flat_timing.sh``)    setup -15.7 ps, hold -0.6 ps, shift hold -6.0 ps  MISS
+Clock pins of the partitions            spread 35.3 ps at FF against 30 ps                MISS
+IR split (``ir_split.py``)              2.21% (VDD), 2.39% (VSS) against 3%               pass
+======================================  ================================================  =======
 
 The flat setup miss ends inside ``u_combiner``; the lanes' boundaries met
 setup and hold in both modes (run 7c: -243.4 ps into ``u_lane0`` from
