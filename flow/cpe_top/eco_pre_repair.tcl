@@ -28,6 +28,8 @@
 # database only the new buffers' own nets are routed again. The ECO's
 # legalization, routing and hold repair follow.
 
+source [file join $::env(TOP_SCRIPTS) cts_views.tcl]
+
 set block [ord::get_db_block]
 set ::eco_clock_cell BUFx2_ASAP7_75t_R
 set ::eco_clock_count 0
@@ -141,29 +143,6 @@ namespace eval eco_clock {
     }
     return $values
   }
-
-  # Midway between the slow view's min and max clock tree path, in ps
-  proc view_latency {master} {
-    foreach path $::env(SLOW_LIB_FILES) {
-      if {![string match *${master}*.lib $path]} {
-        continue
-      }
-      set file [open $path]
-      set text [read $file]
-      close $file
-      set values {}
-      foreach kind {min max} {
-        if {[regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*?values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-          lappend values $value
-        }
-      }
-      if {[llength $values] == 2} {
-        return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-      }
-    }
-    utl::error FLW 741 "eco_clock: no clock tree latency for $master in the slow views"
-  }
-
 }
 
 # ----------------------------------------------------------------------------
@@ -182,7 +161,7 @@ foreach name {u_lane0 u_lane1 u_lane2 u_lane3 u_combiner} {
   if {$inst eq "NULL"} {
     utl::error FLW 742 "eco_clock: no clock buffer for $name"
   }
-  dict set partitions $name [list $inst [eco_clock::view_latency [[[$block findInst $name] getMaster] getName]]]
+  dict set partitions $name [list $inst [top_views::latency [[[$block findInst $name] getMaster] getName]]]
 }
 
 proc eco_clock_report {label} {

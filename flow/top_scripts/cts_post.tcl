@@ -261,27 +261,7 @@ utl::info FLW 985 "cts_post: $::delays delay buffers ahead of clock gates"
 # Regions
 # ----------------------------------------------------------------------------
 
-# Midway between the view's min and max clock tree path of clk_core, in ps
-proc view_latency {master} {
-  foreach path $::env(SLOW_LIB_FILES) {
-    if {![string match *${master}*.lib $path]} {
-      continue
-    }
-    set file [open $path]
-    set text [read $file]
-    close $file
-    set values {}
-    foreach kind {min max} {
-      if {[regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*?values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-        lappend values $value
-      }
-    }
-    if {[llength $values] == 2} {
-      return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-    }
-  }
-  utl::error FLW 982 "cts_post: no clock tree latency for $master in the slow views"
-}
+source [file join [file dirname [info script]] cts_views.tcl]
 
 
 # Each region's root gets delay buffers until the mean of its flops meets
@@ -309,7 +289,7 @@ set latest [tcl::mathfunc::max {*}[dict values $means]]
 foreach entry $::partition_clock_pins {
   set name [lindex $entry 0]
   set floor [expr {[get_property [get_pins $name/clk_core] arrival_max_rise]
-                   + [view_latency [[[$block findInst $name] getMaster] getName]]}]
+                   + [top_views::latency [[[$block findInst $name] getMaster] getName]]}]
   utl::info FLW 983 [format "cts_post: %s at %.0f ps with its own latency, before any delay" $name $floor]
   set latest [expr {max($latest, $floor)}]
 }
@@ -349,7 +329,7 @@ for {set round 0} {$round < 16} {incr round} {
   foreach entry $::partition_clock_pins {
     set name    [lindex $entry 0]
     set inst    [$block findInst $name]
-    set latency [view_latency [[$inst getMaster] getName]]
+    set latency [top_views::latency [[$inst getMaster] getName]]
     set arrival [get_property [get_pins $name/clk_core] arrival_max_rise]
     if {$round == 0} {
       utl::info FLW 987 [format "cts_post: %s/clk_core at %.0f ps before its delays" $name $arrival]
@@ -367,7 +347,7 @@ for {set round 0} {$round < 16} {incr round} {
 estimate_parasitics -placement
 foreach entry $::partition_clock_pins {
   set name [lindex $entry 0]
-  set latency [view_latency [[[$block findInst $name] getMaster] getName]]
+  set latency [top_views::latency [[[$block findInst $name] getMaster] getName]]
   utl::info FLW 988 [format "cts_post: %s/clk_core arrival %.0f ps, with its latency %.0f ps, top flops %.0f ps" \
     $name [get_property [get_pins $name/clk_core] arrival_max_rise] \
     [expr {[get_property [get_pins $name/clk_core] arrival_max_rise] + $latency}] $top_mean]
