@@ -68,11 +68,7 @@ namespace eval eco_clock {
   }
 
   proc arrivals {} {
-    set found {}
-    foreach pin [all_registers -clock clk_core -clock_pins] {
-      dict set found [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
-    }
-    return $found
+    return [top_views::arrivals]
   }
 
   proc mean {values} {

@@ -35,12 +35,10 @@ proc delay_pin {iterm count} {
   }
 }
 
+source [file join [file dirname [info script]] cts_views.tcl]
+
 proc register_arrivals {} {
-  set found {}
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    dict set found [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
-  }
-  return $found
+  return [top_views::arrivals]
 }
 
 # Flops below a clock net, through the buffers and gates of its tree
@@ -260,9 +258,6 @@ utl::info FLW 985 "cts_post: $::delays delay buffers ahead of clock gates"
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
-
-source [file join [file dirname [info script]] cts_views.tcl]
-
 
 # Each region's root gets delay buffers until the mean of its flops meets
 # that of the latest region. A delay buffer ahead of a root adds 16 to 30 ps,

@@ -1,11 +1,13 @@
 # ============================================================================
 # cts_views.tcl
-# The partitions' clock latency from their slow timing views
+# The partitions' clock latency from their slow timing views, and the top
+# flops' clock arrivals
 # ============================================================================
 
 # The tree stage (cts_post.tcl) and the ECO round's clock balance
 # (flow/cpe_top/eco_pre_repair.tcl) both hang each partition's clock pin by
-# the latency that the partition's own view gives.
+# the latency that the partition's own view gives, against the arrivals of
+# the top's own flops.
 
 namespace eval top_views {
   # Midway between the slow view's min and max clock tree path of clk_core,
@@ -29,5 +31,14 @@ namespace eval top_views {
       }
     }
     utl::error FLW 982 "top_views: no clock tree latency for $master in the slow views"
+  }
+
+  # Clock arrival of every clk_core register, by its timing name, in ps
+  proc arrivals {} {
+    set found {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+      dict set found [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
+    }
+    return $found
   }
 }
