@@ -28,8 +28,8 @@ violation, drop 2.03% (limit 2.2%), SIGNOFF OPEN with setup -378.4 ps, hold
 -67.5 ps, slew on 34 pins and port skew open under their pending rows, and
 DRC, LVS, equivalence and drop passing.
 
-Runs 8 and 9 (`runs/fourth_pass.rst`) found the causes of run 7c's misses
-and changed the top's flow: the scan chains run region by region along the
+Runs 8 and 9 (`runs/fourth_pass.rst`) traced run 7c's worst setup and slew
+misses to scan links and detoured wires, and changed the top's flow: the scan chains run region by region along the
 channels with a buffer on each long link (74 links over 40 um had loaded
 functional nets), each clock spine buffer has a tap for its column, and the
 top's final database is an ECO round that balances the clock on the
@@ -43,7 +43,7 @@ Run 10 takes the same flow within the layers (signals on M2 to M7, commit
 placement parasitics, and its global route ended without overflow at
 501,540 um of wire, but the stage's incremental route after the slew
 repair (1,633 buffers on 716 nets) had not finished after 38 minutes and
-was stopped at the end of the session. No routed result of the committed
+was stopped. No routed result of the committed
 top flow exists yet.
 
 Every open item stands in `signoff/pending` and in `runs/`.
