@@ -1,13 +1,17 @@
 #!/usr/bin/env bash
 # ============================================================================
 # eco.sh
-# One repair round on a level's routed database
+# Repair rounds on a level's routed database
 # ============================================================================
 #
 # Usage: flow/eco.sh LEVEL [WORK]
-# WORK is the level's flow folder, build/LEVEL unless given. The round
-# starts from the finished database of the variant base each time, so a
-# rerun gives the same result, and its own results go to the variant eco.
+# WORK is the level's flow folder, build/LEVEL unless given. The level's
+# final_variant names its last round: eco is one round on the finished
+# database of the variant base, eco2 a second round on the result of eco.
+# Each round starts from the finished database of the one before it each
+# time, so that a rerun gives the same result, and writes its own variant.
+# A round's settings are flow/LEVEL/VARIANT_args, one make assignment a
+# line; flow/LEVEL/eco_pre_repair.tcl is the level's own step in each round.
 
 set -euo pipefail
 
@@ -22,29 +26,44 @@ fail() {
   exit 1
 }
 
-base=$work/results/asap7/$level/base
-eco=$work/results/asap7/$level/eco
+[ -f "flow/$level/config.mk" ] || fail "flow/$level/config.mk is missing"
+final=$(cat "flow/$level/final_variant" 2>/dev/null || echo eco)
+case $final in
+  eco)  rounds=("base eco") ;;
+  eco2) rounds=("base eco" "eco eco2") ;;
+  *)    fail "final_variant names $final, not eco or eco2" ;;
+esac
+
+# One round from the finished database of FROM into the variant TO
+round() {
+local from=$1 to=$2
+local base=$work/results/asap7/$level/$from
+local eco=$work/results/asap7/$level/$to
 for suffix in odb sdc spef; do
   [ -s "$base/6_final.$suffix" ] || fail "$base/6_final.$suffix is missing"
 done
 [ -f "flow/$level/config.mk" ] || fail "flow/$level/config.mk is missing"
 
-# The round is redone only when the finished database's stage key or the
-# ECO's own scripts have changed
-stamp=$work/stamps/eco
-[ -f "$work/stamps/finish" ] || fail "the finish stage of $level has no stamp"
-key=$(cat "$work/stamps/finish" flow/eco.sh flow/scripts/eco.tcl flow/scripts/eco_shift_hold.tcl \
+# The round is redone only when the stamp of the database that it starts
+# from, the ECO's own scripts or the round's settings have changed
+local stamp=$work/stamps/$to
+local from_stamp=$work/stamps/finish
+[ "$from" = base ] || from_stamp=$work/stamps/$from
+[ -f "$from_stamp" ] || fail "$from of $level has no stamp"
+local key
+key=$(cat "$from_stamp" flow/eco.sh flow/scripts/eco.tcl flow/scripts/eco_procs.tcl \
+  flow/scripts/eco_route.tcl flow/scripts/eco_shift_hold.tcl \
   "constraints/${level}_shift.sdc" \
-  $(ls "flow/$level/eco_args" "flow/$level/eco_pre_repair.tcl" 2>/dev/null) | sha256sum | cut -c1-16)
+  $(ls "flow/$level/${to}_args" "flow/$level/eco_pre_repair.tcl" 2>/dev/null) | sha256sum | cut -c1-16)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ] && [ -s "$eco/6_final.gds" ]; then
-  echo "eco.sh: $level eco is current ($key)"
-  exit 0
+  echo "eco.sh: $level $to is current ($key)"
+  return 0
 fi
 rm -f "$stamp"
 
-# Same make call as flow/stage.sh, on the variant eco
-threads=6
-flow_make=(make --no-print-directory -f "$FLOW_HOME/Makefile"
+# Same make call as flow/stage.sh, on the variant TO
+local threads=6
+local flow_make=(make --no-print-directory -f "$FLOW_HOME/Makefile"
   DESIGN_CONFIG="$root/flow/$level/config.mk"
   WORK_HOME="$work"
   NUM_CORES="$threads")
@@ -53,23 +72,23 @@ if [ -f "flow/$level/make_args" ]; then
   flow_make+=("${extra[@]}")
 fi
 # Settings of the round itself, one make assignment a line
-if [ -f "flow/$level/eco_args" ]; then
-  mapfile -t eco_extra < <(grep -v '^#' "flow/$level/eco_args" | sed '/^$/d')
+if [ -f "flow/$level/${to}_args" ]; then
+  mapfile -t eco_extra < <(grep -v '^#' "flow/$level/${to}_args" | sed '/^$/d')
   flow_make+=("${eco_extra[@]}")
 fi
 # A level's own step ahead of the repair
 if [ -f "flow/$level/eco_pre_repair.tcl" ]; then
   flow_make+=(ECO_PRE_REPAIR_TCL="$root/flow/$level/eco_pre_repair.tcl")
 fi
-flow_make+=(FLOW_VARIANT=eco)
+flow_make+=(FLOW_VARIANT=$to)
 
 # ----------------------------------------------------------------------------
 # Start database
 # ----------------------------------------------------------------------------
 
 for folder in results logs reports objects; do
-  rm -rf "$work/$folder/asap7/$level/eco"
-  mkdir -p "$work/$folder/asap7/$level/eco"
+  rm -rf "$work/$folder/asap7/$level/$to"
+  mkdir -p "$work/$folder/asap7/$level/$to"
 done
 cp "$base/6_final.odb"  "$eco/6_0_base.odb"
 cp "$base/6_final.sdc"  "$eco/6_0_base.sdc"
@@ -80,7 +99,7 @@ cp "constraints/${level}_shift.sdc" "$eco/6_0_shift.sdc"
 # Steps
 # ----------------------------------------------------------------------------
 
-times=()
+local times=()
 step() {
   local name=$1
   shift
@@ -92,7 +111,18 @@ step() {
 
 step shift "${flow_make[@]}" run RUN_SCRIPT="$root/flow/scripts/eco_shift_hold.tcl" RUN_LOG_NAME_STEM=6_0_shift
 [ -f "$eco/6_0_shift_hold.txt" ] || fail "eco_shift_hold.tcl wrote no 6_0_shift_hold.txt"
+[ -f "$eco/6_0_shift_slack.txt" ] || fail "eco_shift_hold.tcl wrote no 6_0_shift_slack.txt"
+rm -f "$eco/6_0_eco_route.odb" "$eco/6_0_eco_route_in.odb" "$eco/6_0_eco_state.tcl"
 step repair "${flow_make[@]}" run RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
+# A detailed route that stopped on a pin without access point goes on in a
+# session of its own (flow/scripts/eco_route.tcl), up to three times
+for attempt in 1 2 3; do
+  [ -f "$eco/6_0_eco_route.odb" ] || break
+  mv "$eco/6_0_eco_route.odb" "$eco/6_0_eco_route_in.odb"
+  step "route $attempt" "${flow_make[@]}" run RUN_SCRIPT="$root/flow/scripts/eco_route.tcl" \
+    RUN_LOG_NAME_STEM=6_0_eco_route$attempt
+done
+[ ! -f "$eco/6_0_eco_route.odb" ] || fail "the detailed route stopped on pins without access point three times"
 for suffix in odb sdc; do
   [ -s "$eco/6_1_fill.$suffix" ] || fail "eco.tcl wrote no 6_1_fill.$suffix"
 done
@@ -107,5 +137,10 @@ for suffix in odb gds spef v sdc; do
 done
 
 echo "$key" > "$stamp"
-echo "eco.sh: $level done, results in $eco"
+echo "eco.sh: $level $to done, results in $eco"
 printf '%s\n' "${times[@]}"
+}
+
+for pair in "${rounds[@]}"; do
+  round $pair
+done

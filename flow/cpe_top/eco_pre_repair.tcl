@@ -183,108 +183,115 @@ proc eco_clock_report {label} {
 }
 eco_clock_report "routed"
 
-# ----------------------------------------------------------------------------
-# Delays
-# ----------------------------------------------------------------------------
+# A later round on a balanced database (ECO_CLOCK_BALANCE=0 in its
+# arguments) leaves the balance out: the useful skew below has moved some
+# flops on purpose, and balancing their leaves again would undo it.
+if {![info exists ::env(ECO_CLOCK_BALANCE)] || $::env(ECO_CLOCK_BALANCE)} {
+  # ----------------------------------------------------------------------------
+  # Delays
+  # ----------------------------------------------------------------------------
 
-# A BUFx2 ahead of a clock pin adds about 25 ps at SS. Leaves and regions
-# take the whole buffers that fit below their target, never one past it:
-# in run 8's round, with counts rounded to the nearest, u_ingress.held[16]
-# came out 63.7 ps after the port registers' mean at SS (limit 47.2 ps).
-set step 25.0
-set arrivals [eco_clock::arrivals]
-set added {}
-proc eco_clock_shift {added name} {
-  if {[dict exists $added $name]} {
-    return [dict get $added $name]
+  # A BUFx2 ahead of a clock pin adds about 25 ps at SS. Leaves and regions
+  # take the whole buffers that fit below their target, never one past it:
+  # in run 8's round, with counts rounded to the nearest, u_ingress.held[16]
+  # came out 63.7 ps after the port registers' mean at SS (limit 47.2 ps).
+  set step 25.0
+  set arrivals [eco_clock::arrivals]
+  set added {}
+  proc eco_clock_shift {added name} {
+    if {[dict exists $added $name]} {
+      return [dict get $added $name]
+    }
+    return 0.0
   }
-  return 0.0
-}
 
-# Leaves: each up to its region's mean
-set leaf_buffers 0
-set region_flops {}
-dict for {name root} $regions {
-  lassign [eco_clock::tree_below [[$root findITerm Y] getNet]] flops leaves
-  dict set region_flops $name $flops
-  set region_mean [eco_clock::mean [eco_clock::values_of $arrivals $flops]]
-  if {$region_mean eq ""} {
-    continue
-  }
-  foreach leaf $leaves {
-    lassign $leaf driver names
-    set leaf_mean [eco_clock::mean [eco_clock::values_of $arrivals $names]]
-    if {$leaf_mean eq "" || $region_mean - $leaf_mean <= 15.0} {
+  # Leaves: each up to its region's mean
+  set leaf_buffers 0
+  set region_flops {}
+  dict for {name root} $regions {
+    lassign [eco_clock::tree_below [[$root findITerm Y] getNet]] flops leaves
+    dict set region_flops $name $flops
+    set region_mean [eco_clock::mean [eco_clock::values_of $arrivals $flops]]
+    if {$region_mean eq ""} {
       continue
     }
-    set count [expr {int(floor(($region_mean - $leaf_mean) / $step))}]
-    if {$count > 0} {
-      eco_clock::delay [eco_clock::clock_input $driver] $count
-      incr leaf_buffers $count
-      foreach flop $names {
-        dict set added $flop [expr {$count * $step}]
+    foreach leaf $leaves {
+      lassign $leaf driver names
+      set leaf_mean [eco_clock::mean [eco_clock::values_of $arrivals $names]]
+      if {$leaf_mean eq "" || $region_mean - $leaf_mean <= 15.0} {
+        continue
+      }
+      set count [expr {int(floor(($region_mean - $leaf_mean) / $step))}]
+      if {$count > 0} {
+        eco_clock::delay [eco_clock::clock_input $driver] $count
+        incr leaf_buffers $count
+        foreach flop $names {
+          dict set added $flop [expr {$count * $step}]
+        }
       }
     }
   }
-}
-utl::info FLW 744 "eco_clock: $leaf_buffers delay buffers ahead of early leaves"
+  utl::info FLW 744 "eco_clock: $leaf_buffers delay buffers ahead of early leaves"
 
-# Regions: each up to the middle region's mean, or to the latest partition
-# pin with its latency if that is later. A region later than the target
-# keeps its arrival: on a global route of run 7c's tree database one region
-# read 1,159 ps (its root's wire went round the partitions), and balancing
-# the rest to it took every flop to 1,364 ps with 756 buffers.
-set means {}
-dict for {name flops} $region_flops {
-  set values {}
-  foreach flop $flops {
-    if {[dict exists $arrivals $flop]} {
-      lappend values [expr {[dict get $arrivals $flop] + [eco_clock_shift $added $flop]}]
+  # Regions: each up to the middle region's mean, or to the latest partition
+  # pin with its latency if that is later. A region later than the target
+  # keeps its arrival: on a global route of run 7c's tree database one region
+  # read 1,159 ps (its root's wire went round the partitions), and balancing
+  # the rest to it took every flop to 1,364 ps with 756 buffers.
+  set means {}
+  dict for {name flops} $region_flops {
+    set values {}
+    foreach flop $flops {
+      if {[dict exists $arrivals $flop]} {
+        lappend values [expr {[dict get $arrivals $flop] + [eco_clock_shift $added $flop]}]
+      }
+    }
+    if {[llength $values]} {
+      dict set means $name [eco_clock::mean $values]
     }
   }
-  if {[llength $values]} {
-    dict set means $name [eco_clock::mean $values]
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+  dict for {name entry} $partitions {
+    lassign $entry buffer latency
+    set target [expr {max($target, [get_property [get_pins $name/clk_core] arrival_max_rise] + $latency)}]
   }
-}
-set sorted [lsort -real [dict values $means]]
-set target [lindex $sorted [expr {[llength $sorted] / 2}]]
-dict for {name entry} $partitions {
-  lassign $entry buffer latency
-  set target [expr {max($target, [get_property [get_pins $name/clk_core] arrival_max_rise] + $latency)}]
-}
-set region_buffers 0
-dict for {name mean} $means {
-  set count [expr {int(floor(($target - $mean) / $step))}]
-  if {$count > 0} {
-    eco_clock::delay [[dict get $regions $name] findITerm A] $count
-    incr region_buffers $count
-    foreach flop [dict get $region_flops $name] {
-      dict set added $flop [expr {[eco_clock_shift $added $flop] + $count * $step}]
+  set region_buffers 0
+  dict for {name mean} $means {
+    set count [expr {int(floor(($target - $mean) / $step))}]
+    if {$count > 0} {
+      eco_clock::delay [[dict get $regions $name] findITerm A] $count
+      incr region_buffers $count
+      foreach flop [dict get $region_flops $name] {
+        dict set added $flop [expr {[eco_clock_shift $added $flop] + $count * $step}]
+      }
     }
+    utl::info FLW 746 [format "eco_clock: region %-8s %5.0f ps, %d delay buffers, target %.0f ps" \
+      $name $mean [expr {max($count, 0)}] $target]
   }
-  utl::info FLW 746 [format "eco_clock: region %-8s %5.0f ps, %d delay buffers, target %.0f ps" \
-    $name $mean [expr {max($count, 0)}] $target]
-}
 
-# Partition pins: each to the mean of the top's flops as they will be
-set sum 0.0
-dict for {flop arrival} $arrivals {
-  set sum [expr {$sum + $arrival + [eco_clock_shift $added $flop]}]
-}
-set top [expr {$sum / [dict size $arrivals]}]
-set pin_buffers 0
-dict for {name entry} $partitions {
-  lassign $entry buffer latency
-  set arrival [get_property [get_pins $name/clk_core] arrival_max_rise]
-  set count [expr {int(floor(($top - $latency - $arrival) / $step + 0.5))}]
-  if {$count > 0} {
-    eco_clock::delay [$buffer findITerm A] $count
-    incr pin_buffers $count
+  # Partition pins: each to the mean of the top's flops as they will be
+  set sum 0.0
+  dict for {flop arrival} $arrivals {
+    set sum [expr {$sum + $arrival + [eco_clock_shift $added $flop]}]
   }
-  utl::info FLW 747 [format "eco_clock: %-10s at %.0f ps with its latency, %d delay buffers, top flops %.0f ps" \
-    $name [expr {$arrival + $latency}] [expr {max($count, 0)}] $top]
+  set top [expr {$sum / [dict size $arrivals]}]
+  set pin_buffers 0
+  dict for {name entry} $partitions {
+    lassign $entry buffer latency
+    set arrival [get_property [get_pins $name/clk_core] arrival_max_rise]
+    set count [expr {int(floor(($top - $latency - $arrival) / $step + 0.5))}]
+    if {$count > 0} {
+      eco_clock::delay [$buffer findITerm A] $count
+      incr pin_buffers $count
+    }
+    utl::info FLW 747 [format "eco_clock: %-10s at %.0f ps with its latency, %d delay buffers, top flops %.0f ps" \
+      $name [expr {$arrival + $latency}] [expr {max($count, 0)}] $top]
+  }
+  utl::info FLW 745 "eco_clock: $::eco_clock_count delay buffers in all"
+} else {
+  utl::info FLW 748 "eco_clock: balance left out (ECO_CLOCK_BALANCE=0)"
 }
-utl::info FLW 745 "eco_clock: $::eco_clock_count delay buffers in all"
 
 # ----------------------------------------------------------------------------
 # Long wires
@@ -333,3 +340,409 @@ foreach line [split $report \n] {
   incr long_buffers
 }
 utl::info FLW 749 "eco_clock: $long_buffers buffers halfway along long wires over the slew limit"
+
+# ----------------------------------------------------------------------------
+# Useful skew at setup misses
+# ----------------------------------------------------------------------------
+
+# Run 16's routed round left setup at -128.4 ps on 22 endpoints (runs/
+# sixth_pass.rst 5). The worst, path 1's lane port registers, are clocked
+# in the south channel 97 ps before the queue registers in the strip that
+# launch into them, and their own outputs into u_lane1 had over 500 ps to
+# spare; the next, the clock gates of path 1's queue entries in col_u, are
+# clocked 160 ps before the reset register that launches into their enable.
+# Each clock sink (a flop, or a clock gate with every flop below it) whose
+# data pin misses setup by less than the round's setup margin gets one
+# BUFx2 ahead of its clock pin at a time, all such sinks together, and the
+# timing is updated between steps, so that paths between two sinks that
+# are both made later are timed as they will be. A sink takes no further
+# buffer once one more would bring a path that it launches under the setup
+# margin, or a hold check at its data or enable pins under the hold margin
+# plus the sign-off allowance below. Registers that a top-level port reaches
+# or feeds are left alone, since the port budgets count from their mean
+# arrival.
+#
+# A later capture clock also takes time from the shift path into the
+# register's scan input, which the functional constraints do not time: the
+# shift-mode hold slacks that eco_shift_hold.tcl wrote (6_0_shift_slack.txt)
+# are reduced by the fast-corner delay of the buffers added, and a scan
+# input that then falls under the hold margin gets delay buffers ahead of
+# it beyond those that the round's shift step will add.
+namespace eval eco_skew {
+  # Per BUFx2 ahead of a clock pin, in ps: the least gain at SS, the most
+  # cost at SS and at FF (run 16's extracted tree: 22 to 33 ps at SS, 11 to
+  # 14 ps at FF)
+  variable gain 22.0
+  variable slow_cost 33.0
+  variable fast_cost 14.0
+  # Run 16's ECO round read egress_tready's hold at FF 9 ps better than
+  # sign-off did
+  variable allowance 10.0
+
+  # Worst setup slack over the path groups, in ps. sta::worst_slack_scene
+  # read -1,306 ps here after the first step, where the paths' own worst
+  # was -61.7 ps.
+  proc setup {} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
+  # Worst hold slack into the pins from a launch that does not move with
+  # them: paths launched by the moving flops (the sink's own, and those of
+  # every sink still being made later) keep their hold slack when both ends
+  # move together, as on a register's own enable loop.
+  proc hold {pins moving} {
+    set worst ""
+    foreach pin $pins {
+      set found {}
+      foreach path [find_timing_paths -to $pin -path_delay min -group_path_count 50 \
+                      -endpoint_path_count 50] {
+        set start [get_full_name [get_property $path startpoint]]
+        lappend found [list [file dirname $start] [get_property $path slack]]
+      }
+      foreach entry $found {
+        lassign $entry launch slack
+        if {[dict exists $moving $launch]} {
+          continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+        break
+      }
+    }
+    return $worst
+  }
+
+  proc worst {pins property} {
+    set worst ""
+    foreach pin $pins {
+      set value [get_property $pin $property]
+      if {$value eq "" || $value eq "INF"} {
+        continue
+      }
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+    }
+    return $worst
+  }
+
+  # True where a top-level port reaches the sink's data pins or its outputs
+  # reach one
+  proc at_port {data outputs} {
+    # A top-level port's name is the only one without a hierarchy divider
+    foreach pin [get_fanin -to $data -flat -startpoints_only] {
+      if {[string first / [get_full_name $pin]] < 0} {
+        return 1
+      }
+    }
+    foreach pin [get_fanout -from $outputs -flat -endpoints_only] {
+      if {[string first / [get_full_name $pin]] < 0} {
+        return 1
+      }
+    }
+    return 0
+  }
+}
+
+set skew_target $::env(SETUP_SLACK_MARGIN)
+set skew_hold [expr {$::env(HOLD_SLACK_MARGIN) + $eco_skew::allowance}]
+set shift_slack {}
+set channel [open $::env(RESULTS_DIR)/6_0_shift_slack.txt]
+foreach line [split [read $channel] \n] {
+  if {[llength $line] == 2} {
+    dict set shift_slack [lindex $line 0] [lindex $line 1]
+  }
+}
+close $channel
+
+# Sink name -> {clock pin, flops below it, data and enable pins, outputs}
+set skew_sinks {}
+set skew_count {}
+set skew_left {}
+set skew_buffers 0
+for {set step_index 1} {$step_index <= 10} {incr step_index} {
+  set grow {}
+  # The paths are read out first: a timing update below (the slacks of the
+  # sinks' pins) frees them, and reading one after that crashed the session
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $skew_target] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach end $ends {
+    lassign $end pin_name end_slack
+    # A top-level port's name is the only one without a hierarchy divider
+    if {[string first / $pin_name] < 0} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[dict exists $skew_left $name]} {
+      continue
+    }
+    # New sinks are taken only where they miss; a sink once taken goes on
+    # up to the margin
+    if {![dict exists $skew_sinks $name] && $end_slack >= 0.0} {
+      continue
+    }
+    if {![dict exists $skew_sinks $name]} {
+      set master [get_property $cell ref_name]
+      if {[string match SDFH* $master]} {
+        set flops [list $name]
+        set checked [get_pins $name/D]
+      } elseif {[string match ICG* $master]} {
+        set inst [sta::sta_to_db_inst $cell]
+        set flops [lindex [eco_clock::tree_below [[$inst findITerm GCLK] getNet]] 0]
+        set checked [get_pins $name/ENA]
+      } else {
+        dict set skew_left $name "not a flop or clock gate"
+        continue
+      }
+      set outputs {}
+      foreach flop $flops {
+        lappend checked {*}[get_pins $flop/D]
+        lappend outputs {*}[get_pins $flop/QN]
+      }
+      if {![llength $outputs] || [eco_skew::at_port $checked $outputs]} {
+        dict set skew_left $name "at a top-level port"
+        continue
+      }
+      dict set skew_sinks $name [list [get_pins $name/CLK] $flops $checked $outputs]
+      dict set skew_count $name 0
+    }
+    lassign [dict get $skew_sinks $name] clock flops checked outputs
+    set moving {}
+    dict for {other entry} $skew_sinks {
+      if {$other eq $name || ![dict exists $skew_left $other]} {
+        foreach flop [lindex $entry 1] {
+          dict set moving $flop 1
+        }
+      }
+    }
+    set launch [eco_skew::worst $outputs slack_max]
+    set hold [eco_skew::hold $checked $moving]
+    if {$launch ne "" && $launch - $eco_skew::slow_cost < $skew_target} {
+      dict set skew_left $name [format "launch slack %.1f ps" $launch]
+      continue
+    }
+    if {$hold ne "" && $hold - $eco_skew::fast_cost < $skew_hold} {
+      dict set skew_left $name [format "hold slack %.1f ps" $hold]
+      continue
+    }
+    lappend grow $name
+  }
+  if {![llength $grow]} {
+    break
+  }
+  # Sinks on one clock net take one buffer together, at their mean place
+  set groups {}
+  foreach name $grow {
+    set iterm [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+    dict incr skew_count $name
+  }
+  set units [$block getDbUnitsPerMicron]
+  dict for {net iterms} $groups {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [get_pins "[$inst getName]/CLK"]
+    }
+    set count [llength $iterms]
+    insert_buffer -buffer_cell $::eco_clock_cell -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]] \
+      -buffer_name eco_clock_delay -net_name eco_clock_net
+    incr ::eco_clock_count
+    incr skew_buffers
+  }
+  utl::info FLW 750 [format "eco_skew: step %d, %d clock sinks one buffer later, worst setup %.1f ps" \
+    $step_index [llength $grow] [eco_skew::setup]]
+}
+
+dict for {name reason} $skew_left {
+  if {![dict exists $skew_count $name] || ![dict get $skew_count $name]} {
+    utl::info FLW 753 "eco_skew: $name left as it was: $reason"
+  }
+}
+
+# Scan inputs of the flops made later, against their shift-mode hold. The
+# shift path into a scan input loses only the difference between its own
+# flop's delay and that of the chain flop before it, which often sits on the
+# same leaf and was made later with it.
+namespace eval eco_skew {
+  # The flop that launches into a scan input, through any buffers
+  proc chain_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        return [string map {\\ ""} [$inst getName]]
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    return ""
+  }
+}
+set flop_count {}
+dict for {name count} $skew_count {
+  foreach flop [lindex [dict get $skew_sinks $name] 1] {
+    dict set flop_count $flop $count
+  }
+}
+set scan_buffers 0
+set units [$block getDbUnitsPerMicron]
+set margin $::env(HOLD_SLACK_MARGIN)
+dict for {name count} $skew_count {
+  if {!$count} {
+    continue
+  }
+  lassign [dict get $skew_sinks $name] clock flops checked outputs
+  set sink_buffers 0
+  foreach flop $flops {
+    set scan "$flop/SI"
+    set inst [sta::sta_to_db_inst [get_cells $flop]]
+    set source [eco_skew::chain_source [$inst findITerm SI]]
+    set shift [expr {$count - ([dict exists $flop_count $source] ? [dict get $flop_count $source] : 0)}]
+    if {$shift <= 0} {
+      continue
+    }
+    set slack [expr {[dict exists $shift_slack $scan] ? [dict get $shift_slack $scan] : 150.0}]
+    # The round's shift step adds buffers for a pin already under the margin
+    set before [expr {$slack < $margin ? int(ceil(($margin - $slack) / 10.0)) : 0}]
+    set after [expr {$slack - $shift * $eco_skew::fast_cost}]
+    set needed [expr {$after < $margin ? int(ceil(($margin - $after) / 10.0)) : 0}]
+    lassign [$inst getLocation] x y
+    for {set index $before} {$index < $needed} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $scan] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco_skew_scan -net_name eco_skew_scan_net
+      incr scan_buffers
+      incr sink_buffers
+    }
+  }
+  utl::info FLW 751 [format "eco_skew: %s %d buffers later, %d scan-input buffers%s" $name $count \
+    $sink_buffers [expr {[dict exists $skew_left $name] ? ", stopped by [dict get $skew_left $name]" : ""}]]
+}
+utl::info FLW 752 [format "eco_skew: %d clock buffers on %d sinks, %d scan-input buffers; worst setup %.1f ps" \
+  $skew_buffers \
+  [llength [lmap {name count} $skew_count {expr {$count ? $name : [continue]}}]] \
+  $scan_buffers [eco_skew::setup]]
+
+# ----------------------------------------------------------------------------
+# Hold from top-level inputs into the partitions
+# ----------------------------------------------------------------------------
+
+# Round 1 of run 16 (runs/seventh_pass.rst 4) left egress_tready into
+# u_combiner/egress_tready at -0.9 ps of hold at FF in sign-off, +7.5 ps in
+# the round's own timing, where its setup slack read 38.1 ps (52.4 ps in
+# sign-off): the hold repair, which keeps 20 ps of setup, did not reach the
+# hold margin there. Each partition pin that a top-level input reaches with
+# a hold slack under the margin plus the sign-off allowance first gets the
+# buffers between the port and the pin swapped to RVT, one at a time, and
+# then BUFx2 cells ahead of it, as long as its setup slack in this timing
+# stays at 10 ps or more: that path runs from a port at its budget into a
+# partition pin, with no wire left to route but the new cells' own.
+# Only a round that sets ECO_PORT_HOLD=1 in its arguments takes this step.
+namespace eval eco_port {
+  proc hold {pin} {
+    set worst ""
+    foreach path [find_timing_paths -to $pin -path_delay min -group_path_count 1 \
+                    -endpoint_path_count 1] {
+      set worst [get_property $path slack]
+    }
+    return $worst
+  }
+}
+set port_buffers 0
+set port_swaps 0
+set port_setup_floor 10.0
+if {[info exists ::env(ECO_PORT_HOLD)] && $::env(ECO_PORT_HOLD)} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $skew_hold] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] \
+                       [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+  }
+  set units [$block getDbUnitsPerMicron]
+  foreach end $ends {
+    lassign $end pin_name start_name hold
+    # The endpoint is a partition pin, the startpoint a top-level port
+    if {[string first / $start_name] >= 0 || [string first / $pin_name] < 0} {
+      continue
+    }
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    set before_hold $hold
+    set before_setup [get_property $pin slack_max]
+    # The buffers from the port to the pin, nearest the pin first
+    set chain {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend chain [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach buffer $chain {
+      if {[eco_port::hold $pin] >= $skew_hold} {
+        break
+      }
+      set master [[$buffer getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem]} {
+        continue
+      }
+      set name [string map {\\ ""} [$buffer getName]]
+      replace_cell $name ${stem}R
+      if {[get_property $pin slack_max] < $port_setup_floor} {
+        replace_cell $name $master
+        break
+      }
+      incr port_swaps
+    }
+    set driver_xy [expr {[llength $chain] ? [[lindex $chain 0] getLocation] : {}}]
+    while {$driver_xy ne {} && [eco_port::hold $pin] < $skew_hold
+           && [get_property $pin slack_max] - 27.0 >= $port_setup_floor} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [expr {double([lindex $driver_xy 0]) / $units}] \
+                        [expr {double([lindex $driver_xy 1]) / $units}]] \
+        -buffer_name eco_port_hold -net_name eco_port_hold_net
+      incr port_buffers
+    }
+    utl::info FLW 757 [format "eco_port_hold: %s from %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+      $pin_name $start_name $before_hold [eco_port::hold $pin] $before_setup [get_property $pin slack_max]]
+  }
+  utl::info FLW 758 "eco_port_hold: $port_swaps buffers swapped to RVT, $port_buffers added ahead of partition pins"
+}

@@ -31,4 +31,18 @@ foreach path $paths {
 }
 close $channel
 utl::info FLW 760 "eco_shift_hold: [llength $paths] endpoints under the hold margin of $margin ps in shift mode"
+
+# Every endpoint's hold slack in shift mode up to 150 ps, one a line, for a
+# level's own step that moves clock arrivals (the top's useful skew in
+# flow/cpe_top/eco_pre_repair.tcl): a capture clock made later there takes
+# the same time from the shift path into the register's scan input, which
+# the functional constraints do not time.
+set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+  -slack_max 150]
+set channel [open $::env(RESULTS_DIR)/6_0_shift_slack.txt w]
+foreach path $paths {
+  puts $channel [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $channel
+utl::info FLW 764 "eco_shift_hold: [llength $paths] endpoints under 150 ps of hold slack in shift mode"
 report_worst_slack -min
