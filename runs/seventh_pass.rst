@@ -127,7 +127,66 @@ d      c, with the route continued in a new session     -46.9 ps    67       87 
 4 Round 2 and its sign-off
 ==========================
 
-Round 2 and the sign-off of its result had not run when this record was first written.
+4.1 Round 1
+-----------
+
+Trial d is the committed round 1 (``flow/eco.sh``, variant ``eco``), run
+again from scratch in the build folder once the scripts had their final
+form, with the same figures: the shift session (39 s) found 81 endpoints
+under the hold margin in shift mode and wrote 5,342 slacks under 150 ps;
+the repair session (834 s) took the clock balance of run 16's round (17
+leaf and 5 region buffers, 1 long-wire buffer), the useful skew (67 clock
+buffers on 80 sinks, 87 scan-input buffers), the slew repair (164 buffers,
+31 cells resized), the setup repair (37 buffers, 138 cells resized, 3
+clones), the hold repair (83 buffers) and 56 buffers for 52 shift-mode hold
+misses; its detailed route stopped on DRT-1231 and went on in a second
+session (808 s), which ended with 0 violations after its sixth iteration.
+
+The round's own summary (``6_0_eco.rpt``):
+
+=========  ======  ========  =======
+Stage      Corner  Setup ps  Hold ps
+=========  ======  ========  =======
+base       slow    -98.8     +17.3
+base       fast    +184.9    -3.7
+repaired   slow    -12.7     +22.5
+repaired   fast    +179.1    +1.2
+routed     slow    -10.5     +29.1
+routed     fast    +172.1    +7.5
+=========  ======  ========  =======
+
+Its rows for the own step (-1,306.0 ps at SS) come from
+``sta::worst_slack_scene`` and are not read (section 3). 637 cells were
+added and 161 resized; 4,551 nets were routed again.
+
+Timed in OpenROAD with sign-off's libraries, views and constraints on the
+round's own SPEF (not the sign-off extraction), the result missed setup on
+two endpoints at SS, ``g_path[1].u_port.out_data[48]`` (-10.55 ps, not a
+sink of the step, since it met before the repair) and ``out_data[44]``
+(-1.36 ps), TNS -11.9 ps, and hold on ``egress_tready`` into the combiner at
+FF (-0.90 ps), whose setup slack was 52.4 ps there and 38.1 ps in the
+round's own timing.
+
+4.2 Round 2
+-----------
+
+Round 2 (variant ``eco2``, ``flow/cpe_top/eco2_args``) starts from round 1's
+final database. It leaves out the clock balance, takes the useful skew and
+the repairs again, and mends the hold from top-level inputs into partition
+pins: the buffers on the way are swapped to RVT one at a time, then delay
+buffers are added, while the pin's setup slack in the round's own timing
+stays at 10 ps or more.
+
+Its first run stopped in the slew repair with RSZ-0074 (the global route of
+net ``_07062_`` reached one of its two pins), on the estimate from the
+incremental global route of round 1's final database. Round 2 estimates the
+nets that it changes from placement instead (``ECO_PARASITICS=placement``).
+Its own step gave ``out_data[48]`` one clock buffer (stopped by its hold
+slack, 38.6 ps) and left ``out_data[44]`` (hold 32.0 ps), and swapped two of
+the three buffers between ``egress_tready`` and the combiner's pin to RVT
+(hold 7.5 to 12.6 ps, setup 38.1 to 16.6 ps in its own timing).
+
+ROUND2_RESULT
 
 5 What is next
 ==============

@@ -24,9 +24,16 @@ remove_fillers
 
 # Nets that the repair changes are estimated from the incremental global
 # route, so that estimate is made first. The routed SPEF then replaces it on
-# every net, one corner at a time.
+# every net, one corner at a time. ECO_PARASITICS=placement estimates them
+# from placement instead: on the result of the top's first round, whose
+# route went on in a second session, the resizer stopped with RSZ-0074 (a
+# net's global route reached one of its two pins).
 global_route -start_incremental
-estimate_parasitics -global_routing
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 set spef $::env(RESULTS_DIR)/6_0_base.spef
 foreach corner $corners {
   read_spef -corner $corner $spef
