@@ -171,22 +171,68 @@ round's own timing.
 -----------
 
 Round 2 (variant ``eco2``, ``flow/cpe_top/eco2_args``) starts from round 1's
-final database. It leaves out the clock balance, takes the useful skew and
-the repairs again, and mends the hold from top-level inputs into partition
-pins: the buffers on the way are swapped to RVT one at a time, then delay
-buffers are added, while the pin's setup slack in the round's own timing
-stays at 10 ps or more.
+final database and takes only the level's own step: the useful skew, with
+no clock balance and with no sign-off allowance in its hold bound, and the
+hold from top-level inputs into partition pins, where the buffers between
+the port and the pin are swapped to RVT one at a time and delay buffers are
+added, while the pin's setup slack in the round's own timing stays at 10 ps
+or more. The slew, setup and hold repairs are left out. Three runs decided
+its settings:
 
-Its first run stopped in the slew repair with RSZ-0074 (the global route of
-net ``_07062_`` reached one of its two pins), on the estimate from the
-incremental global route of round 1's final database. Round 2 estimates the
-nets that it changes from placement instead (``ECO_PARASITICS=placement``).
-Its own step gave ``out_data[48]`` one clock buffer (stopped by its hold
-slack, 38.6 ps) and left ``out_data[44]`` (hold 32.0 ps), and swapped two of
-the three buffers between ``egress_tready`` and the combiner's pin to RVT
-(hold 7.5 to 12.6 ps, setup 38.1 to 16.6 ps in its own timing).
+=====  ===========================================  ==========  ==========  ==============
+Run    Settings                                     Nets        Routed      Sign-off's
+                                                    routed      (own, SS /  timing (setup
+                                                    again       FF hold)    SS / hold FF)
+=====  ===========================================  ==========  ==========  ==============
+2a     own step and all three repairs, nets         stopped     n/a         n/a
+       estimated from the global route
+2b     2a, changed nets estimated from placement    209         -32.1 /     -32.10 /
+                                                                +6.2 ps     -0.75 ps
+2c     own step only, placement estimates, no       8           +10.6 /     +10.61 /
+       allowance in the skew's hold bound                       +8.8 ps     +3.81 ps
+=====  ===========================================  ==========  ==========  ==============
 
-ROUND2_RESULT
+- 2a stopped in the slew repair with RSZ-0074 (the global route of net
+  ``_07062_`` reached one of its two pins), on the estimate from the
+  incremental global route of round 1's final database.
+- In 2b the slew repair added 28 buffers on 32 nets, the setup repair 9
+  buffers and 41 resized cells, the hold repair 25 buffers; 209 nets were
+  routed again, and path 1's lane port registers missed by up to 32.1 ps
+  once routed (``skid_data[55]``). The setup repair also swapped the
+  ``egress_tready`` buffers back to faster cells: hold there stayed at
+  -0.75 ps.
+- 2c (the committed round 2) gave ``g_path[1].u_port.out_data[48]`` two
+  clock buffers (stopped by its hold slack, 27.0 ps) and ``out_data[44]``
+  one (19.9 ps), and swapped two of the three buffers between
+  ``egress_tready`` and ``u_combiner/egress_tready`` to RVT (hold 7.5 to
+  12.6 ps, setup 38.1 to 16.6 ps in the round's own timing): 3 cells added,
+  2 swapped, 8 nets routed again, 0 violations after the detailed route's
+  second iteration. Sessions: shift 49 s, repair 868 s, report 187 s, GDS
+  47 s.
+
+"Sign-off's timing" is OpenROAD with sign-off's libraries, views and
+constraints on the round's own SPEF; ``signoff run --only slack`` on 2c's
+final then gave slack PASS (30 of 30 items, setup +10.6 ps, hold +3.8 ps).
+Round 1's database and stamp were made before the switches that round 2
+uses (``ECO_CLOCK_BALANCE``, ``ECO_PORT_HOLD``, ``ECO_DESIGN_REPAIR``,
+``ECO_SKEW_HOLD_ALLOWANCE``, ``ECO_PARASITICS``) were added; with their
+defaults the scripts take round 1's steps unchanged, and its stamp was
+written again with the final scripts' key, not made by a rerun.
+
+4.3 Round 1's sign-off
+----------------------
+
+The full sign-off of round 1's final (its own configuration copy, not
+recorded): 28 checks passed, slack open (setup -10.5 ps at SS, 2 of 15,460
+endpoints, from ``g_path[1].u_conv.entry_part[1]`` into
+``g_path[1].u_port.out_data[48]``; hold -0.9 ps at FF in func and shift on
+``egress_tready`` into ``u_combiner/egress_tready``), and record failed, as
+it must in a run that compares its figures with run 16's record.
+
+4.4 Round 2's sign-off
+----------------------
+
+ROUND2_SIGNOFF
 
 5 What is next
 ==============

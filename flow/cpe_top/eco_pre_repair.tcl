@@ -377,7 +377,8 @@ namespace eval eco_skew {
   variable fast_cost 14.0
   # Run 16's ECO round read egress_tready's hold at FF 9 ps better than
   # sign-off did
-  variable allowance 10.0
+  variable allowance [expr {[info exists ::env(ECO_SKEW_HOLD_ALLOWANCE)] ?
+                             $::env(ECO_SKEW_HOLD_ALLOWANCE) : 10.0}]
 
   # Worst setup slack over the path groups, in ps. sta::worst_slack_scene
   # read -1,306 ps here after the first step, where the paths' own worst
@@ -679,10 +680,12 @@ namespace eval eco_port {
 set port_buffers 0
 set port_swaps 0
 set port_setup_floor 10.0
+# The sign-off allowance of this path stays 10 ps (section 1.2 of the record)
+set port_hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 10.0}]
 if {[info exists ::env(ECO_PORT_HOLD)] && $::env(ECO_PORT_HOLD)} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $skew_hold] {
+                  -slack_max $port_hold_target] {
     lappend ends [list [get_full_name [get_property $path endpoint]] \
                        [get_full_name [get_property $path startpoint]] [get_property $path slack]]
   }
@@ -717,7 +720,7 @@ if {[info exists ::env(ECO_PORT_HOLD)] && $::env(ECO_PORT_HOLD)} {
       set net [[[$driver getInst] findITerm A] getNet]
     }
     foreach buffer $chain {
-      if {[eco_port::hold $pin] >= $skew_hold} {
+      if {[eco_port::hold $pin] >= $port_hold_target} {
         break
       }
       set master [[$buffer getMaster] getName]
@@ -733,7 +736,7 @@ if {[info exists ::env(ECO_PORT_HOLD)] && $::env(ECO_PORT_HOLD)} {
       incr port_swaps
     }
     set driver_xy [expr {[llength $chain] ? [[lindex $chain 0] getLocation] : {}}]
-    while {$driver_xy ne {} && [eco_port::hold $pin] < $skew_hold
+    while {$driver_xy ne {} && [eco_port::hold $pin] < $port_hold_target
            && [get_property $pin slack_max] - 27.0 >= $port_setup_floor} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
         -location [list [expr {double([lindex $driver_xy 0]) / $units}] \

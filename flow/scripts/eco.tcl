@@ -80,7 +80,15 @@ utl::info FLW 763 "eco: [llength $shift_misses] shift-mode hold misses beyond th
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design_helper
+# ECO_DESIGN_REPAIR=0 in a level's round arguments leaves out the slew and
+# capacitance repair, as ECO_SETUP_REPAIR=0 and ECO_HOLD_REPAIR=0 below leave
+# out the others: a round that only moves clock arrivals and swaps cells
+# then changes no other net.
+if {![info exists ::env(ECO_DESIGN_REPAIR)] || $::env(ECO_DESIGN_REPAIR)} {
+  repair_design_helper
+} else {
+  utl::info FLW 759 "eco: slew and capacitance repair left out (ECO_DESIGN_REPAIR=0)"
+}
 # A level can leave out the setup repair (ECO_SETUP_REPAIR=0 in its
 # flow/LEVEL/eco_args): on the routed top it stopped in the incremental
 # global route with GRT-0228 (an edge usage of 65535) after 30 iterations.
