@@ -119,13 +119,13 @@ interfaces are the groups of sections 3 and 4, with the link and its
 credits taken together. It fails when a session, a report or a section is
 missing, when a pattern matches no pin, and when an interface has no path.
 
-The figures below are from run 16 after its ECO round (flow of commit
-e3921bf), the top's final with signals on M2 to M7, with the lane of commit
-84c5699 and the combiner of commit 63601d8. Its inputs are those of the
-flat timing run of ``make own-checks`` on that final (Run record: the top's
-row channel, clock spine and port registers, runs 15 and 16, section 5). The
-worst flat slack on each interface is given in the following table, in ps,
-with setup at SS and hold at FF.
+The figures below are from run 16 after its second ECO round (flow of
+commit 64c59b5), the top's final with signals on M2 to M7, with the lane of
+commit 84c5699 and the combiner of commit 63601d8. Its inputs are those of
+the flat timing run of ``make own-checks`` on that final (Run record:
+useful skew and hold in the top's ECO round, run 16 round 2, section 4).
+The worst flat slack on each interface is given in the following table, in
+ps, with setup at SS and hold at FF.
 
 .. include:: budgets_slack.rst
 
@@ -134,15 +134,16 @@ The lanes' events interface is marked unread, because the top leaves
 combiner on ``sel_error`` instead, and the script fails if that interface
 ever gains a path.
 
-Three interfaces of the combiner miss. In ``func`` setup, its scan chains
-miss by 45.2 ps (``scan_in[9]`` into the combiner's first chain flop) and
-its group records by 12.7 ps (from the records' fill register inside the
-combiner into the top's ``u_records.out_data``); in hold at FF its egress
-misses by 3.5 ps (``egress_tready`` into the partition's skid register),
-which is the top's input delay of 0 at the least on a short wire. Every
-lane interface meets in every placed context: the links, which run 14 met
-by 2.9 ps on ``u_lane0`` behind a detoured clock leaf, now meet by 468 to
-577 ps in setup and 17 to 35 ps in hold. Hold in ``shift`` mode equals hold
+Two interfaces of the combiner miss, both in ``func`` setup at SS. Its
+scan chains miss by 41.1 ps (``scan_in[9]`` into the combiner's first chain
+flop ``u_records.entries[3][57]``), and its egress by 4.6 ps
+(``egress_tready`` into the partition's skid data registers), since round 2
+swapped two of the top's buffers on that input to RVT to mend its hold at
+FF; the combiner's view read that setup path with 10.6 ps to spare. The
+group records, which missed by 12.7 ps after run 16's first ECO round, meet
+by 29.7 ps, and the egress hold by 5.9 ps. Every lane interface meets in
+every placed context: the links meet by 485 to 577 ps in setup and 15.9 to
+35.2 ps in hold. Hold in ``shift`` mode equals hold
 in ``func`` mode on every interface but reset and test, where
 ``test_mode`` takes ``rst_core_n`` past the top's synchronizer.
 

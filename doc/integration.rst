@@ -17,20 +17,18 @@ ports, packets, registers and resets are given in the Fellah-CPE Interface
 Specification. This document gives what the chip needs to place, supply,
 clock, time and test the block.
 
-The design is not signed off. Figures of the top's layout are taken from a
-named run, given in a Run column or named beside the table, and will be
-replaced by those of the top's next full sign-off. Run 16 after its ECO
-round is the top's final and its latest full sign-off. It was built with
-the flow of commit e3921bf, the lane of commit 84c5699 and the combiner of
+Every level gives SIGNOFF PASS. Figures of the top's layout are taken from
+a named run, given in a Run column or named beside the table. Run 16 after
+its second ECO round is the top's final and its latest full sign-off
+(SIGNOFF PASS, setup +10.6 ps at SS, hold +3.8 ps at FF). It was built with
+the flow of commit 64c59b5, the lane of commit 84c5699 and the combiner of
 commit 63601d8, and routes every top signal on M2 to M7 within the layer
-rule. Its sign-off passed every check but slack, which stays open on setup
-(-128.4 ps at SS) and on one hold path (-7.0 ps at FF), and its pending row
-of electrical, which had nothing left to hold and was removed (section 10).
-Run 14, whose floorplan, pins and grid run 16 keeps, is named where a figure
-was read from its database. Both partitions pass their own sign-off, the
-lane at commit 84c5699 with a setup slack of +77.0 ps at SS and a hold
+rule. Run 14, whose floorplan, pins and grid run 16 keeps, is named where a
+figure was read from its database. Both partitions pass their own sign-off,
+the lane at commit 84c5699 with a setup slack of +77.0 ps at SS and a hold
 slack of +12.8 ps at FF, and the combiner at commit 63601d8 with +18.4 ps
-and +9.3 ps.
+and +9.3 ps. The items still open, flat timing into the combiner among
+them, are given in section 10.
 
 2 Outline and notch
 ===================
@@ -203,19 +201,19 @@ rail by rail (``flow/checks/ir_split.py``).
 ================  ========  =========  ===============================  ===============
 Level             Share     Drop (mV)  Measured, worst rail             Run
 ================  ========  =========  ===============================  ===============
-``cpe_top``       2.2%      13.9       1.950% (VSS)                     run 16 ECO
+``cpe_top``       2.2%      13.9       1.951% (VSS)                     run 16 ECO 2
 ``cpe_lane``      0.8%      5.0        0.44% (VDD)                      lane 84c5699
 ``cpe_combiner``  0.8%      5.0        0.33% (VDD)                      combiner 63601d8
-Top with a share  3.0%      18.9       2.36% (VSS)                      run 16 ECO
+Top with a share  3.0%      18.9       2.36% (VSS)                      run 16 ECO 2
 ================  ========  =========  ===============================  ===============
 
-In run 16 after its ECO round the top reads 1.678% (11.7 mV) on VDD,
-at ``u_combiner``'s supply pins, and 1.950% (13.6 mV) on VSS, at
+In run 16 after its second ECO round the top reads 1.678% (11.7 mV) on
+VDD, at ``u_combiner``'s supply pins, and 1.951% (13.7 mV) on VSS, at
 ``u_lane1``'s; adding the lane's 0.41% on VSS gives 2.36% for the top with
 a share. Run 14's worst point, the clock spine buffer ``clkbuf_spine_1`` at
 the row channel's cut rails (2.209% on VDD), stands 10 um inside its row
-since run 15. The sign-off's power check gives 192.6 mW for the block in
-run 16, each lane counted with the 35.56 mW and the combiner with the
+since run 15. The sign-off's power check gives 192.7 mW for the block in
+run 16 after its second ECO round, each lane counted with the 35.56 mW and the combiner with the
 35.92 mW of its own run. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -245,18 +243,18 @@ distance from that mean (limit 5% of the ``func`` period for
 ============  ======  ============  ===============  ==========  ============
 Clock         Corner  Latency (ps)  Port skew (ps)   Limit (ps)  Run
 ============  ======  ============  ===============  ==========  ============
-``clk_core``  SS      509.4         22.3             47.2        run 16 ECO
-``clk_core``  TT      379.8         26.9             47.2        run 16 ECO
-``clk_core``  FF      305.5         29.7             47.2        run 16 ECO
-``clk_reg``   SS      73.5          1.9              250         run 16 ECO
-``clk_reg``   TT      56.3          1.9              250         run 16 ECO
-``clk_reg``   FF      46.4          2.0              250         run 16 ECO
+``clk_core``  SS      507.8         19.4             47.2        run 16 ECO 2
+``clk_core``  TT      378.2         24.8             47.2        run 16 ECO 2
+``clk_core``  FF      303.9         27.7             47.2        run 16 ECO 2
+``clk_reg``   SS      73.5          1.9              250         run 16 ECO 2
+``clk_reg``   TT      56.3          1.9              250         run 16 ECO 2
+``clk_reg``   FF      46.4          2.0              250         run 16 ECO 2
 ============  ======  ============  ===============  ==========  ============
 
 In run 14 the ingress capture registers read their clock up to 56.1 ps
 before the mean at SS; since run 15 the global-route stage balances their
 gates against the mean. The worst clock pin slew at TT is 36.6 ps in run 16
-against a limit of 60 ps. In ``shift`` mode both clocks run in phase at
+after its second ECO round against a limit of 60 ps. In ``shift`` mode both clocks run in phase at
 100 MHz.
 
 6 Resets
@@ -384,24 +382,21 @@ which the chip's timing must also load.
 10 Open items
 =============
 
-The items still open are given in the following table, from the sign-off's
-pending list and the run records. The top's items are those of run 16
-after its ECO round.
+The items still open are given in the following table, from the run
+records; the sign-off's pending list is empty. The top's items are those of
+run 16 after its second ECO round.
 
 =================================  =============================================================
 Item                               State
 =================================  =============================================================
-Top setup and hold                 run 16 ECO -128.4 ps setup at SS (22 endpoints, TNS
-                                   -0.61 ns) from ``g_path[1].u_queue.read_ptr[3]`` into
-                                   ``g_path[1].u_port.out_data[44]``, path 1's queue read
-                                   logic standing partly in the row channel; -7.0 ps hold at
-                                   FF in ``func`` and ``shift`` from ``egress_tready`` into
-                                   ``u_combiner/egress_tready`` (pending ``cpe_top:slack``)
-Flat timing at the partitions      run 16 ECO setup -45.2 ps at SS into ``u_combiner`` from
-                                   ``scan_in[9]`` and -12.7 ps out of it on the group records,
-                                   hold -3.5 ps at FF into it from ``egress_tready`` (own
-                                   check); every lane interface meets
-Partitions' clock pins             spread 49.5 ps at SS and 44.6 ps at FF against 30 ps in
-                                   run 16 ECO (own check)
+Flat timing at the partitions      run 16 ECO 2: setup -41.1 ps at SS in ``func`` into
+                                   ``u_combiner`` from ``scan_in[9]`` (its first chain flop) and
+                                   -4.6 ps from ``egress_tready`` into its egress skid
+                                   registers, both read as met by the combiner's view; hold
+                                   met (+5.9 ps); every lane interface meets (own check)
+Partitions' clock pins             spread 49.5 ps at SS and 41.0 ps at FF against 30 ps in
+                                   run 16 ECO 2 (own check)
+Release 1.0                        not made: ``make signoff`` from a clean checkout has not
+                                   been run, and run 16 took its synthesis database from run 14
 Figures from a named run           sections 2, 3.1, 4.1, 4.2, 4.3, 5, 7 and this table
 =================================  =============================================================

@@ -25,7 +25,11 @@ tree stage on run 10's placement (runs 12b and 13; row 40 gives the flow's
 own figures), and rows 44 to 46 are run 14 with signals on M2 to M7.
 Rows 47 to 49 are run 15 (row 49 from ``signoff run --only`` of the slack,
 clocks, electrical and ir checks), rows 50 to 52 run 16's base run and
-row 53 its ECO round, the top's final, each with the full sign-off.
+row 53 its ECO round, each with the full sign-off. Rows 54 to 56 are run
+16's useful-skew rounds (``seventh_pass.rst`` 4): round 1 with the full
+sign-off (not recorded), the first trial of round 2 that ran the repairs
+(sign-off's timing on the round's own SPEF) and round 2, the top's final,
+with the full sign-off.
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -83,4 +87,7 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 51   e3921bf     cpe_top         global rte   -98.4      -191    +2.7      0         n/a    n/a              ``sixth_pass.rst`` 4
 52   e3921bf     cpe_top         sign-off     -98.8      -2843   +1.6      0         0      n/a              ``sixth_pass.rst`` 4
 53   e3921bf     cpe_top         ECO          -128.4     -608    -7.0      0         0      77.2%            ``sixth_pass.rst`` 5
+54   2e007f6     cpe_top         ECO 1        -10.5      -12     -0.9      0         0      77.2%            ``seventh_pass.rst`` 4.3
+55   2e007f6     cpe_top         ECO 2 trial  -32.1      n/a     -0.8      0         n/a    n/a              ``seventh_pass.rst`` 4.2
+56   64c59b5     cpe_top         ECO 2        +10.6      0       +3.8      0         0      77.2%            ``seventh_pass.rst`` 4.4
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

@@ -75,9 +75,9 @@ figure for the path was +2.1 ps at FF, 9 ps better than sign-off's.
   of it.
 - ``flow/scripts/eco.tcl``: the hold repair keeps ``ECO_HOLD_SETUP_MARGIN``
   of setup where a level sets it; the top sets 20 ps.
-- ``flow/scripts/eco.tcl``: after a detailed route that stopped on a pin
-  without access point (DRT-1231), every net that the first call routed
-  loses its wires again before the second call.
+- ``flow/scripts/eco.tcl``: a detailed route that stops on a pin without
+  access point (DRT-1231) goes on in a session of its own
+  (``flow/scripts/eco_route.tcl``, section 3).
 
 3 Trials
 ========
@@ -232,9 +232,103 @@ it must in a run that compares its figures with run 16's record.
 4.4 Round 2's sign-off
 ----------------------
 
-ROUND2_SIGNOFF
+The full sign-off of round 2's final with ``--record``
+(``signoff run signoff/cpe_top.toml -j 6 --record``, 1,954 s for its
+longest check, drc) gave **SIGNOFF PASS**: 29 checks passed, none open,
+with ``signoff/pending`` empty. The figures in ``runs/signoff.csv`` are
+this run's.
+
+=====================  =================================================
+Check                  Run 16, ECO round 2
+=====================  =================================================
+slack                  pass, 30 of 30: setup +10.6 ps at SS
+                       (``g_path[1].u_conv.entry_part[1]`` into
+                       ``g_path[1].u_port.out_data[52]``), +132.3 ps at
+                       TT; hold +3.8 ps at FF in func and shift
+                       (``egress_tready`` into ``u_combiner``), +17.3 ps
+                       at TT, +29.3 ps at SS; pulse width met
+clocks                 pass: port skew 19.4 / 24.8 / 27.7 ps at SS / TT /
+                       FF (47.2 ps); clock slew 36.6 ps at TT (60 ps);
+                       latency 507.8 ps at SS
+electrical             pass: worst slew 252.3 ps at SS (320 ps)
+ir                     pass: VDD 1.678%, VSS 1.951% (2.2%)
+drc                    pass: 0 violations
+routing                pass: 0 violations, no net above M7
+lvs, equiv, rtl,       pass
+gatesim, crossings,
+bench, coverage,
+mutants, power         192.7 mW
+=====================  =================================================
+
+``signoff run signoff/cpe_top.toml --release`` on the same final, started
+ten minutes after the recording run so that it read that run's record:
+SIGNOFF PASS, 30 checks passed, record among them (19 of 19 figures within
+the record's tolerance). The same command passed on the lane's and the
+combiner's finals in this pass (29 checks each). No release is made from
+these runs (section 5).
+
+4.5 Own checks on the final
+---------------------------
+
+``make own-checks`` on round 2's final (the lane's and the combiner's
+finals unchanged); ``flow/checks/ir_split.py`` ran again once the sign-off
+report existed, since the first pass ran while the sign-off was emptying
+its folder:
+
+=====================================  ======================================
+Check                                  Result
+=====================================  ======================================
+Utilization and SLVT share             pass; top 77.2% of the core, SLVT
+                                       7.5% of 30,554 cells; lane and
+                                       combiner unchanged
+Rail reach                             pass; top 5.08 um (VDD), lane 4.81
+                                       um (VDD), combiner 2.68 um (VSS)
+Scan flush, final netlists             pass; 12 of 12 chains, 15,654 flops
+Channels                               pass; 9.98 to 10.56 um
+Channel cuts (global route)            pass; no overflow on 10 cuts
+Credit loop                            pass at the limit of 8 (5 cycles);
+                                       its negative case (limit 4) fails
+Flat timing, both levels               MISS: setup -41.1 ps at SS in func
+                                       (4 endpoints, TNS -46.3 ps):
+                                       ``scan_in[9]`` into
+                                       ``u_combiner/u_records.entries[3][57]``
+                                       (SI) -41.1 ps, ``egress_tready`` into
+                                       the combiner's egress skid registers
+                                       -4.6, -0.4 and -0.1 ps; hold +5.9 ps
+                                       at FF in func and shift
+Partition clock pins                   MISS: spread 49.5 ps at SS, 41.0 ps
+                                       at FF (limit 30 ps)
+IR split                               pass; VDD 2.12%, VSS 2.36% (3.0%)
+=====================================  ======================================
+
+The README gave the lane's rail reach as 4.62 um, its VSS figure; its
+worse rail is VDD at 4.81 um. Flat timing reads the egress setup into the
+combiner 15 ps worse than the combiner's view, which gave sign-off +10.6 ps
+and more on that input: the Vt swap of round 2 took setup on that path
+from the view's margin, and the flat miss is the cost. The interface
+budgets (Fellah-CPE Partition Budgets) were written again from this flat
+timing.
 
 5 What is next
 ==============
 
-To be written with the sign-off of round 2.
+- Flat timing: ``scan_in[9]`` into the combiner's first chain flop misses
+  by 41.1 ps in func setup, on a path that the combiner's view reads as
+  met; the top's part of it (port to partition pin) is the place to
+  shorten, or the scan ports' func budget split between the levels to be
+  set again. The egress setup into the combiner (-4.6 ps flat) wants the
+  port hold mended without taking setup from that input (a delay on the
+  hold path only, if the combiner's pin feeds both).
+- The partitions' clock pins spread 49.5 ps at SS and 41.0 ps at FF: at SS
+  the combiner's pin stands 40.6 to 46.3 ps after the lanes', which its shorter
+  tree in the view asks for in part (29 ps); at FF u_lane3's pin, at the
+  far end of the spine, stands 32.3 ps after u_lane0's, since delay buffers
+  and long wires scale differently between the corners. Balancing both
+  corners needs paths of like make-up to the pins.
+- ``flow_top.sdc`` covers shift-mode hold from ``rst_reg_n`` only; the
+  round's repairs mended ``rst_core_n``'s (section 6 of the sixth pass).
+- Run 16 took its synthesis database from run 14, before ``flow_top.sdc``
+  existed; a clean build gives synthesis the new constraints, and its
+  placement may differ. Release 1.0 asks for that clean build.
+- The cause of DRT-1231 on ``u_records.out_data[54]/D`` was not found: a
+  fresh pin access found access points for every pin.

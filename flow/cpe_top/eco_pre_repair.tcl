@@ -352,10 +352,10 @@ utl::info FLW 749 "eco_clock: $long_buffers buffers halfway along long wires ove
 # spare; the next, the clock gates of path 1's queue entries in col_u, are
 # clocked 160 ps before the reset register that launches into their enable.
 # Each clock sink (a flop, or a clock gate with every flop below it) whose
-# data pin misses setup by less than the round's setup margin gets one
-# BUFx2 ahead of its clock pin at a time, all such sinks together, and the
-# timing is updated between steps, so that paths between two sinks that
-# are both made later are timed as they will be. A sink takes no further
+# data or enable pin misses setup gets one BUFx2 ahead of its clock pin at
+# a time, until it meets the round's setup margin, all such sinks together,
+# and the timing is updated between steps, so that paths between two sinks
+# that are both made later are timed as they will be. A sink takes no further
 # buffer once one more would bring a path that it launches under the setup
 # margin, or a hold check at its data or enable pins under the hold margin
 # plus the sign-off allowance below. Registers that a top-level port reaches

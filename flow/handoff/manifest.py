@@ -78,7 +78,7 @@ def compare(digest, path):
 def run_of(level, odb):
     """Stage keys of the run that made the database, from its flow folder's stamps."""
     odb = Path(odb)
-    if odb.parent.name not in ("base", "eco") or len(odb.parents) < 5:
+    if odb.parent.name not in ("base", "eco", "eco2") or len(odb.parents) < 5:
         fail(f"{odb} is not in a flow folder's results")
     stamps = odb.parents[4] / "stamps"
     keys = {}
@@ -88,11 +88,16 @@ def run_of(level, odb):
             fail(f"the run that made {odb} is not named: no stamp {stamp}")
         keys[stage] = stamp.read_text().strip()
     eco = "none, the final database is that of the variant base"
-    if odb.parent.name == "eco":
-        stamp = stamps / "eco"
-        if not stamp.is_file():
-            fail(f"the ECO round that made {odb} is not named: no stamp {stamp}")
-        eco = stamp.read_text().strip()
+    if odb.parent.name != "base":
+        # Each ECO round up to the final one, as flow/eco.sh runs them
+        rounds = ["eco"] if odb.parent.name == "eco" else ["eco", "eco2"]
+        named = []
+        for variant in rounds:
+            stamp = stamps / variant
+            if not stamp.is_file():
+                fail(f"the ECO round {variant} that made {odb} is not named: no stamp {stamp}")
+            named.append(f"{variant} {stamp.read_text().strip()}")
+        eco = ", ".join(named)
     return keys, eco
 
 
