@@ -309,6 +309,12 @@ from the view's margin, and the flat miss is the cost. The interface
 budgets (Fellah-CPE Partition Budgets) were written again from this flat
 timing.
 
+``make handoff`` then rebuilt the 33 hand-off views from the finals of
+commit 7358a77 on a clean tree (the block LEF check passed and its negative
+cases were still rejected; ``make pin-orders-check`` matched the committed
+pin orders). ``flow/handoff/manifest.py`` now names both ECO rounds of a
+level whose final is ``eco2``.
+
 5 What is next
 ==============
 
