@@ -749,3 +749,54 @@ if {[info exists ::env(ECO_PORT_HOLD)] && $::env(ECO_PORT_HOLD)} {
   }
   utl::info FLW 758 "eco_port_hold: $port_swaps buffers swapped to RVT, $port_buffers added ahead of partition pins"
 }
+
+# ----------------------------------------------------------------------------
+# Repeaters at named partition pins
+# ----------------------------------------------------------------------------
+
+# Flat timing of run 16's second round as it was without this step
+# (record of the eighth pass, section 2) missed func setup at SS by
+# 41.1 ps from scan_in[9] into u_combiner/scan_in[1]: the net from the
+# port's input buffer (input321, BUFx4) runs 153 um, from the west channel
+# along the row channel, with 6.95 kOhm and 57 fF, and the pin's first
+# cell inside the partition reads 304.9 ps with the wire. The combiner's
+# view gives that pin a scalar setup arc, so the round's own timing and
+# sign-off, which both time the partition by its view, do not see the
+# slow slew at the pin. Each pin named in ECO_REPEATER_PINS gets a BUFx4
+# halfway between its driver and the pin, which the round's legalization
+# moves to the nearest free row outside the partitions.
+set repeaters 0
+if {[info exists ::env(ECO_REPEATER_PINS)] && $::env(ECO_REPEATER_PINS) ne ""} {
+  set units [$block getDbUnitsPerMicron]
+  foreach name $::env(ECO_REPEATER_PINS) {
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      utl::error FLW 765 "eco_repeater: $name is no pin of a partition"
+    }
+    set iterm [$inst findITerm [file tail $name]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 765 "eco_repeater: $name is no connected input pin"
+    }
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 765 "eco_repeater: $name has no driving cell"
+    }
+    lassign [$iterm getAvgXY] found x1 y1
+    lassign [$driver getAvgXY] found x0 y0
+    set before [get_property [get_pins $name] slack_max]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] \
+      -location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]] \
+      -buffer_name eco_repeater -net_name eco_repeater_net
+    incr repeaters
+    utl::info FLW 766 [format "eco_repeater: %s from %s, %.1f um, setup %.1f to %.1f ps in this timing" \
+      $name [[$driver getInst] getName] \
+      [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}] \
+      $before [get_property [get_pins $name] slack_max]]
+  }
+}
+utl::info FLW 767 "eco_repeater: $repeaters repeaters at partition pins"
