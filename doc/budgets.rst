@@ -119,11 +119,12 @@ interfaces are the groups of sections 3 and 4, with the link and its
 credits taken together. It fails when a session, a report or a section is
 missing, when a pattern matches no pin, and when an interface has no path.
 
-The figures below are from run 16 after its second ECO round (flow of
-commit 64c59b5), the top's final with signals on M2 to M7, with the lane of
-commit 84c5699 and the combiner of commit 63601d8. Its inputs are those of
-the flat timing run of ``make own-checks`` on that final (Run record:
-useful skew and hold in the top's ECO round, run 16 round 2, section 4).
+The figures below are from run 16 after its second ECO round with the
+repeater into ``u_combiner/scan_in[1]`` (flow of commit 17a175f), the top's
+final with signals on M2 to M7, with the lane of commit 84c5699 and the
+combiner of commit 63601d8. Its inputs are those of the flat timing run of
+``make own-checks`` on that final (Run record: flat timing into the
+combiner, and the clean rebuild, section 6).
 The worst flat slack on each interface is given in the following table, in
 ps, with setup at SS and hold at FF.
 
@@ -134,12 +135,12 @@ The lanes' events interface is marked unread, because the top leaves
 combiner on ``sel_error`` instead, and the script fails if that interface
 ever gains a path.
 
-Two interfaces of the combiner miss, both in ``func`` setup at SS. Its
-scan chains miss by 41.1 ps (``scan_in[9]`` into the combiner's first chain
-flop ``u_records.entries[3][57]``), and its egress by 4.6 ps
-(``egress_tready`` into the partition's skid data registers), since round 2
-swapped two of the top's buffers on that input to RVT to mend its hold at
-FF; the combiner's view read that setup path with 10.6 ps to spare. The
+One interface of the combiner misses, in ``func`` setup at SS: its egress
+by 4.9 ps (``egress_tready`` into the partition's skid data registers),
+since round 2 swapped two of the top's buffers on that input to RVT to
+mend its hold at FF; the combiner's view read that setup path as met. Its
+scan chains, which missed by 41.1 ps from ``scan_in[9]`` before round 2
+put a repeater on that wire, meet. The
 group records, which missed by 12.7 ps after run 16's first ECO round, meet
 by 29.7 ps, and the egress hold by 5.9 ps. Every lane interface meets in
 every placed context: the links meet by 485 to 577 ps in setup and 15.9 to

@@ -19,9 +19,10 @@ clock, time and test the block.
 
 Every level gives SIGNOFF PASS. Figures of the top's layout are taken from
 a named run, given in a Run column or named beside the table. Run 16 after
-its second ECO round is the top's final and its latest full sign-off
-(SIGNOFF PASS, setup +10.6 ps at SS, hold +3.8 ps at FF). It was built with
-the flow of commit 64c59b5, the lane of commit 84c5699 and the combiner of
+its second ECO round, with the repeater into ``u_combiner/scan_in[1]``, is
+the top's final and its latest full sign-off (SIGNOFF PASS, setup +13.3 ps
+at SS, hold +3.8 ps at FF). It was built with the flow of commit 17a175f,
+the lane of commit 84c5699 and the combiner of
 commit 63601d8, and routes every top signal on M2 to M7 within the layer
 rule. Run 14, whose floorplan, pins and grid run 16 keeps, is named where a
 figure was read from its database. Both partitions pass their own sign-off,
@@ -389,11 +390,12 @@ run 16 after its second ECO round.
 =================================  =============================================================
 Item                               State
 =================================  =============================================================
-Flat timing at the partitions      run 16 ECO 2: setup -41.1 ps at SS in ``func`` into
-                                   ``u_combiner`` from ``scan_in[9]`` (its first chain flop) and
-                                   -4.6 ps from ``egress_tready`` into its egress skid
-                                   registers, both read as met by the combiner's view; hold
-                                   met (+5.9 ps); every lane interface meets (own check)
+Flat timing at the partitions      run 16 ECO 2 (17a175f): setup -4.9 ps at SS in ``func``
+                                   from ``egress_tready`` into the combiner's egress skid
+                                   registers (3 endpoints), read as met by the combiner's view;
+                                   its setup and hold paths share every cell at the top, so
+                                   the mend is in the combiner; hold met (+5.9 ps); every lane
+                                   interface meets (own check)
 Partitions' clock pins             spread 49.5 ps at SS and 41.0 ps at FF against 30 ps in
                                    run 16 ECO 2 (own check)
 Release 1.0                        not made: ``make signoff`` from a clean checkout has not

@@ -28,8 +28,10 @@ clocks, electrical and ir checks), rows 50 to 52 run 16's base run and
 row 53 its ECO round, each with the full sign-off. Rows 54 to 56 are run
 16's useful-skew rounds (``seventh_pass.rst`` 4): round 1 with the full
 sign-off (not recorded), the first trial of round 2 that ran the repairs
-(sign-off's timing on the round's own SPEF) and round 2, the top's final,
-with the full sign-off.
+(sign-off's timing on the round's own SPEF) and round 2 with the full
+sign-off. Row 57 is round 2 again with a repeater into
+``u_combiner/scan_in[1]`` (``eighth_pass.rst`` 5), the top's final, with
+the full sign-off.
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -90,4 +92,5 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 54   2e007f6     cpe_top         ECO 1        -10.5      -12     -0.9      0         0      77.2%            ``seventh_pass.rst`` 4.3
 55   2e007f6     cpe_top         ECO 2 trial  -32.1      n/a     -0.8      0         n/a    n/a              ``seventh_pass.rst`` 4.2
 56   64c59b5     cpe_top         ECO 2        +10.6      0       +3.8      0         0      77.2%            ``seventh_pass.rst`` 4.4
+57   17a175f     cpe_top         ECO 2        +13.3      0       +3.8      0         0      77.2%            ``eighth_pass.rst`` 5
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

@@ -35,7 +35,7 @@ cpe_top,bench_four_lane_codes_per_cycle,4
 cpe_top,bench_four_lane_runs_per_cycle,0.95
 cpe_top,bench_lane_codes_per_cycle,5.96
 cpe_top,bench_lane_runs_per_cycle,0.99
-cpe_top,cell_area_um2,5508.54
+cpe_top,cell_area_um2,5508.64
 cpe_top,core_area_um2,88049.2
 cpe_top,die_area_um2,89304
 cpe_top,excepted_endpoints,712
@@ -44,7 +44,7 @@ cpe_top,hold_slack_ns,0.003809
 cpe_top,max_delays_ns,15.9434
 cpe_top,period_ns,0.9434
 cpe_top,power_mw,192.702
-cpe_top,setup_slack_ns,0.010613
+cpe_top,setup_slack_ns,0.01333
 cpe_top,synth_cells,22290
 cpe_top,timed_endpoints,31594
-cpe_top,wire_length_um,395069
+cpe_top,wire_length_um,394898

@@ -16,41 +16,34 @@ returns bitmaps or packed row IDs on a 256-bit AXI4-Stream to the host DMA.
 The block has three levels: `cpe_top`, four copies of the hardened
 `cpe_lane` and one hardened `cpe_combiner`.
 
-![Routed cpe_top of run 16 after its second ECO round (runs/seventh_pass.rst), the L-shaped die with its five partitions; M7 to M9 are hidden, so the channels' routing shows](runs/img/cpe_top_run16r2.png)
+![Routed cpe_top of run 16 after its second ECO round with the repeater into the combiner (runs/eighth_pass.rst), the L-shaped die with its five partitions; M7 to M9 are hidden, so the channels' routing shows](runs/img/cpe_top_run16r2b.png)
 
 ## Status
 
 Every level gives SIGNOFF PASS from the committed flow, with
-`signoff/pending` empty. There is no release yet (below).
+`signoff/pending` empty.
 
 - `cpe_lane` (84c5699, after its ECO round) and `cpe_combiner` (63601d8)
-  give SIGNOFF PASS, and `signoff run --release` passes on both (this
-  session's runs on those finals, 2026-12-26). Every own check of theirs
-  passes.
-- `cpe_top` gives SIGNOFF PASS on run 16 after its second ECO round
-  (`runs/seventh_pass.rst` 4, flow of commit 64c59b5, signals on M2 to
-  M7): setup +10.6 ps at SS, hold +3.8 ps at FF, every other check passing.
-  The first round's useful skew took the 22 setup misses of run 16's earlier
-  round (-128.4 ps, path 1's lane port registers clocked 97 ps before the
-  queue that feeds them) to 2 (-10.5 ps); the second round made two of those
-  registers later again and swapped two buffers on `egress_tready` to RVT.
-  `signoff run --release` passes on that final as well (30 checks, record
-  among them).
+  give SIGNOFF PASS, and `signoff run --release` passes on both. Every own
+  check of theirs passes.
+- `cpe_top` gives SIGNOFF PASS on run 16 after its second ECO round, flow
+  of commit 17a175f (`runs/eighth_pass.rst` 5, signals on M2 to M7): setup
+  +13.3 ps at SS, hold +3.8 ps at FF, every other check passing. The first
+  round's useful skew took run 16's 22 setup misses (-128.4 ps) to 2; the
+  second made two port registers later again, swapped two buffers on
+  `egress_tready` to RVT and put a repeater on the 153-um wire into
+  `u_combiner/scan_in[1]`, which flat timing had missed by 41.1 ps.
 - Own checks: flat timing across both levels misses in `func` setup at SS
-  by 41.1 ps (`scan_in[9]` into the combiner's first chain flop) and by
-  4.6 ps (`egress_tready` into the combiner's egress skid registers), both
-  paths that the combiner's view reads better than flat timing does; hold
-  meets by 5.9 ps. The partitions' clock pins spread 49.5 ps at SS and
-  41.0 ps at FF against the own limit of 30 ps. Every other own check
+  by 4.9 ps (3 endpoints, `egress_tready` into the combiner's egress skid
+  registers); hold meets by 5.9 ps. The top can't mend that path alone:
+  its setup and hold paths share every cell up to the combiner's pin, and
+  the two slacks add up to 1.0 ps (`runs/eighth_pass.rst` 3). The
+  partitions' clock pins spread 49.5 ps at SS and 41.0 ps at FF against
+  the own limit of 30 ps (`runs/eighth_pass.rst` 4). Every other own check
   passes (`make own-checks`).
-- Release 1.0 needs, by its issue, `make signoff` from a clean checkout
-  with the README's figures equal to that run's. That rebuild has not been
-  run: the top's run 16 took its synthesis database from run 14, before the
-  top's flow constraints (`flow_top.sdc`) existed, so a clean build may
-  place the top differently. The flat timing misses above stand as well.
 
 `signoff/pending` is empty; the open own-check items stand in `runs/`
-(`runs/seventh_pass.rst` 5), whose records also hold the history and the
+(`runs/eighth_pass.rst` 7), whose records also hold the history and the
 trials. The RTL is frozen at commit 0343c03;
 the changes since then each name their reason (fa1dce8, the ingress skid
 register's enable; dcafdf2, the combiner's read rate).
@@ -74,29 +67,29 @@ are those that `signoff run --record` wrote into `runs/signoff.csv`.
 | Run headers a cycle a lane, four lanes, 64-row runs | 0.95 | 0.95 (0.9486) | dcafdf2, bench `test=workload` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS | 84c5699, `runs/fifth_pass.rst` 7.1 |
 | Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS | 63601d8, `runs/fifth_pass.rst` 7.3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | 64c59b5 run 16 ECO 2, `runs/seventh_pass.rst` 4.4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | 17a175f run 16 ECO 2, `runs/eighth_pass.rst` 5 |
 | Lane setup / hold WNS, SS / FF | 0 ps or more | +77.0 / +12.8 ps | 84c5699, sign-off `slack` |
 | Combiner setup / hold WNS, SS / FF | 0 ps or more | +18.4 / +9.3 ps | 63601d8, sign-off `slack` |
-| Top setup WNS / TNS, func, SS | 0 ps or more | +10.6 ps / 0 | 64c59b5 run 16 ECO 2, sign-off `slack` |
-| Top hold WNS, func / shift, FF | 0 ps or more | +3.8 / +3.8 ps (`egress_tready` into `u_combiner`) | 64c59b5 run 16 ECO 2, sign-off `slack` |
-| Top slew and min pulse width | 320 ps; met | 252.3 ps at SS; met | 64c59b5 run 16 ECO 2, sign-off `electrical`, `slack` |
-| Top port skew, SS / TT / FF | at most 47.2 ps | 19.4 / 24.8 / 27.7 ps; clock slew 36.6 ps at TT (60 ps) | 64c59b5 run 16 ECO 2, sign-off `clocks` |
-| Top detailed route violations | 0 | 0 | 64c59b5 run 16 ECO 2, sign-off `routing` |
-| Static IR drop, top, VDD / VSS | at most 2.2% | 1.678% / 1.951% | 64c59b5 run 16 ECO 2, sign-off `ir` |
-| Top DRC (sign-off deck) | 0 | 0 | 64c59b5 run 16 ECO 2, sign-off `drc` |
-| Top power (TT, bench workload) | none given | 192.7 mW | 64c59b5 run 16 ECO 2, sign-off `power` |
+| Top setup WNS / TNS, func, SS | 0 ps or more | +13.3 ps / 0 | 17a175f run 16 ECO 2, sign-off `slack` |
+| Top hold WNS, func / shift, FF | 0 ps or more | +3.8 / +3.8 ps (`egress_tready` into `u_combiner`) | 17a175f run 16 ECO 2, sign-off `slack` |
+| Top slew and min pulse width | 320 ps; met | 252.3 ps at SS; met | 17a175f run 16 ECO 2, sign-off `electrical`, `slack` |
+| Top port skew, SS / TT / FF | at most 47.2 ps | 19.4 / 24.8 / 27.7 ps; clock slew 36.6 ps at TT (60 ps) | 17a175f run 16 ECO 2, sign-off `clocks` |
+| Top detailed route violations | 0 | 0 | 17a175f run 16 ECO 2, sign-off `routing` |
+| Static IR drop, top, VDD / VSS | at most 2.2% | 1.678% / 1.951% | 17a175f run 16 ECO 2, sign-off `ir` |
+| Top DRC (sign-off deck) | 0 | 0 | 17a175f run 16 ECO 2, sign-off `drc` |
+| Top power (TT, bench workload) | none given | 192.7 mW | 17a175f run 16 ECO 2, sign-off `power` |
 | Static IR drop, lane / combiner | at most 0.8% | 0.44% / 0.33% | 84c5699, 63601d8, sign-off `ir` |
 | Lane utilization (routed) | 54% | 54.8% | 84c5699, `flow/checks/usage.py` |
 | Combiner utilization (routed) | 52% | 53.9% (within the check's 2 points) | 63601d8, `flow/checks/usage.py` |
-| SLVT share, lane / combiner / top | at most 35% | 18.6% / 6.1% / 7.5% | 84c5699, 63601d8, 64c59b5 run 16 ECO 2, `flow/checks/usage.py` |
-| Rail reach to a via up | at most 15 um (own check) | lane 4.81, combiner 2.68, top 5.08 um | 84c5699, 63601d8, 64c59b5 run 16 ECO 2, `flow/checks/rail_vias.py` |
+| SLVT share, lane / combiner / top | at most 35% | 18.6% / 6.1% / 7.5% | 84c5699, 63601d8, 17a175f run 16 ECO 2, `flow/checks/usage.py` |
+| Rail reach to a via up | at most 15 um (own check) | lane 4.81, combiner 2.68, top 5.08 um | 84c5699, 63601d8, 17a175f run 16 ECO 2, `flow/checks/rail_vias.py` |
 | Top hold buffers at the tree stage | hundreds | 3,012 (10,104 in run 10) | e3921bf run 16, `runs/sixth_pass.rst` 4 |
-| Channels between partitions | at most 12 um | 9.98 to 10.56 um | 64c59b5 run 16 ECO 2, `flow/scripts/check_channels.py` |
-| Scan chains flushed | every chain | 12 of 12, 15,654 flops (final netlists) | 64c59b5 run 16 ECO 2, `tests/scan/run_scan_flush.sh` |
+| Channels between partitions | at most 12 um | 9.98 to 10.56 um | 17a175f run 16 ECO 2, `flow/scripts/check_channels.py` |
+| Scan chains flushed | every chain | 12 of 12, 15,654 flops (final netlists) | 17a175f run 16 ECO 2, `tests/scan/run_scan_flush.sh` |
 | Credit round trip | at most 8 cycles | 5 | dcafdf2, `tests/run_credit_loop.sh` |
-| Partition clock pins, spread | at most 30 ps | 49.5 ps SS, 41.0 ps FF | 64c59b5 run 16 ECO 2, `flow/checks/run_clock_ports.sh` |
+| Partition clock pins, spread | at most 30 ps | 49.5 ps SS, 41.0 ps FF | 17a175f run 16 ECO 2, `flow/checks/run_clock_ports.sh` |
 | Boundary slack, view-based against flat, worst difference | none given | +91.9 ps setup into `u_combiner`, +6.7 ps hold | 63601d8 run 14, `flow/checks/run_boundary_timing.sh` |
-| Flat timing, whole block | met | setup -41.1 ps (func SS, `scan_in[9]` into `u_combiner`; 4 endpoints); hold +5.9 ps (func and shift FF) | 64c59b5 run 16 ECO 2, `flow/checks/run_flat_timing.sh` |
+| Flat timing, whole block | met | setup -4.9 ps (func SS, `egress_tready` into `u_combiner`; 3 endpoints); hold +5.9 ps (func and shift FF) | 17a175f run 16 ECO 2, `flow/checks/run_flat_timing.sh` |
 | RTL line and branch coverage | at least 90% | sign-off `coverage` passes | 63601d8 |
 | Mutants caught, top, all and control | 85%, 70% | 96.7% (29 of 30), 100% | 67ae520, `signoff --only mutants` |
 
