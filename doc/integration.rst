@@ -398,7 +398,9 @@ Flat timing at the partitions      run 16 ECO 2 (17a175f): setup -4.9 ps at SS i
                                    interface meets (own check)
 Partitions' clock pins             spread 49.5 ps at SS and 41.0 ps at FF against 30 ps in
                                    run 16 ECO 2 (own check)
-Release 1.0                        not made: ``make signoff`` from a clean checkout has not
-                                   been run, and run 16 took its synthesis database from run 14
+Release 1.0                        made: commit af4bdb9, clean checkout, ``make signoff``
+                                   and ``signoff run --release`` SIGNOFF PASS on every level,
+                                   ``make handoff`` 33 views; ``make signoff`` fails at its own
+                                   checks for the two items above
 Figures from a named run           sections 2, 3.1, 4.1, 4.2, 4.3, 5, 7 and this table
 =================================  =============================================================

@@ -31,7 +31,9 @@ sign-off (not recorded), the first trial of round 2 that ran the repairs
 (sign-off's timing on the round's own SPEF) and round 2 with the full
 sign-off. Row 57 is round 2 again with a repeater into
 ``u_combiner/scan_in[1]`` (``eighth_pass.rst`` 5), the top's final, with
-the full sign-off.
+the full sign-off. Rows 58 to 60 are release 1.0, the clean checkout's
+``make signoff`` (``release_1_0.rst``), whose databases equal those of
+rows 42, 43 and 57.
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -93,4 +95,7 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 55   2e007f6     cpe_top         ECO 2 trial  -32.1      n/a     -0.8      0         n/a    n/a              ``seventh_pass.rst`` 4.2
 56   64c59b5     cpe_top         ECO 2        +10.6      0       +3.8      0         0      77.2%            ``seventh_pass.rst`` 4.4
 57   17a175f     cpe_top         ECO 2        +13.3      0       +3.8      0         0      77.2%            ``eighth_pass.rst`` 5
+58   af4bdb9     cpe_lane        release      +77.0      0       +12.8     0         0      54.8%            ``release_1_0.rst`` 3
+59   af4bdb9     cpe_combiner    release      +18.4      0       +9.3      0         0      53.9%            ``release_1_0.rst`` 3
+60   af4bdb9     cpe_top         release      +13.3      0       +3.8      0         0      77.2%            ``release_1_0.rst`` 3
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

@@ -20,8 +20,14 @@ The block has three levels: `cpe_top`, four copies of the hardened
 
 ## Status
 
-Every level gives SIGNOFF PASS from the committed flow, with
-`signoff/pending` empty.
+Release 1.0 is commit af4bdb9 (`runs/release_1_0.rst`). From a clean
+checkout of it, `make signoff` rebuilt every level to GDS, and `signoff
+run` gave SIGNOFF PASS on `cpe_lane`, `cpe_combiner` and `cpe_top`, with
+`signoff/pending` empty; `signoff run --release` passes on each level, and
+`make handoff` built the 33 hand-off views. The clean build's databases
+equal those that the figures below were read from, and every sign-off
+figure equals the recorded one. Two own checks miss (below), so `make
+signoff` itself ends in failure at its own-check step.
 
 - `cpe_lane` (84c5699, after its ECO round) and `cpe_combiner` (63601d8)
   give SIGNOFF PASS, and `signoff run --release` passes on both. Every own
@@ -57,7 +63,9 @@ um. The partition origins are given in the top floorplan, section 3.
 ## Targets and measured results
 
 Each figure names the commit and the run behind it. The sign-off figures
-are those that `signoff run --record` wrote into `runs/signoff.csv`.
+are those that `signoff run --record` wrote into `runs/signoff.csv`;
+release 1.0's clean build (af4bdb9) gave the same databases and the same
+figures (`runs/release_1_0.rst` 2 and 3).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
