@@ -69,9 +69,12 @@ view, read the path as met (+67.4 ps at the pin in the round's timing).
 driver, which the round's legalization moves to the nearest free row
 (FLW 765 to 767). ``flow/cpe_top/eco2_args`` names
 ``u_combiner/scan_in[1]``. The second round keeps its other steps as they
-were. A trial of the same step as a third round (``eco3``) gave the same
-figures; it would have changed ``flow/eco.sh``, which the lane's ECO round
-reads too, so the step went into round 2 instead.
+were. A trial of the same step as a third round (``eco3``, on round 2's final)
+gave the same flat timing (-4.9 ps, the path below at +127.5 ps) and, in
+OpenROAD with the sign-off's libraries, views and constraints, setup above
++10 ps at SS and hold +3.8 ps at FF; its full sign-off was stopped
+unfinished. A third round would have changed ``flow/eco.sh``, which the
+lane's ECO round reads too, so the step went into round 2 instead.
 
 2.3 Result
 ----------
@@ -133,6 +136,18 @@ path to ``skid_valid`` and a long one to the skid data. Mending it needs a
 combiner rerun (hold delay on the ``skid_valid`` path, a faster enable
 tree for the skid data), new views and the top timed again. It was not
 done in this pass.
+
+A what-if on the combiner's final (OpenROAD, SS libraries, its own SPEF
+and func constraints, nothing written back) read its worst setup, the same
+``egress_tready`` path into ``skid_data[173]``, at +18.4 ps, and at
++25.3 ps, now into ``u_egress.egress_tdata[181]``, with the OR4x2
+(``_25302_``) swapped to its SLVT flavour: at least 6.9 ps more on the
+skid data paths, enough for the flat miss of 4.9 ps, and nothing taken
+from the hold path, which does not pass that gate. A swap
+of flavour needs no new routing. It changes the combiner's views,
+though, and the top's synthesis reads them, so the top is rebuilt after
+it: about three and a half hours with the sign-offs, more than this
+session had left.
 
 4 The partitions' clock pins
 ============================
@@ -231,7 +246,10 @@ IR split                               pass; VDD 2.12%, VSS 2.36% (3.0%)
 =====================================
 
 - Flat setup from ``egress_tready`` into the combiner (-4.9 ps) stays: the
-  fix is in the combiner (section 3).
+  fix is in the combiner (section 3). The next step is an ECO round on the
+  combiner's final that swaps the OR4x2 on its ``egress_tready`` enable
+  path to SLVT (+6.9 ps or more in the combiner's own timing), then its
+  views, the top rebuilt on them and every level signed off again.
 - The partitions' clock pins miss as before (section 4).
 - ``flow_top.sdc`` still covers shift-mode hold from ``rst_reg_n`` only.
 - The cause of DRT-1231 on ``u_records.out_data[54]/D`` (seventh pass) was
