@@ -806,3 +806,272 @@ if {[info exists ::env(ECO_REPEATER_PINS)] && $::env(ECO_REPEATER_PINS) ne ""} {
   }
 }
 utl::info FLW 767 "eco_repeater: $repeaters repeaters at partition pins"
+
+# ----------------------------------------------------------------------------
+# Hold at scan inputs
+# ----------------------------------------------------------------------------
+
+# The useful skew above makes a clock gate later without reading the hold
+# of the scan inputs behind it: on the top rebuilt on the combiner's ECO
+# views, round 2 made g_path[0].u_queue.g_entry[1].u_gate.u_icg_north_0
+# three buffers later, and the chain's link from g_path[0].u_port.
+# skid_data[39] into g_entry[1].stored[100]/SI then read -17.5 ps of hold
+# at FF (record of the ninth pass, section 3). With ECO_SI_HOLD set, each
+# scan input under the hold margin gets BUFx2 RVT delay buffers ahead of
+# it, about 10 ps each at FF, as the shift-mode step of
+# flow/scripts/eco.tcl gives them. A scan input carries no functional
+# path, so no setup slack is taken. This step goes ahead of the edits
+# below, which insert_buffer cannot follow (EST-0104).
+set si_buffers 0
+if {[info exists ::env(ECO_SI_HOLD)] && $::env(ECO_SI_HOLD)} {
+  set units [$block getDbUnitsPerMicron]
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if {[string match */SI [get_full_name $pin]]} {
+      lappend misses [list [get_full_name $pin] [get_property $path slack]]
+    }
+  }
+  foreach miss $misses {
+    lassign $miss name slack
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    set count [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 10.0))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+        -buffer_name eco_si_hold -net_name eco_si_hold_net
+      incr si_buffers
+    }
+    utl::info FLW 791 [format "eco_si_hold: %s at %.1f ps, %d buffers" $name $slack $count]
+  }
+}
+utl::info FLW 792 "eco_si_hold: $si_buffers buffers at scan inputs"
+
+# ----------------------------------------------------------------------------
+# Detoured repeater chains
+# ----------------------------------------------------------------------------
+
+# The top rebuilt on the combiner's ECO views (record of the ninth pass,
+# section 3) placed differently, and its first round left setup at -73.1
+# ps at SS into g_path[1].u_port.out_data[52]: the path's repeater tree
+# from place5814 at (98, 118) um ran through four buffers and 374 um, by
+# way of the strip and north of u_lane0, to a read-mux input 76 um away.
+# With ECO_DETOUR_PATHS above 0, the step reads the worst path to each of
+# up to that many endpoints under ECO_DETOUR_MARGIN ps of setup slack,
+# finds on each the run of buffers between two other cells whose length
+# along the path exceeds twice the straight distance by 50 um, and puts a
+# buffer of ECO_DETOUR_CELL halfway between the run's driver and its load,
+# which it then drives alone. The other loads of the run keep their
+# buffers. The netlist is edited through the timing engine's own commands.
+# Parasitics are then estimated from placement for the rest of the ECO
+# round: with the routed SPEF read again after the edits, the edited nets'
+# old parasitics read -1,201 ps in a what-if.
+set detours 0
+if {[info exists ::env(ECO_DETOUR_PATHS)] && $::env(ECO_DETOUR_PATHS) > 0} {
+  namespace eval eco_detour {
+    proc xy {pin} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        return {}
+      }
+      lassign [$iterm getAvgXY] found x y
+      return [list $x $y]
+    }
+    # A buffer of CELL between the run's driver and its load, which it then
+    # drives alone
+    proc mend {name cell driver load} {
+      set block [ord::get_db_block]
+      set from [xy $driver]
+      set to [xy $load]
+      make_instance $name $cell
+      make_net ${name}_net
+      connect_pin [get_full_name [get_nets -of_objects $driver]] $name/A
+      disconnect_pin [get_full_name [get_nets -of_objects $load]] [get_full_name $load]
+      connect_pin ${name}_net [get_full_name $load]
+      connect_pin ${name}_net $name/Y
+      set inst [$block findInst $name]
+      $inst setLocation [expr {int(([lindex $from 0] + [lindex $to 0]) / 2)}] \
+        [expr {int(([lindex $from 1] + [lindex $to 1]) / 2)}]
+      $inst setPlacementStatus PLACED
+    }
+    proc distance {a b} {
+      return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    }
+    # {excess driver load length direct buffers} of the worst detour on a
+    # path's pins, or an empty list
+    proc worst {pins units} {
+      set found {}
+      set count [llength $pins]
+      for {set index 0} {$index < $count} {incr index} {
+        set driver [lindex $pins $index]
+        if {[get_property $driver direction] ne "output"} {
+          continue
+        }
+        set length 0.0
+        set at $index
+        set output $driver
+        while {$at + 1 < $count} {
+          set input [lindex $pins [expr {$at + 1}]]
+          set from [xy $output]
+          set to [xy $input]
+          if {$from eq {} || $to eq {}} {
+            break
+          }
+          set length [expr {$length + [distance $from $to]}]
+          set master [get_name [get_property [get_cells -of_objects $input] liberty_cell]]
+          if {![string match BUF* $master] || $at + 2 >= $count} {
+            set direct [distance [xy $driver] $to]
+            set buffers [expr {($at + 1 - $index) / 2}]
+            if {$buffers >= 2 && $length > 2.0 * $direct + 50 * $units} {
+              set excess [expr {$length - $direct}]
+              if {![llength $found] || $excess > [lindex $found 0]} {
+                set found [list $excess $driver $input $length $direct $buffers]
+              }
+            }
+            break
+          }
+          set output [lindex $pins [expr {$at + 2}]]
+          incr at 2
+        }
+      }
+      return $found
+    }
+  }
+
+  set units [$block getDbUnitsPerMicron]
+  # With a corner's libraries each, get_lib_cells finds one cell a corner,
+  # and make_instance takes only one
+  set cell [lindex [get_lib_cells $::env(ECO_DETOUR_CELL)] 0]
+  # The detours are read on the round's own timing (the routed SPEF, and
+  # the nets that the steps above changed estimated), on the worst path to
+  # each endpoint under the margin, and all of them are mended at once: the
+  # placement estimate on which a first version chose them one at a time
+  # read one path at +20 ps or more that the routed round read at -18.1 ps
+  set detour_list {}
+  set loads {}
+  set checked 0
+  foreach path [find_timing_paths -path_delay max -group_path_count $::env(ECO_DETOUR_PATHS) \
+                  -endpoint_path_count 1 -slack_max $::env(ECO_DETOUR_MARGIN) -sort_by_slack] {
+    incr checked
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    set detour [eco_detour::worst $pins $units]
+    if {![llength $detour]} {
+      continue
+    }
+    set load [get_full_name [lindex $detour 2]]
+    if {[dict exists $loads $load]} {
+      continue
+    }
+    dict set loads $load 1
+    lappend detour_list [list [get_property $path slack] {*}$detour]
+  }
+  foreach entry $detour_list {
+    lassign $entry slack excess driver load length direct buffers
+    eco_detour::mend eco_detour_$detours $cell $driver $load
+    utl::info FLW 786 [format "eco_detour: %.1f ps, %s to %s: %d buffers over %.0f um, %.0f um straight" \
+      $slack [get_full_name $driver] [get_full_name $load] $buffers \
+      [expr {$length / $units}] [expr {$direct / $units}]]
+    incr detours
+  }
+  utl::info FLW 785 [format "eco_detour: %d paths under %.1f ps read" $checked $::env(ECO_DETOUR_MARGIN)]
+
+  # The worst path to an endpoint hides the other loads of the same run,
+  # so the step goes on one detour at a time on placement estimates, on
+  # the first path under the margin, worst first, that has one, for up to
+  # ECO_DETOUR_ROUNDS rounds
+  estimate_parasitics -placement
+  for {set round 0} {$round < $::env(ECO_DETOUR_ROUNDS)} {incr round} {
+    set detour {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_DETOUR_MARGIN) -sort_by_slack] {
+      set pins {}
+      foreach point [get_property $path points] {
+        lappend pins [get_property $point pin]
+      }
+      set detour [eco_detour::worst $pins $units]
+      if {[llength $detour]} {
+        set slack [get_property $path slack]
+        break
+      }
+    }
+    if {![llength $detour]} {
+      break
+    }
+    lassign $detour excess driver load length direct buffers
+    eco_detour::mend eco_detour_$detours $cell $driver $load
+    utl::info FLW 786 [format "eco_detour: %.1f ps, %s to %s: %d buffers over %.0f um, %.0f um straight" \
+      $slack [get_full_name $driver] [get_full_name $load] $buffers \
+      [expr {$length / $units}] [expr {$direct / $units}]]
+    incr detours
+    estimate_parasitics -placement
+  }
+}
+utl::info FLW 787 "eco_detour: $detours buffers for detoured chains"
+
+# ----------------------------------------------------------------------------
+# SLVT on the setup paths left
+# ----------------------------------------------------------------------------
+
+# With ECO_PATH_VT_ROUNDS above 0, each round swaps to SLVT every cell on
+# the worst path to each endpoint under ECO_PATH_VT_MARGIN ps of setup
+# slack, unless the cell
+# is a register, is SLVT already, or has less than ECO_PATH_VT_HOLD ps of
+# hold slack at its output. After the detours, the round's what-if (record
+# of the ninth pass, section 3) left the reset's paths from rst_core_late_n
+# into the queues' clock-gate enables at -11.0 ps, through RVT and LVT
+# buffers of the reset's tree. A swap keeps the footprint and the pins.
+set path_swaps 0
+if {[info exists ::env(ECO_PATH_VT_ROUNDS)] && $::env(ECO_PATH_VT_ROUNDS) > 0} {
+  set registers {}
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  for {set round 0} {$round < $::env(ECO_PATH_VT_ROUNDS)} {incr round} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_PATH_VT_MARGIN) -sort_by_slack] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $registers $name]} {
+          dict set names $name $pin
+        }
+      }
+    }
+    set changed 0
+    dict for {name pin} $names {
+      set cell [get_cells $name]
+      set master [get_name [get_property $cell liberty_cell]]
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> function flavour]} {
+        continue
+      }
+      set twin ${function}_ASAP7_75t_SL
+      if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || $hold < $::env(ECO_PATH_VT_HOLD)} {
+        continue
+      }
+      replace_cell $cell $twin
+      utl::info FLW 790 [format "eco_path_vt: %s %s to SLVT, hold %.1f ps" $name $master $hold]
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+    incr path_swaps $changed
+    set worst [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
+    utl::info FLW 788 [format "eco_path_vt: round %d, %d cells to SLVT, worst setup %.1f ps" $round $changed $worst]
+  }
+}
+utl::info FLW 789 "eco_path_vt: $path_swaps cells swapped to SLVT"
