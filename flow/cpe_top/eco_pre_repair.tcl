@@ -863,8 +863,8 @@ utl::info FLW 792 "eco_si_hold: $si_buffers buffers at scan inputs"
 # up to that many endpoints under ECO_DETOUR_MARGIN ps of setup slack,
 # finds on each the run of buffers between two other cells whose length
 # along the path exceeds twice the straight distance by 50 um, and puts a
-# buffer of ECO_DETOUR_CELL a fifth of the way from the run's driver to
-# its load, which it then drives alone. The other loads of the run keep their
+# buffer of ECO_DETOUR_CELL halfway between the run's driver and its load,
+# which it then drives alone. The other loads of the run keep their
 # buffers. The netlist is edited through the timing engine's own commands.
 # Parasitics are then estimated from placement for the rest of the ECO
 # round: with the routed SPEF read again after the edits, the edited nets'
@@ -882,27 +882,19 @@ if {[info exists ::env(ECO_DETOUR_PATHS)] && $::env(ECO_DETOUR_PATHS) > 0} {
     }
     # A buffer of CELL between the run's driver and its load, which it then
     # drives alone
-    proc mend {name cell driver load {fraction 0.2}} {
+    proc mend {name cell driver load} {
       set block [ord::get_db_block]
       set from [xy $driver]
       set to [xy $load]
       make_instance $name $cell
-      # make_net adds a number to the name it is given, so the net is
-      # taken by its object; each connection is checked
-      set net [make_net ${name}_net]
-      set done [connect_pin [get_full_name [get_nets -of_objects $driver]] $name/A]
-      set done [expr {$done && [disconnect_pin [get_full_name [get_nets -of_objects $load]] [get_full_name $load]]}]
-      set done [expr {$done && [connect_pin $net [get_full_name $load]]}]
-      set done [expr {$done && [connect_pin $net $name/Y]}]
-      if {!$done} {
-        utl::error FLW 793 "eco_detour: $name could not be connected between [get_full_name $driver] and [get_full_name $load]"
-      }
+      make_net ${name}_net
+      connect_pin [get_full_name [get_nets -of_objects $driver]] $name/A
+      disconnect_pin [get_full_name [get_nets -of_objects $load]] [get_full_name $load]
+      connect_pin ${name}_net [get_full_name $load]
+      connect_pin ${name}_net $name/Y
       set inst [$block findInst $name]
-      # A fifth of the way from the driver by default, so that the
-      # driver's net gains only a short stub and the new buffer drives the
-      # long wire
-      $inst setLocation [expr {int([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}] \
-        [expr {int([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]
+      $inst setLocation [expr {int(([lindex $from 0] + [lindex $to 0]) / 2)}] \
+        [expr {int(([lindex $from 1] + [lindex $to 1]) / 2)}]
       $inst setPlacementStatus PLACED
     }
     proc distance {a b} {
@@ -1019,49 +1011,6 @@ if {[info exists ::env(ECO_DETOUR_PATHS)] && $::env(ECO_DETOUR_PATHS) > 0} {
     incr detours
     estimate_parasitics -placement
   }
-
-  # Each detour buffer loads its run's driver once more: on the first
-  # routed trial, place5814's net drove four of them, and sign-off read
-  # 362.9 ps of slew at one's input (limit 320 ps). A buffer that drives a
-  # detour buffer and whose net's slew passes ECO_DETOUR_SLEW ps is resized
-  # to BUFx24 SLVT.
-  set resized 0
-  foreach inst [$block getInsts] {
-    if {![string match eco_detour_* [$inst getName]]} {
-      continue
-    }
-    set net [get_nets -of_objects [get_pins [$inst getName]/A]]
-    set worst 0.0
-    foreach pin [get_pins -of_objects $net] {
-      foreach property {slew_max_rise slew_max_fall} {
-        set slew [get_property $pin $property]
-        if {$slew ne "" && $slew > $worst} {
-          set worst $slew
-        }
-      }
-    }
-    if {$worst <= $::env(ECO_DETOUR_SLEW)} {
-      continue
-    }
-    set driver ""
-    foreach pin [get_pins -of_objects $net] {
-      if {[get_property $pin direction] eq "output"} {
-        set driver [get_cells -of_objects $pin]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [get_name [get_property $driver liberty_cell]]]} {
-      utl::warn FLW 794 [format "eco_detour: %s reads %.1f ps of slew and has no buffer to resize" \
-        [get_full_name $net] $worst]
-      continue
-    }
-    if {[get_name [get_property $driver liberty_cell]] ne "BUFx24_ASAP7_75t_SL"} {
-      replace_cell $driver BUFx24_ASAP7_75t_SL
-      incr resized
-      utl::info FLW 795 [format "eco_detour: %s to BUFx24 SLVT, %s read %.1f ps of slew" \
-        [get_full_name $driver] [get_full_name $net] $worst]
-    }
-  }
-  utl::info FLW 796 "eco_detour: $resized drivers resized"
 }
 utl::info FLW 787 "eco_detour: $detours buffers for detoured chains"
 
@@ -1126,80 +1075,3 @@ if {[info exists ::env(ECO_PATH_VT_ROUNDS)] && $::env(ECO_PATH_VT_ROUNDS) > 0} {
   }
 }
 utl::info FLW 789 "eco_path_vt: $path_swaps cells swapped to SLVT"
-
-# ----------------------------------------------------------------------------
-# Hold left after the edits
-# ----------------------------------------------------------------------------
-
-# The detours and the swaps make short paths faster too: the routed
-# round with them read -5.1 ps of hold at FF into u_records.out_data[39]
-# (record of the ninth pass, section 3). With ECO_FINAL_HOLD_MARGIN set,
-# each endpoint whose worst hold path passes a detour buffer and stands
-# under that hold slack on the round's estimate gets BUFx2
-# RVT delay buffers ahead of it, about 10 ps each at FF, made as the
-# detours are, as many as the margin needs and as its setup slack pays for
-# at ECO_HOLD_DELAY_SETUP ps a buffer above the round's setup margin.
-set final_hold 0
-if {[info exists ::env(ECO_FINAL_HOLD_MARGIN)] && $::env(ECO_FINAL_HOLD_MARGIN) > 0} {
-  set hold_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_R] 0]
-  estimate_parasitics -placement
-  set misses {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max $::env(ECO_FINAL_HOLD_MARGIN)] {
-    # Only the paths that a detour buffer made faster: with every endpoint
-    # under 25 ps taken, a first run gave 2,713 buffers
-    set through 0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      if {[string match eco_detour_* [get_full_name [get_cells -of_objects $pin]]]} {
-        set through 1
-        break
-      }
-    }
-    if {$through} {
-      lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-    }
-  }
-  foreach miss $misses {
-    lassign $miss name slack
-    set pin [get_pins $name]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    # As many buffers as the hold margin needs, and as the setup slack
-    # pays for: on the routed round this estimate read u_records.
-    # out_data[39] at -44.4 ps, where sign-off read -5.1 ps
-    set count [expr {int(ceil(($::env(ECO_FINAL_HOLD_MARGIN) - $slack) / 10.0))}]
-    set setup [get_property $pin slack_max]
-    if {$setup eq ""} {
-      set setup 0.0
-    }
-    set count [expr {min($count, int(floor(($setup - $::env(SETUP_SLACK_MARGIN)) / $::env(ECO_HOLD_DELAY_SETUP))))}]
-    if {$count <= 0} {
-      utl::warn FLW 797 [format "eco_final_hold: %s at %.1f ps of hold left, setup %.1f ps" $name $slack $setup]
-      continue
-    }
-    for {set index 0} {$index < $count} {incr index} {
-      set driver ""
-      foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-        if {[get_property $other direction] eq "output"} {
-          set driver $other
-        }
-      }
-      if {$driver eq ""} {
-        utl::error FLW 798 "eco_final_hold: $name has no driver"
-      }
-      eco_detour::mend eco_final_hold_$final_hold $hold_cell $driver $pin 1.0
-      incr final_hold
-    }
-    utl::info FLW 799 [format "eco_final_hold: %s at %.1f ps, setup %.1f ps: %d buffers" $name $slack $setup $count]
-  }
-  if {$final_hold} {
-    estimate_parasitics -placement
-  }
-}
-utl::info FLW 800 "eco_final_hold: $final_hold buffers"
-
