@@ -32,9 +32,6 @@ source [file join $::env(TOP_SCRIPTS) cts_views.tcl]
 
 set block [ord::get_db_block]
 set ::eco_clock_cell BUFx2_ASAP7_75t_R
-# Partition pins take the tree stage's LVT delay cell
-# (flow/top_scripts/cts_post.tcl)
-set ::eco_partition_cell BUFx4_ASAP7_75t_L
 set ::eco_clock_count 0
 
 # insert_buffer legalizes each new buffer with the detailed placer, which
@@ -46,17 +43,14 @@ namespace eval eco_clock {
   # A chain of delay buffers ahead of one clock pin, beside it. The
   # resizer's insert_buffer keeps the estimator's parasitics in step, which
   # direct database edits did not (EST-0104 in the repair that follows).
-  proc delay {iterm count {cell ""}} {
-    if {$cell eq ""} {
-      set cell $::eco_clock_cell
-    }
+  proc delay {iterm count} {
     set inst [$iterm getInst]
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$inst getLocation] x y
     set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+      insert_buffer -buffer_cell $::eco_clock_cell -load_pins $pin -location $location \
         -buffer_name eco_clock_delay -net_name eco_clock_net
       incr ::eco_clock_count
     }
@@ -288,7 +282,7 @@ if {![info exists ::env(ECO_CLOCK_BALANCE)] || $::env(ECO_CLOCK_BALANCE)} {
     set arrival [get_property [get_pins $name/clk_core] arrival_max_rise]
     set count [expr {int(floor(($top - $latency - $arrival) / $step + 0.5))}]
     if {$count > 0} {
-      eco_clock::delay [$buffer findITerm A] $count $::eco_partition_cell
+      eco_clock::delay [$buffer findITerm A] $count
       incr pin_buffers $count
     }
     utl::info FLW 747 [format "eco_clock: %-10s at %.0f ps with its latency, %d delay buffers, top flops %.0f ps" \

@@ -15,26 +15,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set ::delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-# The partitions' pins take LVT delay buffers, the tree's own flavour. A
-# BUFx2 RVT is 24.6 ps at SS and 12.3 ps at FF, a BUFx4 LVT 25.6 and 14.9
-# ps, nearer the spine's stages with their wire (1.46 times). Run 16's
-# u_lane0 pin had eight BUFx2 RVT where u_lane3's had four more spine
-# stages: equal at SS, 34.6 ps apart at FF. With BUFx4 LVT in a what-if on
-# that final, u_lane0's pin read 352.8 ps at SS (353.1) and 213.9 ps at FF
-# (196.8), against u_lane3's 351.4 and 231.4 ps.
-set ::partition_delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::delays 0
 
-# A chain of delay buffers ahead of one clock pin, beside it, of the
-# delay cell or of the master given
-proc delay_pin {iterm count {master ""}} {
-  if {$master eq ""} {
-    set master $::delay_cell
-  }
+# A chain of delay buffers ahead of one clock pin, beside it
+proc delay_pin {iterm count} {
   lassign [[$iterm getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set parent [$iterm getNet]
-    set buffer [odb::dbInst_create $::block $master "clock_delay_${::delays}"]
+    set buffer [odb::dbInst_create $::block $::delay_cell "clock_delay_${::delays}"]
     set net    [odb::dbNet_create $::block "clock_delay_net_${::delays}"]
     $net setSigType CLOCK
     $buffer setLocation $x $y
@@ -406,7 +394,7 @@ for {set round 0} {$round < 16} {incr round} {
       utl::info FLW 987 [format "cts_post: %s/clk_core at %.0f ps before its delays" $name $arrival]
     }
     if {$top_mean - $latency - $arrival > 12.0} {
-      delay_pin [[$block findInst clkbuf_partition_${name}] findITerm A] 1 $::partition_delay_cell
+      delay_pin [[$block findInst clkbuf_partition_${name}] findITerm A] 1
       incr inserted
     }
   }
