@@ -33,7 +33,13 @@ sign-off. Row 57 is round 2 again with a repeater into
 ``u_combiner/scan_in[1]`` (``eighth_pass.rst`` 5), the top's final, with
 the full sign-off. Rows 58 to 60 are release 1.0, the clean checkout's
 ``make signoff`` (``release_1_0.rst``), whose databases equal those of
-rows 42, 43 and 57.
+rows 42, 43 and 57. Rows 61 to 66 are the ninth pass
+(``ninth_pass.rst``): the combiner's ECO round with the full sign-off, and
+the top's run 17 on its views, whose rows give the flow's own figures
+(row 62) or those of an OpenROAD session with sign-off's libraries and
+the final's SPEF (func, SS and FF), not of the sign-off command; row 66 is
+the last trial of run 17's second round. Run 17 did not close, and the
+pass's flow commits were reverted (``ninth_pass.rst`` 4).
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -98,4 +104,10 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 58   af4bdb9     cpe_lane        release      +77.0      0       +12.8     0         0      54.8%            ``release_1_0.rst`` 3
 59   af4bdb9     cpe_combiner    release      +18.4      0       +9.3      0         0      53.9%            ``release_1_0.rst`` 3
 60   af4bdb9     cpe_top         release      +13.3      0       +3.8      0         0      77.2%            ``release_1_0.rst`` 3
+61   a5a1ce3     cpe_combiner    ECO          +23.8      0       +7.1      0         0      53.9%            ``ninth_pass.rst`` 1.4
+62   bb64fc8     cpe_top         global rte   -143.2     n/a     +11.5     0         n/a    n/a              ``ninth_pass.rst`` 3.1
+63   bb64fc8     cpe_top         finish       -221.8     n/a     n/a       0         n/a    n/a              ``ninth_pass.rst`` 3.1
+64   bb64fc8     cpe_top         ECO 1        -73.1      -346    n/a       0         n/a    n/a              ``ninth_pass.rst`` 3.3
+65   bb64fc8     cpe_top         ECO 2        -51.4      -201    n/a       0         n/a    n/a              ``ninth_pass.rst`` 3.3
+66   6885b54     cpe_top         ECO 2        -17.8      -36     +9.3      0         n/a    n/a              ``ninth_pass.rst`` 3.4
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

@@ -48,9 +48,20 @@ signoff` itself ends in failure at its own-check step.
   the own limit of 30 ps (`runs/eighth_pass.rst` 4). Every other own check
   passes (`make own-checks`).
 
+- The ninth pass (`runs/ninth_pass.rst`) gave the combiner an ECO round
+  for both misses (SLVT on the `egress_tready` enable path and a BUFx12
+  at its tree's root, SIGNOFF PASS with setup +23.8 ps and hold +7.1 ps)
+  and put LVT delay cells ahead of the top's partition pins; on the top
+  rebuilt on those views (run 17) the partition clock pins met (16.8 ps
+  at SS, 12.4 ps at FF). But run 17 placed differently, and its ECO
+  rounds left setup at -17.8 ps at SS with hold met, or hold at -5.1 ps
+  with setup met (OpenROAD with sign-off's libraries, not the sign-off
+  command). So the pass's flow commits were reverted, and the flow and
+  every figure below are release 1.0's again (`runs/ninth_pass.rst` 4).
+
 `signoff/pending` is empty; the open own-check items stand in `runs/`
-(`runs/eighth_pass.rst` 7), whose records also hold the history and the
-trials. The RTL is frozen at commit 0343c03;
+(`runs/eighth_pass.rst` 7, `runs/ninth_pass.rst` 4 and 5), whose records
+also hold the history and the trials. The RTL is frozen at commit 0343c03;
 the changes since then each name their reason (fa1dce8, the ingress skid
 register's enable; dcafdf2, the combiner's read rate).
 
