@@ -8,8 +8,8 @@ design = "designs/cpe_combiner.json"
 
 [files]
 synth = "build/cpe_combiner/results/asap7/cpe_combiner/base/1_2_yosys.v"
-odb   = "build/cpe_combiner/results/asap7/cpe_combiner/base/6_final.odb"
-gds   = "build/cpe_combiner/results/asap7/cpe_combiner/base/6_final.gds"
+odb   = "build/cpe_combiner/results/asap7/cpe_combiner/eco/6_final.odb"
+gds   = "build/cpe_combiner/results/asap7/cpe_combiner/eco/6_final.gds"
 
 # Modes
 [[mode]]
