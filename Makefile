@@ -17,7 +17,7 @@ results = build/$(1)/results/asap7/$(1)/base
 # final_variant file
 final = build/$(1)/results/asap7/$(1)/$(or $(file <flow/$(1)/final_variant),base)
 
-.PHONY: all ci check model vectors vectors-check bench early xcheck credit-loop \
+.PHONY: all ci check model vectors vectors-check bench early xcheck credit-loop top-views \
         floorplan-check synth place finish signoff own-checks own-negative bump-sources handoff clean
 
 all: place
@@ -84,14 +84,25 @@ finish-%: route-%
 final-%: finish-%
 	if [ -f flow/$*/final_variant ]; then flow/eco.sh $*; fi
 
-# Partition views for the top, from each partition's final database
+# Partition views from each partition's final database (build/views/final),
+# which the top's last ECO round, its sign-off and the hand-off read
 views-%: final-%
 	flow/write_views.sh $*
 
 views: $(addprefix views-,$(PARTITIONS))
 
+# Partition views that the top's stages and its first two ECO rounds read
+# (build/views), from the variants named in flow/cpe_top/build_views
+top-views: $(addprefix final-,$(PARTITIONS))
+	grep -v '^#' flow/cpe_top/build_views | sed '/^$$/d' | while read -r part variant; do \
+	  flow/write_views.sh --out build/views $$part build/$$part/results/asap7/$$part/$$variant/6_final.odb || exit 1; \
+	done
+
 # The top's settings derive its outline from the partition views
-synth-cpe_top: views
+synth-cpe_top: top-views
+
+# The top's last ECO round reads the partitions' final views
+final-cpe_top: views
 
 synth: $(addprefix synth-,$(LEVELS))
 
@@ -113,12 +124,12 @@ ci-function: model vectors-check xcheck credit-loop
 # then the early sign-off of every level and the floorplan checks
 ci-flow:
 	$(MAKE) -j2 place-cpe_lane place-cpe_combiner
-	flow/write_views.sh cpe_lane $(call results,cpe_lane)/3_place.odb
-	flow/write_views.sh cpe_combiner $(call results,cpe_combiner)/3_place.odb
+	flow/write_views.sh --out build/views cpe_lane $(call results,cpe_lane)/3_place.odb
+	flow/write_views.sh --out build/views cpe_combiner $(call results,cpe_combiner)/3_place.odb
 	flow/stage.sh cpe_top synth
 	signoff run signoff/cpe_lane.toml --early $(call results,cpe_lane)/3_place.odb --out $(CI_OUT)/cpe_lane.early
 	signoff run signoff/cpe_combiner.toml --early $(call results,cpe_combiner)/3_place.odb --out $(CI_OUT)/cpe_combiner.early
-	signoff run signoff/cpe_top.toml --early $(call results,cpe_top)/1_2_yosys.v --out $(CI_OUT)/cpe_top.early
+	signoff run signoff/cpe_top.toml --early $(call results,cpe_top)/1_2_yosys.v -D views=build/views --out $(CI_OUT)/cpe_top.early
 	$(PYTHON) flow/scripts/check_floorplan.py cpe_lane $(call results,cpe_lane)/3_place.odb
 	$(PYTHON) flow/scripts/check_floorplan.py cpe_combiner $(call results,cpe_combiner)/3_place.odb
 	tests/check_floorplan_negative.sh $(call results,cpe_lane)/3_place.odb
@@ -166,7 +177,7 @@ handoff: $(HANDOFF_BUILD)
 	  && echo "interface_slack: rejects a report with a missing section"
 	tests/check_pin_order_negative.sh $(call final,cpe_top)/6_final.odb
 	$(MAKE) pin-orders-check
-	flow/handoff/handoff.sh --out $(HANDOFF) --work $(HANDOFF_WORK) --views build/views $(FINAL_ODBS)
+	flow/handoff/handoff.sh --out $(HANDOFF) --work $(HANDOFF_WORK) --views build/views/final $(FINAL_ODBS)
 
 # Pin orders of the egress and the partitions, from the final databases
 pin-orders:

@@ -10,8 +10,12 @@
 # database of the variant base, eco2 a second round on the result of eco.
 # Each round starts from the finished database of the one before it each
 # time, so that a rerun gives the same result, and writes its own variant.
-# A round's settings are flow/LEVEL/VARIANT_args, one make assignment a
-# line; flow/LEVEL/eco_pre_repair.tcl is the level's own step in each round.
+# eco3 is a third round on the result of eco2. A round's settings are
+# flow/LEVEL/VARIANT_args, one make assignment a line. The level's own step
+# in a round is flow/LEVEL/VARIANT_pre_repair.tcl where that exists, else
+# flow/LEVEL/eco_pre_repair.tcl. A round whose settings name
+# PARTITION_VIEWS reads the partitions' views from there, and its key holds
+# those views.
 
 set -euo pipefail
 
@@ -31,7 +35,8 @@ final=$(cat "flow/$level/final_variant" 2>/dev/null || echo eco)
 case $final in
   eco)  rounds=("base eco") ;;
   eco2) rounds=("base eco" "eco eco2") ;;
-  *)    fail "final_variant names $final, not eco or eco2" ;;
+  eco3) rounds=("base eco" "eco eco2" "eco2 eco3") ;;
+  *)    fail "final_variant names $final, not eco, eco2 or eco3" ;;
 esac
 
 # One round from the finished database of FROM into the variant TO
@@ -44,8 +49,30 @@ for suffix in odb sdc spef; do
 done
 [ -f "flow/$level/config.mk" ] || fail "flow/$level/config.mk is missing"
 
+# The level's own step in this round
+local own_step=""
+if [ -f "flow/$level/${to}_pre_repair.tcl" ]; then
+  own_step=flow/$level/${to}_pre_repair.tcl
+elif [ -f "flow/$level/eco_pre_repair.tcl" ]; then
+  own_step=flow/$level/eco_pre_repair.tcl
+fi
+
+# Partition views that the round's settings name, $(PROJECT) being the
+# project's root
+local views=()
+if [ -f "flow/$level/${to}_args" ]; then
+  local folder
+  folder=$(sed -n 's/^PARTITION_VIEWS=//p' "flow/$level/${to}_args" | tail -n 1)
+  if [ -n "$folder" ]; then
+    folder=${folder//\$(PROJECT)/$root}
+    mapfile -t views < <(ls "$folder"/*.lib "$folder"/*.lef 2>/dev/null)
+    [ ${#views[@]} -gt 0 ] || fail "no partition views in $folder for the round $to"
+  fi
+fi
+
 # The round is redone only when the stamp of the database that it starts
-# from, the ECO's own scripts or the round's settings have changed
+# from, the ECO's own scripts, the round's settings or the views that it
+# reads have changed
 local stamp=$work/stamps/$to
 local from_stamp=$work/stamps/finish
 [ "$from" = base ] || from_stamp=$work/stamps/$from
@@ -54,7 +81,7 @@ local key
 key=$(cat "$from_stamp" flow/eco.sh flow/scripts/eco.tcl flow/scripts/eco_procs.tcl \
   flow/scripts/eco_route.tcl flow/scripts/eco_shift_hold.tcl \
   "constraints/${level}_shift.sdc" \
-  $(ls "flow/$level/${to}_args" "flow/$level/eco_pre_repair.tcl" 2>/dev/null) | sha256sum | cut -c1-16)
+  $(ls "flow/$level/${to}_args" 2>/dev/null) $own_step "${views[@]}" | sha256sum | cut -c1-16)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ] && [ -s "$eco/6_final.gds" ]; then
   echo "eco.sh: $level $to is current ($key)"
   return 0
@@ -76,9 +103,9 @@ if [ -f "flow/$level/${to}_args" ]; then
   mapfile -t eco_extra < <(grep -v '^#' "flow/$level/${to}_args" | sed '/^$/d')
   flow_make+=("${eco_extra[@]}")
 fi
-# A level's own step ahead of the repair
-if [ -f "flow/$level/eco_pre_repair.tcl" ]; then
-  flow_make+=(ECO_PRE_REPAIR_TCL="$root/flow/$level/eco_pre_repair.tcl")
+# The level's own step ahead of the repair
+if [ -n "$own_step" ]; then
+  flow_make+=(ECO_PRE_REPAIR_TCL="$root/$own_step")
 fi
 flow_make+=(FLOW_VARIANT=$to)
 

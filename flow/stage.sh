@@ -77,10 +77,13 @@ inputs_of() {
       ls $s/finish_*.tcl 2>/dev/null || true
       if [ "$level" = cpe_top ]; then
         ls $t/finish_*.tcl 2>/dev/null || true
-        # The partitions' final layouts, which the top's GDS merges
+        # The partitions' final layouts, which the top's GDS merges, by the
+        # stamp of the stage or round that made each: a GDS holds the date
+        # that it was written, so its bytes change on every rerun
         for part in cpe_lane cpe_combiner; do
           variant=$(cat flow/$part/final_variant 2>/dev/null || echo base)
-          ls build/$part/results/asap7/$part/$variant/6_final.gds 2>/dev/null || true
+          [ "$variant" = base ] && variant=finish
+          ls build/$part/stamps/$variant 2>/dev/null || true
         done
       fi
       ;;

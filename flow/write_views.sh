@@ -4,15 +4,24 @@
 # Abstract LEF and per-corner Liberty of a partition
 # ============================================================================
 #
-# Usage: flow/write_views.sh LEVEL [STAGE_ODB]
-# The views go to build/views. Each Liberty view is written in an OpenROAD
+# Usage: flow/write_views.sh [--out DIR] LEVEL [STAGE_ODB]
+# The views go to DIR, build/views/final unless given: the views of each
+# partition's final database, which the top's last ECO round, its sign-off
+# and the hand-off read. The top's stages up to its second ECO round read
+# the views in build/views, which the Makefile writes from the variants
+# named in flow/cpe_top/build_views. Each Liberty view is written in an OpenROAD
 # session of its own with one corner loaded, because with several corners
 # loaded the fast view gets the slow clock-to-output and hides hold misses
 # at the top.
 
 set -euo pipefail
 
-level=$1
+views=build/views/final
+if [ "${1:-}" = --out ]; then
+  views=$2
+  shift 2
+fi
+level=${1:?usage: flow/write_views.sh [--out DIR] LEVEL [STAGE_ODB]}
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 results=build/$level/results/asap7/$level/base
@@ -39,8 +48,7 @@ if [ -z "$odb" ] || [ ! -f "$odb" ]; then
   exit 1
 fi
 
-views=build/views
-mkdir -p "$views"
+mkdir -p "$views/logs"
 
 # Views are written again only when the database or constraints changed
 spef=${odb%.odb}.spef
@@ -65,7 +73,7 @@ for corner in slow typical fast; do
     fast) tag=FF ;;
   esac
   libs=$(ls $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${tag}_nldm_2*.lib* | grep -v _250407)
-  script=build/$level/views_$corner.tcl
+  script=$views/logs/${level}_$corner.tcl
   {
     echo "read_db $odb"
     for lib in $libs $macro_lib; do
@@ -94,8 +102,8 @@ for corner in slow typical fast; do
       echo "write_abstract_lef -bloat_occupied_layers $views/$level.lef"
     fi
   } > "$script"
-  openroad -exit -no_init -no_splash -threads 2 "$script" > "build/$level/views_$corner.log" 2>&1 || {
-    echo "write_views.sh: $level $corner failed, see build/$level/views_$corner.log" >&2
+  openroad -exit -no_init -no_splash -threads 2 "$script" > "$views/logs/${level}_$corner.log" 2>&1 || {
+    echo "write_views.sh: $level $corner failed, see $views/logs/${level}_$corner.log" >&2
     exit 1
   }
 done

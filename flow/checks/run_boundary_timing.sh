@@ -13,7 +13,7 @@ levels="cpe_lane cpe_combiner cpe_top"
 out=$root/build/boundary_timing
 jobs=2
 limit=3600
-views=$root/build/views
+views=$root/build/views/final
 
 declare -A results
 for level in $levels; do

@@ -16,7 +16,7 @@ levels=(cpe_lane cpe_combiner cpe_top)
 partitions=(cpe_lane cpe_combiner)
 out=build/handoff
 work=build/handoff_work
-views=build/views
+views=build/views/final
 declare -A odb
 
 fail() {

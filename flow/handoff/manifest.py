@@ -15,6 +15,8 @@ from pathlib import Path
 
 ROOT = Path(os.path.abspath(__file__)).parents[2]
 STAGES = ["synth", "floorplan", "place", "cts", "route", "finish"]
+# ECO rounds in the order that flow/eco.sh runs them
+ROUNDS = ("eco", "eco2", "eco3")
 
 PARASITICS = """\
 Each level's SPEF at SS, TT and FF is extracted afresh from its final
@@ -78,7 +80,7 @@ def compare(digest, path):
 def run_of(level, odb):
     """Stage keys of the run that made the database, from its flow folder's stamps."""
     odb = Path(odb)
-    if odb.parent.name not in ("base", "eco", "eco2") or len(odb.parents) < 5:
+    if odb.parent.name not in ("base",) + ROUNDS or len(odb.parents) < 5:
         fail(f"{odb} is not in a flow folder's results")
     stamps = odb.parents[4] / "stamps"
     keys = {}
@@ -90,7 +92,7 @@ def run_of(level, odb):
     eco = "none, the final database is that of the variant base"
     if odb.parent.name != "base":
         # Each ECO round up to the final one, as flow/eco.sh runs them
-        rounds = ["eco"] if odb.parent.name == "eco" else ["eco", "eco2"]
+        rounds = ROUNDS[:ROUNDS.index(odb.parent.name) + 1]
         named = []
         for variant in rounds:
             stamp = stamps / variant
