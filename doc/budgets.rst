@@ -119,12 +119,12 @@ interfaces are the groups of sections 3 and 4, with the link and its
 credits taken together. It fails when a session, a report or a section is
 missing, when a pattern matches no pin, and when an interface has no path.
 
-The figures below are from run 16 after its second ECO round with the
-repeater into ``u_combiner/scan_in[1]`` (flow of commit 17a175f), the top's
-final with signals on M2 to M7, with the lane of commit 84c5699 and the
-combiner of commit 63601d8. Its inputs are those of the flat timing run of
-``make own-checks`` on that final (Run record: flat timing into the
-combiner, and the clean rebuild, section 6).
+The figures below are from run 16 after its third ECO round (flow of
+commit 257e411), the top's final with signals on M2 to M7, with the lane of
+commit 84c5699 and the combiner after its ECO round (commit 62a1ea7). Its
+inputs are those of the flat timing run of ``make own-checks`` on that
+final (Run record: the combiner's ECO round and the top's third ECO round,
+section 4).
 The worst flat slack on each interface is given in the following table, in
 ps, with setup at SS and hold at FF.
 
@@ -135,16 +135,17 @@ The lanes' events interface is marked unread, because the top leaves
 combiner on ``sel_error`` instead, and the script fails if that interface
 ever gains a path.
 
-One interface of the combiner misses, in ``func`` setup at SS: its egress
-by 4.9 ps (``egress_tready`` into the partition's skid data registers),
-since round 2 swapped two of the top's buffers on that input to RVT to
-mend its hold at FF; the combiner's view read that setup path as met. Its
-scan chains, which missed by 41.1 ps from ``scan_in[9]`` before round 2
-put a repeater on that wire, meet. The
-group records, which missed by 12.7 ps after run 16's first ECO round, meet
-by 29.7 ps, and the egress hold by 5.9 ps. Every lane interface meets in
-every placed context: the links meet by 485 to 577 ps in setup and 15.9 to
-35.2 ps in hold. Hold in ``shift`` mode equals hold
+Every interface meets. The combiner's egress meets by 1.2 ps in ``func``
+setup at SS (``egress_tready`` into the partition's skid registers) and by
+8.5 ps in hold at FF: both paths pass every cell at the top up to the
+partition's pin, so the window between them is narrow. It missed by 4.9 ps
+before the combiner's ECO round made the enable path to its skid data
+registers faster (SLVT on two cells). The combiner's scan chains, which
+missed by 41.1 ps from ``scan_in[9]`` before run 16's second round put a
+repeater on that wire, meet by 21.2 ps, and its group records by 31.7 ps.
+Every lane interface meets in every placed context: the links meet by 489
+to 577 ps in setup and 26.4 to 44.5 ps in hold; the lowest lane hold,
+18.6 ps, is on ``u_lane1``'s scan chains. Hold in ``shift`` mode equals hold
 in ``func`` mode on every interface but reset and test, where
 ``test_mode`` takes ``rst_core_n`` past the top's synchronizer.
 

@@ -390,3 +390,15 @@ the top flops' mean. The same balance run on the global route, ahead of
 the flow's own, was not kept: the flow's global route from scratch moved
 the regions by up to 86 ps against the route that the balance had read
 (``runs/fourth_pass.rst`` 2.1).
+
+The partitions' clock pins come last, in the top's third ECO round
+(``flow/cpe_top/eco3_args``), on the partitions' final views: the
+combiner's ECO round puts a buffer at its tree's root, which raises its
+clock latency by about 25 ps at SS and 15 ps at FF, so the round takes
+one delay buffer out ahead of the combiner's pin. The same round gives the
+eight delay buffers ahead of ``u_lane0``'s and of ``u_lane1``'s pin the
+BUFx4 LVT master: a BUFx2 RVT is twice as fast at FF as at SS, where the
+spine's wire is not, and those pins stood 34.6 ps before ``u_lane3``'s at
+FF, which the long spine feeds. The five pins then spread 21.9 ps at SS
+and 18.2 ps at FF against the project's own limit of 30 ps (Run record:
+the combiner's ECO round and the top's third ECO round, section 2).

@@ -19,17 +19,19 @@ clock, time and test the block.
 
 Every level gives SIGNOFF PASS. Figures of the top's layout are taken from
 a named run, given in a Run column or named beside the table. Run 16 after
-its second ECO round, with the repeater into ``u_combiner/scan_in[1]``, is
-the top's final and its latest full sign-off (SIGNOFF PASS, setup +13.3 ps
-at SS, hold +3.8 ps at FF). It was built with the flow of commit 17a175f,
-the lane of commit 84c5699 and the combiner of
-commit 63601d8, and routes every top signal on M2 to M7 within the layer
-rule. Run 14, whose floorplan, pins and grid run 16 keeps, is named where a
-figure was read from its database. Both partitions pass their own sign-off,
-the lane at commit 84c5699 with a setup slack of +77.0 ps at SS and a hold
-slack of +12.8 ps at FF, and the combiner at commit 63601d8 with +18.4 ps
-and +9.3 ps. The items still open, flat timing into the combiner among
-them, are given in section 10.
+its third ECO round is the top's final and its latest full sign-off
+(SIGNOFF PASS, setup +13.3 ps at SS, hold +4.2 ps at FF). Its stages and
+first two rounds were built with the flow of commit 17a175f on the views of
+the lane of commit 84c5699 and of the combiner's base final of commit
+63601d8; its third round (flow of commit 257e411) reads the final views of
+the lane and of the combiner after its ECO round (commit 62a1ea7), and
+sets the partitions' clock pins on them. It routes every top signal on M2
+to M7 within the layer rule. Run 14, whose floorplan, pins and grid run
+16 keeps, is named where a figure was read from its database. Both
+partitions pass their own sign-off, the lane at commit 84c5699 with a
+setup slack of +77.0 ps at SS and a hold slack of +12.8 ps at FF, and the
+combiner at commit 62a1ea7 with +23.8 ps and +7.1 ps. Flat timing across
+both levels meets; the items still open are given in section 10.
 
 2 Outline and notch
 ===================
@@ -202,20 +204,20 @@ rail by rail (``flow/checks/ir_split.py``).
 ================  ========  =========  ===============================  ===============
 Level             Share     Drop (mV)  Measured, worst rail             Run
 ================  ========  =========  ===============================  ===============
-``cpe_top``       2.2%      13.9       1.951% (VSS)                     run 16 ECO 2
+``cpe_top``       2.2%      13.9       1.951% (VSS)                     run 16 ECO 3
 ``cpe_lane``      0.8%      5.0        0.44% (VDD)                      lane 84c5699
-``cpe_combiner``  0.8%      5.0        0.33% (VDD)                      combiner 63601d8
-Top with a share  3.0%      18.9       2.36% (VSS)                      run 16 ECO 2
+``cpe_combiner``  0.8%      5.0        0.33% (VDD)                      combiner 62a1ea7
+Top with a share  3.0%      18.9       2.36% (VSS)                      run 16 ECO 3
 ================  ========  =========  ===============================  ===============
 
-In run 16 after its second ECO round the top reads 1.678% (11.7 mV) on
+In run 16 after its third ECO round the top reads 1.679% (11.8 mV) on
 VDD, at ``u_combiner``'s supply pins, and 1.951% (13.7 mV) on VSS, at
 ``u_lane1``'s; adding the lane's 0.41% on VSS gives 2.36% for the top with
 a share. Run 14's worst point, the clock spine buffer ``clkbuf_spine_1`` at
 the row channel's cut rails (2.209% on VDD), stands 10 um inside its row
 since run 15. The sign-off's power check gives 192.7 mW for the block in
-run 16 after its second ECO round, each lane counted with the 35.56 mW and the combiner with the
-35.92 mW of its own run. The activity comes from a simulation without cell
+run 16 after its third ECO round, each lane counted with the 35.56 mW and the combiner with the
+35.93 mW of its own run. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 5 Clocks
@@ -244,18 +246,18 @@ distance from that mean (limit 5% of the ``func`` period for
 ============  ======  ============  ===============  ==========  ============
 Clock         Corner  Latency (ps)  Port skew (ps)   Limit (ps)  Run
 ============  ======  ============  ===============  ==========  ============
-``clk_core``  SS      507.8         19.4             47.2        run 16 ECO 2
-``clk_core``  TT      378.2         24.8             47.2        run 16 ECO 2
-``clk_core``  FF      303.9         27.7             47.2        run 16 ECO 2
-``clk_reg``   SS      73.5          1.9              250         run 16 ECO 2
-``clk_reg``   TT      56.3          1.9              250         run 16 ECO 2
-``clk_reg``   FF      46.4          2.0              250         run 16 ECO 2
+``clk_core``  SS      507.9         19.6             47.2        run 16 ECO 3
+``clk_core``  TT      378.3         25.0             47.2        run 16 ECO 3
+``clk_core``  FF      304.0         27.8             47.2        run 16 ECO 3
+``clk_reg``   SS      73.5          1.9              250         run 16 ECO 3
+``clk_reg``   TT      56.3          1.9              250         run 16 ECO 3
+``clk_reg``   FF      46.4          2.0              250         run 16 ECO 3
 ============  ======  ============  ===============  ==========  ============
 
 In run 14 the ingress capture registers read their clock up to 56.1 ps
 before the mean at SS; since run 15 the global-route stage balances their
 gates against the mean. The worst clock pin slew at TT is 36.6 ps in run 16
-after its second ECO round against a limit of 60 ps. In ``shift`` mode both clocks run in phase at
+after its third ECO round against a limit of 60 ps. In ``shift`` mode both clocks run in phase at
 100 MHz.
 
 6 Resets
@@ -385,22 +387,20 @@ which the chip's timing must also load.
 
 The items still open are given in the following table, from the run
 records; the sign-off's pending list is empty. The top's items are those of
-run 16 after its second ECO round.
+run 16 after its third ECO round.
 
 =================================  =============================================================
 Item                               State
 =================================  =============================================================
-Flat timing at the partitions      run 16 ECO 2 (17a175f): setup -4.9 ps at SS in ``func``
-                                   from ``egress_tready`` into the combiner's egress skid
-                                   registers (3 endpoints), read as met by the combiner's view;
-                                   its setup and hold paths share every cell at the top, so
-                                   the mend is in the combiner; hold met (+5.9 ps); every lane
-                                   interface meets (own check)
-Partitions' clock pins             spread 49.5 ps at SS and 41.0 ps at FF against 30 ps in
-                                   run 16 ECO 2 (own check)
-Release 1.0                        made: commit af4bdb9, clean checkout, ``make signoff``
-                                   and ``signoff run --release`` SIGNOFF PASS on every level,
-                                   ``make handoff`` 33 views; ``make signoff`` fails at its own
-                                   checks for the two items above
+Flat timing at the partitions      met in run 16 ECO 3 (257e411): setup +1.2 ps at SS in
+                                   ``func`` from ``egress_tready`` into the combiner, hold
+                                   +8.5 ps at FF (own check); the margin into the combiner is
+                                   small, since its setup and hold paths share every cell at
+                                   the top
+Partitions' clock pins             met: spread 21.9 ps at SS and 18.2 ps at FF against 30 ps
+                                   in run 16 ECO 3 (own check)
+Clean build                        not yet made of the final flow; release 1.0 (af4bdb9) was
+                                   built from a clean checkout with ``make signoff``, and its
+                                   stages and first two rounds are those of the final
 Figures from a named run           sections 2, 3.1, 4.1, 4.2, 4.3, 5, 7 and this table
 =================================  =============================================================

@@ -39,7 +39,10 @@ the top's run 17 on its views, whose rows give the flow's own figures
 (row 62) or those of an OpenROAD session with sign-off's libraries and
 the final's SPEF (func, SS and FF), not of the sign-off command; row 66 is
 the last trial of run 17's second round. Run 17 did not close, and the
-pass's flow commits were reverted (``ninth_pass.rst`` 4).
+pass's flow commits were reverted (``ninth_pass.rst`` 4). Rows 67 and 68
+are the tenth pass (``tenth_pass.rst``): the combiner's ECO round again
+and the top's third ECO round on run 16's routed database, each with the
+full sign-off; they are the finals on main.
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -110,4 +113,6 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 64   bb64fc8     cpe_top         ECO 1        -73.1      -346    n/a       0         n/a    n/a              ``ninth_pass.rst`` 3.3
 65   bb64fc8     cpe_top         ECO 2        -51.4      -201    n/a       0         n/a    n/a              ``ninth_pass.rst`` 3.3
 66   6885b54     cpe_top         ECO 2        -17.8      -36     +9.3      0         n/a    n/a              ``ninth_pass.rst`` 3.4
+67   62a1ea7     cpe_combiner    ECO          +23.8      0       +7.1      0         0      53.9%            ``tenth_pass.rst`` 3
+68   257e411     cpe_top         ECO 3        +13.3      0       +4.2      0         0      77.2%            ``tenth_pass.rst`` 3
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

@@ -3,18 +3,18 @@ cpe_combiner,bench_four_lane_codes_per_cycle,4
 cpe_combiner,bench_four_lane_runs_per_cycle,0.95
 cpe_combiner,bench_lane_codes_per_cycle,5.96
 cpe_combiner,bench_lane_runs_per_cycle,0.99
-cpe_combiner,cell_area_um2,2947.1
+cpe_combiner,cell_area_um2,2947.33
 cpe_combiner,core_area_um2,7661.5
 cpe_combiner,die_area_um2,8045.24
 cpe_combiner,excepted_endpoints,0
 cpe_combiner,exceptions,4
-cpe_combiner,hold_slack_ns,0.009263
+cpe_combiner,hold_slack_ns,0.007099
 cpe_combiner,period_ns,0.9434
-cpe_combiner,power_mw,35.9234
-cpe_combiner,setup_slack_ns,0.018358
+cpe_combiner,power_mw,35.9329
+cpe_combiner,setup_slack_ns,0.023783
 cpe_combiner,synth_cells,19329
 cpe_combiner,timed_endpoints,14716
-cpe_combiner,wire_length_um,138961
+cpe_combiner,wire_length_um,138966
 cpe_lane,bench_four_lane_codes_per_cycle,4
 cpe_lane,bench_four_lane_runs_per_cycle,0.95
 cpe_lane,bench_lane_codes_per_cycle,5.96
@@ -35,16 +35,16 @@ cpe_top,bench_four_lane_codes_per_cycle,4
 cpe_top,bench_four_lane_runs_per_cycle,0.95
 cpe_top,bench_lane_codes_per_cycle,5.96
 cpe_top,bench_lane_runs_per_cycle,0.99
-cpe_top,cell_area_um2,5508.64
+cpe_top,cell_area_um2,5511.37
 cpe_top,core_area_um2,88049.2
 cpe_top,die_area_um2,89304
 cpe_top,excepted_endpoints,712
 cpe_top,exceptions,16
-cpe_top,hold_slack_ns,0.003809
+cpe_top,hold_slack_ns,0.004203
 cpe_top,max_delays_ns,15.9434
 cpe_top,period_ns,0.9434
-cpe_top,power_mw,192.702
-cpe_top,setup_slack_ns,0.01333
+cpe_top,power_mw,192.73
+cpe_top,setup_slack_ns,0.013306
 cpe_top,synth_cells,22290
 cpe_top,timed_endpoints,31594
-cpe_top,wire_length_um,394898
+cpe_top,wire_length_um,395479

@@ -20,48 +20,42 @@ The block has three levels: `cpe_top`, four copies of the hardened
 
 ## Status
 
-Release 1.0 is commit af4bdb9 (`runs/release_1_0.rst`). From a clean
-checkout of it, `make signoff` rebuilt every level to GDS, and `signoff
-run` gave SIGNOFF PASS on `cpe_lane`, `cpe_combiner` and `cpe_top`, with
-`signoff/pending` empty; `signoff run --release` passes on each level, and
-`make handoff` built the 33 hand-off views. The clean build's databases
-equal those that the figures below were read from, and every sign-off
-figure equals the recorded one. Two own checks miss (below), so `make
-signoff` itself ends in failure at its own-check step.
+Main now gives SIGNOFF PASS on `cpe_lane`, `cpe_combiner` and `cpe_top`,
+with `signoff/pending` empty, and every own check passes (`make
+own-checks`): the tenth pass (`runs/tenth_pass.rst`, commits 62a1ea7 and
+257e411) took the combiner's ECO round in at the top by a third ECO round
+on run 16's routed database.
 
-- `cpe_lane` (84c5699, after its ECO round) and `cpe_combiner` (63601d8)
-  give SIGNOFF PASS, and `signoff run --release` passes on both. Every own
-  check of theirs passes.
-- `cpe_top` gives SIGNOFF PASS on run 16 after its second ECO round, flow
-  of commit 17a175f (`runs/eighth_pass.rst` 5, signals on M2 to M7): setup
-  +13.3 ps at SS, hold +3.8 ps at FF, every other check passing. The first
-  round's useful skew took run 16's 22 setup misses (-128.4 ps) to 2; the
-  second made two port registers later again, swapped two buffers on
-  `egress_tready` to RVT and put a repeater on the 153-um wire into
-  `u_combiner/scan_in[1]`, which flat timing had missed by 41.1 ps.
-- Own checks: flat timing across both levels misses in `func` setup at SS
-  by 4.9 ps (3 endpoints, `egress_tready` into the combiner's egress skid
-  registers); hold meets by 5.9 ps. The top can't mend that path alone:
-  its setup and hold paths share every cell up to the combiner's pin, and
-  the two slacks add up to 1.0 ps (`runs/eighth_pass.rst` 3). The
-  partitions' clock pins spread 49.5 ps at SS and 41.0 ps at FF against
-  the own limit of 30 ps (`runs/eighth_pass.rst` 4). Every other own check
-  passes (`make own-checks`).
+- `cpe_lane` (84c5699, after its ECO round) is release 1.0's, unchanged.
+- `cpe_combiner` takes its final from its ECO round (a5a1ce3, back in
+  62a1ea7): SLVT on the `egress_tready` enable path and a BUFx12 at its
+  tree's root, so that its clock latency is within 3.8 ps of the lane's.
+  SIGNOFF PASS, setup +23.8 ps, hold +7.1 ps.
+- `cpe_top`: the stages and the first two ECO rounds are run 16's,
+  built on the views of the combiner's base final (`flow/cpe_top/build_views`);
+  the third round (`flow/cpe_top/eco3_args`) reads the partitions' final
+  views, takes a delay cell out ahead of the combiner's clock pin, gives
+  the delay cells ahead of `u_lane0` and `u_lane1` BUFx4 LVT, and repairs
+  hold (32 buffers). SIGNOFF PASS, setup +13.3 ps at SS, hold +4.2 ps at
+  FF.
+- Own checks: flat timing across both levels meets (setup +1.2 ps, hold
+  +8.5 ps; it missed by 4.9 ps on release 1.0), and the partitions' clock
+  pins spread 21.9 ps at SS and 18.2 ps at FF against 30 ps (49.5 and
+  41.0 ps on release 1.0).
+- Not done in this pass: a build from a clean checkout. The third round
+  was shown to repeat byte for byte, and the stages before it are those
+  that release 1.0's clean build gave on the same views.
 
-- The ninth pass (`runs/ninth_pass.rst`) gave the combiner an ECO round
-  for both misses (SLVT on the `egress_tready` enable path and a BUFx12
-  at its tree's root, SIGNOFF PASS with setup +23.8 ps and hold +7.1 ps)
-  and put LVT delay cells ahead of the top's partition pins; on the top
-  rebuilt on those views (run 17) the partition clock pins met (16.8 ps
-  at SS, 12.4 ps at FF). But run 17 placed differently, and its ECO
-  rounds left setup at -17.8 ps at SS with hold met, or hold at -5.1 ps
-  with setup met (OpenROAD with sign-off's libraries, not the sign-off
-  command). So the pass's flow commits were reverted, and the flow and
-  every figure below are release 1.0's again (`runs/ninth_pass.rst` 4).
+Release 1.0 is commit af4bdb9 (`runs/release_1_0.rst`): from a clean
+checkout of it, `make signoff` rebuilt every level, every level gave
+SIGNOFF PASS, and `make handoff` built the 33 hand-off views; its two own
+checks that missed are those that the tenth pass mends. The ninth pass
+(`runs/ninth_pass.rst`) rebuilt the top on the combiner's new views (run
+17), which placed differently and did not close; its flow commits were
+reverted, and the tenth pass keeps run 16's placement instead.
 
-`signoff/pending` is empty; the open own-check items stand in `runs/`
-(`runs/eighth_pass.rst` 7, `runs/ninth_pass.rst` 4 and 5), whose records
-also hold the history and the trials. The RTL is frozen at commit 0343c03;
+The open items stand in `runs/tenth_pass.rst` 5, whose records also hold
+the history and the trials. The RTL is frozen at commit 0343c03;
 the changes since then each name their reason (fa1dce8, the ingress skid
 register's enable; dcafdf2, the combiner's read rate).
 
@@ -74,9 +68,9 @@ um. The partition origins are given in the top floorplan, section 3.
 ## Targets and measured results
 
 Each figure names the commit and the run behind it. The sign-off figures
-are those that `signoff run --record` wrote into `runs/signoff.csv`;
-release 1.0's clean build (af4bdb9) gave the same databases and the same
-figures (`runs/release_1_0.rst` 2 and 3).
+are those that `signoff run --record` wrote into `runs/signoff.csv`: the
+lane's from release 1.0's clean build (af4bdb9, `runs/release_1_0.rst` 3),
+the combiner's and the top's from the tenth pass (`runs/tenth_pass.rst` 3).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -85,30 +79,30 @@ figures (`runs/release_1_0.rst` 2 and 3).
 | Codes a cycle a lane, four lanes | 4 | 4.00 | 63601d8, sign-off `bench` |
 | Run headers a cycle a lane, four lanes, 64-row runs | 0.95 | 0.95 (0.9486) | dcafdf2, bench `test=workload` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS | 84c5699, `runs/fifth_pass.rst` 7.1 |
-| Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS | 63601d8, `runs/fifth_pass.rst` 7.3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | 17a175f run 16 ECO 2, `runs/eighth_pass.rst` 5 |
+| Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS | 62a1ea7 (ECO round), `runs/tenth_pass.rst` 3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | 257e411 run 16 ECO 3, `runs/tenth_pass.rst` 3 |
 | Lane setup / hold WNS, SS / FF | 0 ps or more | +77.0 / +12.8 ps | 84c5699, sign-off `slack` |
-| Combiner setup / hold WNS, SS / FF | 0 ps or more | +18.4 / +9.3 ps | 63601d8, sign-off `slack` |
-| Top setup WNS / TNS, func, SS | 0 ps or more | +13.3 ps / 0 | 17a175f run 16 ECO 2, sign-off `slack` |
-| Top hold WNS, func / shift, FF | 0 ps or more | +3.8 / +3.8 ps (`egress_tready` into `u_combiner`) | 17a175f run 16 ECO 2, sign-off `slack` |
-| Top slew and min pulse width | 320 ps; met | 252.3 ps at SS; met | 17a175f run 16 ECO 2, sign-off `electrical`, `slack` |
-| Top port skew, SS / TT / FF | at most 47.2 ps | 19.4 / 24.8 / 27.7 ps; clock slew 36.6 ps at TT (60 ps) | 17a175f run 16 ECO 2, sign-off `clocks` |
-| Top detailed route violations | 0 | 0 | 17a175f run 16 ECO 2, sign-off `routing` |
-| Static IR drop, top, VDD / VSS | at most 2.2% | 1.678% / 1.951% | 17a175f run 16 ECO 2, sign-off `ir` |
-| Top DRC (sign-off deck) | 0 | 0 | 17a175f run 16 ECO 2, sign-off `drc` |
-| Top power (TT, bench workload) | none given | 192.7 mW | 17a175f run 16 ECO 2, sign-off `power` |
-| Static IR drop, lane / combiner | at most 0.8% | 0.44% / 0.33% | 84c5699, 63601d8, sign-off `ir` |
+| Combiner setup / hold WNS, SS / FF | 0 ps or more | +23.8 / +7.1 ps | 62a1ea7 (ECO round), sign-off `slack` |
+| Top setup WNS / TNS, func, SS | 0 ps or more | +13.3 ps / 0 | 257e411 run 16 ECO 3, sign-off `slack` |
+| Top hold WNS, func / shift, FF | 0 ps or more | +4.2 / +4.2 ps (`egress_tready` into `u_combiner`) | 257e411 run 16 ECO 3, sign-off `slack` |
+| Top slew and min pulse width | 320 ps; met | 289.9 ps at SS; met | 257e411 run 16 ECO 3, sign-off `electrical`, `slack` |
+| Top port skew, SS / TT / FF | at most 47.2 ps | 19.6 / 25.0 / 27.8 ps; clock slew 36.6 ps at TT (60 ps) | 257e411 run 16 ECO 3, sign-off `clocks` |
+| Top detailed route violations | 0 | 0 | 257e411 run 16 ECO 3, sign-off `routing` |
+| Static IR drop, top, VDD / VSS | at most 2.2% | 1.679% / 1.951% | 257e411 run 16 ECO 3, sign-off `ir` |
+| Top DRC (sign-off deck) | 0 | 0 | 257e411 run 16 ECO 3, sign-off `drc` |
+| Top power (TT, bench workload) | none given | 192.7 mW | 257e411 run 16 ECO 3, sign-off `power` |
+| Static IR drop, lane / combiner | at most 0.8% | 0.44% / 0.33% | 84c5699, 62a1ea7, sign-off `ir` |
 | Lane utilization (routed) | 54% | 54.8% | 84c5699, `flow/checks/usage.py` |
-| Combiner utilization (routed) | 52% | 53.9% (within the check's 2 points) | 63601d8, `flow/checks/usage.py` |
-| SLVT share, lane / combiner / top | at most 35% | 18.6% / 6.1% / 7.5% | 84c5699, 63601d8, 17a175f run 16 ECO 2, `flow/checks/usage.py` |
-| Rail reach to a via up | at most 15 um (own check) | lane 4.81, combiner 2.68, top 5.08 um | 84c5699, 63601d8, 17a175f run 16 ECO 2, `flow/checks/rail_vias.py` |
+| Combiner utilization (routed) | 52% | 53.9% (within the check's 2 points) | 62a1ea7, `flow/checks/usage.py` |
+| SLVT share, lane / combiner / top | at most 35% | 18.6% / 6.1% / 7.5% | 84c5699, 62a1ea7, 257e411 run 16 ECO 3, `flow/checks/usage.py` |
+| Rail reach to a via up | at most 15 um (own check) | lane 4.81, combiner 2.68, top 5.08 um | 84c5699, 62a1ea7, 257e411 run 16 ECO 3, `flow/checks/rail_vias.py` |
 | Top hold buffers at the tree stage | hundreds | 3,012 (10,104 in run 10) | e3921bf run 16, `runs/sixth_pass.rst` 4 |
-| Channels between partitions | at most 12 um | 9.98 to 10.56 um | 17a175f run 16 ECO 2, `flow/scripts/check_channels.py` |
-| Scan chains flushed | every chain | 12 of 12, 15,654 flops (final netlists) | 17a175f run 16 ECO 2, `tests/scan/run_scan_flush.sh` |
+| Channels between partitions | at most 12 um | 9.98 to 10.56 um | 257e411 run 16 ECO 3, `flow/scripts/check_channels.py` |
+| Scan chains flushed | every chain | 12 of 12, 15,654 flops (final netlists) | 257e411 run 16 ECO 3, `tests/scan/run_scan_flush.sh` |
 | Credit round trip | at most 8 cycles | 5 | dcafdf2, `tests/run_credit_loop.sh` |
-| Partition clock pins, spread | at most 30 ps | 49.5 ps SS, 41.0 ps FF | 17a175f run 16 ECO 2, `flow/checks/run_clock_ports.sh` |
+| Partition clock pins, spread | at most 30 ps | 21.9 ps SS, 18.2 ps FF | 257e411 run 16 ECO 3, `flow/checks/run_clock_ports.sh` |
 | Boundary slack, view-based against flat, worst difference | none given | +91.9 ps setup into `u_combiner`, +6.7 ps hold | 63601d8 run 14, `flow/checks/run_boundary_timing.sh` |
-| Flat timing, whole block | met | setup -4.9 ps (func SS, `egress_tready` into `u_combiner`; 3 endpoints); hold +5.9 ps (func and shift FF) | 17a175f run 16 ECO 2, `flow/checks/run_flat_timing.sh` |
+| Flat timing, whole block | met | setup +1.2 ps (func SS, into `u_combiner`); hold +8.5 ps (func and shift FF) | 257e411 run 16 ECO 3, `flow/checks/run_flat_timing.sh` |
 | RTL line and branch coverage | at least 90% | sign-off `coverage` passes | 63601d8 |
 | Mutants caught, top, all and control | 85%, 70% | 96.7% (29 of 30), 100% | 67ae520, `signoff --only mutants` |
 
@@ -123,7 +117,11 @@ the partitions, the flow through placement of both partitions with
 and the floorplan checker with its negative test.
 
 `make place` takes every level through placement and `make finish` to the
-routed database and GDS. Flow stages are redone only when the content of
+routed database and GDS. The top's stages and its first two ECO rounds
+read the partition views in `build/views`, which `make top-views` writes
+from the partition variants named in `flow/cpe_top/build_views`; its
+third round, its sign-off and the hand-off read the views of each
+partition's final in `build/views/final` (`make views`). Flow stages are redone only when the content of
 their inputs changes (`flow/stage.sh`), each at six threads, so that a run
 repeats exactly. `make signoff` builds every level from a clean checkout to
 GDS, runs `signoff run` in full on each level, then the project's own
