@@ -226,6 +226,18 @@ top's run (``build/signoff/cpe_top/report.json``):
   loop (5 cycles; the negative run at a limit of 4 fails as it should),
   IR split (VDD 2.122%, VSS 2.357% against 3.0%).
 
+View-based against flat timing (``flow/checks/run_boundary_timing.sh`` on
+these finals, eight sessions): as on run 14 (fifth pass, section 5), the
+views read the paths into the partitions as better than flat timing does,
+most in setup. In func at SS, view minus flat is +90.8 ps at ``u_lane0``'s
+inputs, +54.7 ps at ``u_lane3``'s and +39.1 ps at the combiner's (view
++40.3 ps, flat +1.2 ps); over both modes the largest is +96.4 ps at the
+combiner's inputs in shift mode, and on one pin +116.8 ps at
+``u_combiner/grp_valid``. In hold at FF the largest is +7.0 ps
+(``u_lane0``'s inputs), +24.7 ps on one pin (``u_lane1/scan_out[0]``).
+The view-based timing is therefore not the authority at the boundaries;
+flat timing is, and it meets.
+
 ``make handoff HANDOFF_BUILD=`` wrote the 33 hand-off views from these
 finals; its manifest names the top's three rounds by their stamps, and
 the pin orders of ``doc/pins`` equal those of the final layouts.

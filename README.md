@@ -101,7 +101,7 @@ the combiner's and the top's from the tenth pass (`runs/tenth_pass.rst` 3).
 | Scan chains flushed | every chain | 12 of 12, 15,654 flops (final netlists) | 257e411 run 16 ECO 3, `tests/scan/run_scan_flush.sh` |
 | Credit round trip | at most 8 cycles | 5 | dcafdf2, `tests/run_credit_loop.sh` |
 | Partition clock pins, spread | at most 30 ps | 21.9 ps SS, 18.2 ps FF | 257e411 run 16 ECO 3, `flow/checks/run_clock_ports.sh` |
-| Boundary slack, view-based against flat, worst difference | none given | +91.9 ps setup into `u_combiner`, +6.7 ps hold | 63601d8 run 14, `flow/checks/run_boundary_timing.sh` |
+| Boundary slack, view-based against flat, worst difference | none given | +96.4 ps setup into `u_combiner` (shift; func +90.8 ps into `u_lane0`), +7.0 ps hold | 257e411 run 16 ECO 3, `flow/checks/run_boundary_timing.sh` |
 | Flat timing, whole block | met | setup +1.2 ps (func SS, into `u_combiner`); hold +8.5 ps (func and shift FF) | 257e411 run 16 ECO 3, `flow/checks/run_flat_timing.sh` |
 | RTL line and branch coverage | at least 90% | sign-off `coverage` passes | 63601d8 |
 | Mutants caught, top, all and control | 85%, 70% | 96.7% (29 of 30), 100% | 67ae520, `signoff --only mutants` |
