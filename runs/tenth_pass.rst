@@ -178,6 +178,17 @@ top power                     192.70 mW                    192.73 mW
 top cells placed              30,555                       30,586
 ============================  ===========================  ===========================
 
+With the release bars (``signoff run ... --release``, its own output
+folders), both gave SIGNOFF PASS as well: the combiner 29 checks and the
+top 30, with the same figures. The lane's release run of release 1.0
+stands, on the same database.
+
+The combiner's ECO round, run again in a scratch folder from the same
+base final (``flow/eco.sh cpe_combiner WORK``, its route going on in a
+second session as in the first run), gave a ``6_final.odb``,
+``6_final.def`` and ``6_final.v`` equal byte for byte, and a SPEF equal
+but for its date line, as the top's third round did (section 2).
+
 Release 1.0's figures are those of ``runs/release_1_0.rst`` and the
 eighth pass's record; n/a where they do not give one. Report lines of the
 top's run (``build/signoff/cpe_top/report.json``):
@@ -250,8 +261,9 @@ round's final (M7 to M9 hidden).
 
 - No clean checkout was built from scratch in this pass. The top's stages
   and first two rounds are those that release 1.0's clean build gave
-  (``runs/release_1_0.rst`` 2), on the same views; the third round was
-  shown to repeat (section 2).
+  (``runs/release_1_0.rst`` 2), on the same views; the combiner's ECO
+  round and the top's third round were each shown to repeat from their
+  start databases (sections 2 and 3).
 - The flat setup margin into the combiner (+1.2 ps) and the top's hold at
   ``egress_tready`` (+4.2 ps) are small.
 - The top's worst slew at SS rose from 252.3 to 289.9 ps (limit 320 ps):

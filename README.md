@@ -42,9 +42,12 @@ on run 16's routed database.
   +8.5 ps; it missed by 4.9 ps on release 1.0), and the partitions' clock
   pins spread 21.9 ps at SS and 18.2 ps at FF against 30 ps (49.5 and
   41.0 ps on release 1.0).
-- Not done in this pass: a build from a clean checkout. The third round
-  was shown to repeat byte for byte, and the stages before it are those
-  that release 1.0's clean build gave on the same views.
+- `signoff run --release` passes on the combiner and the top as well
+  (the lane's release run of release 1.0 stands, on the same database).
+- Not done in this pass: a build from a clean checkout. The combiner's
+  ECO round and the top's third round were each shown to repeat byte for
+  byte, and the stages before them are those that release 1.0's clean
+  build gave on the same views.
 
 Release 1.0 is commit af4bdb9 (`runs/release_1_0.rst`): from a clean
 checkout of it, `make signoff` rebuilt every level, every level gave
