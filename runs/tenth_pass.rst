@@ -142,6 +142,13 @@ round-2 database (``flow/eco.sh cpe_top WORK``) gave a ``6_final.odb``,
 ``6_final.def`` and ``6_final.v`` equal byte for byte, and a SPEF equal
 but for its date line.
 
+A comment added to ``flow/cpe_top/eco3_args`` after the run (the routed
+arrivals) changed the round's key, which holds the whole file, so a later
+``make finish`` started the round again; that run was stopped, which had
+already cleared the round's results, and the round was then run to the
+end once more. Its ``6_final.odb`` has the same SHA-256 (9ca0f82e...) as
+the database that sign-off and the own checks had read.
+
 3 Sign-off
 ==========
 
