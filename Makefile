@@ -157,9 +157,11 @@ signoff: finish
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # Hand-off views of every level in build/handoff, with a manifest: GDS,
-# netlist, SPEF at each corner and SDC of each level, the partitions' LEF
-# and Liberty views and the block's own. HANDOFF_BUILD= hands off the final
-# databases as they stand, without running the flow first.
+# netlist, SPEF at each corner and SDC of each mode and corner of each
+# level, the partitions' LEF and Liberty views and the block's own, then the
+# hand-off SDCs against sign-off's constraints and the block's Liberty
+# against flat timing. HANDOFF_BUILD= hands off the final databases as
+# they stand, without running the flow first.
 HANDOFF       := build/handoff
 HANDOFF_WORK  := build/handoff_work
 HANDOFF_BUILD ?= finish views
@@ -172,12 +174,16 @@ FINAL_ODBS     = $(foreach level,$(LEVELS),$(level)=$(call final,$(level))/6_fin
 
 handoff: $(HANDOFF_BUILD)
 	tests/check_block_lef_negative.sh
+	tests/check_handoff_sdc_negative.sh
+	tests/check_block_lib_negative.sh
 	tests/check_boundary_negative.sh
 	@! $(PYTHON) flow/checks/interface_slack.py --reports-only --work tests/cases/interface_slack_missing \
 	  && echo "interface_slack: rejects a report with a missing section"
 	tests/check_pin_order_negative.sh $(call final,cpe_top)/6_final.odb
 	$(MAKE) pin-orders-check
 	flow/handoff/handoff.sh --out $(HANDOFF) --work $(HANDOFF_WORK) --views build/views/final $(FINAL_ODBS)
+	flow/checks/handoff_sdc_compare.sh --handoff $(HANDOFF) --views build/views/final --work build/handoff_sdc_compare
+	flow/checks/block_lib_compare.sh --handoff $(HANDOFF) --out build/block_lib_compare
 
 # Pin orders of the egress and the partitions, from the final databases
 pin-orders:
@@ -199,6 +205,8 @@ own-negative:
 	tests/scan/check_scan_negative.sh
 	tests/check_own_negative.sh
 	tests/check_block_lef_negative.sh
+	tests/check_handoff_sdc_negative.sh
+	tests/check_block_lib_negative.sh
 	$(PYTHON) flow/scripts/check_channels.py --self-test
 	tests/check_floorplan_negative.sh $(call results,cpe_lane)/3_place.odb
 

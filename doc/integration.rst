@@ -368,19 +368,56 @@ SPEF              SS, TT, FF                  extracted afresh from the final da
                                               platform's rules and the kit's via resistances.
                                               ASAP7 has one set of rules, so the three hold
                                               the same parasitics
-SDC               ``func``, ``shift``         the level's constraints as sign-off reads them
+SDC               ``func``, ``shift``;        the level's constraints with each port budget
+                  SS, TT, FF                  resolved into figures at the corner, in plain
+                                              SDC (``flow/handoff/write_sdcs.sh``)
 LEF               none                        abstract view, the block's obstructions
                                               clipped to its L-shaped outline so that the
                                               notch stays free
-Liberty           SS, TT, FF                  timing model of the final database with its
-                                              extracted parasitics, one corner in each session
+Liberty,          SS, TT, FF                  timing model of the final database with its
+partitions                                    extracted parasitics, one corner in each session
+Liberty,          SS, TT, FF                  timing model from flat timing of the hand-off's
+``cpe_top``                                   netlists and SPEFs of every level, one corner in
+                                              each session (``flow/handoff/flat_block_lib.sh``)
 ================  ==========================  ===================================================
 
 Each of ``cpe_top``, ``cpe_lane`` and ``cpe_combiner`` gets every view of
 the table. The partitions' LEF and Liberty views must have been written
-from the partition databases that are handed off, or the target stops. The
-constraints call ``at_mean_arrival`` from the sign-off's SDC procedures,
-which the chip's timing must also load.
+from the partition databases that are handed off, or the target stops.
+
+The project's constraints count every port budget from the clock arrival at
+the register nearest the mean arrival of the level's registers, which the
+sign-off's SDC procedures find at run time. The hand-off SDCs carry that
+register's late and early arrival at each corner instead (in a table in
+their header), added to each input budget and taken from each output
+budget, the late arrival with ``-max`` and the early one with ``-min``. They
+load in any timer with the hand-off folder and the kit alone, and name no
+other file. The register differs between corners, so each corner has its
+own file. The SDCs set the clocks propagated and the analysis to on-chip
+variation.
+
+The block's Liberty is written from flat timing, because a model written on
+the partitions' views reads the ports at the partitions better than flat
+timing does: by up to 114.2 ps of setup at ``scan_in[8]`` and 44.4 ps at
+``egress_tready``, which goes unregistered into ``u_combiner`` (release 1.1
+record, section 5). OpenSTA's ``write_timing_model`` gives the cell's pins
+and arcs, and each arc then takes the figure that a flat session measures
+at its port, with the block's derates (0.95 early, 1.05 late, and 10% on
+the SRAMs). The chip must therefore not derate ``cpe_top`` again. The arcs
+carry no clock uncertainty. An arc holds one table, so the fast library's
+clock-to-output arcs are the early paths, for hold, and the slow and
+typical libraries' the late paths, for setup. Setup and hold arcs are
+scalar, measured at an ideal input transition, so a driver's slew at a pin
+adds delay inside the block that the model does not carry.
+
+The kit's clock gate (ICG) carries a condition on its falling arc that
+disables its default arc, so a gate held open by ``SE`` passes no rising
+edge in OpenSTA. Sign-off and the hand-off's sessions time a copy of the
+kit's sequential Liberty without that condition. A chip that reads the kit
+as shipped leaves the registers behind the gates untimed in ``shift`` mode
+(514 port paths of the combiner and 580 of the top in the hand-off's
+comparison) and reads port hold up to 20.2 ps better than sign-off, so the chip's timing must remove the
+condition too.
 
 10 Open items
 =============

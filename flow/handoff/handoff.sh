@@ -104,7 +104,7 @@ tool() {
 }
 
 # ============================================================================
-# Layouts, netlists, constraints and parasitics of every level
+# Layouts, netlists and parasitics of every level
 # ============================================================================
 
 for level in "${levels[@]}"; do
@@ -116,11 +116,6 @@ for level in "${levels[@]}"; do
   made "$level/$level.gds" "copied from $final.gds"
   cp "$final.v" "$folder/$level.v"
   made "$level/$level.v" "copied from $final.v"
-  for mode in func shift; do
-    cp "constraints/${level}_$mode.sdc" "$folder/${level}_$mode.sdc"
-    made "$level/${level}_$mode.sdc" "copied from constraints/${level}_$mode.sdc"
-  done
-
   for corner in SS TT FF; do
     spef=$folder/${level}_$corner.spef
     tool "${level}_${corner}_spef.log" HANDOFF_ODB="$final.odb" HANDOFF_CORNER=$corner \
@@ -129,6 +124,18 @@ for level in "${levels[@]}"; do
     made "$level/${level}_$corner.spef" "extracted at $corner from $final.odb by flow/handoff/extract_spef.tcl"
   done
 done
+
+# ============================================================================
+# Constraints of every level, mode and corner
+# ============================================================================
+
+# The project's constraints count port budgets from sign-off's mean clock
+# arrival, which a chip's timer cannot load. The hand-off gets them with
+# those budgets resolved into figures, a file for each mode and corner.
+flow/handoff/write_sdcs.sh --out "$partial" --work "$work/sdc" --views "$views" \
+  $(for level in "${levels[@]}"; do echo "$level=${odb[$level]}"; done) > "$work/write_sdcs.log" 2>&1 ||
+  fail "write_sdcs.sh failed, see $work/write_sdcs.log"
+cat "$work/sdc/sources.tsv" >> "$sources"
 
 # ============================================================================
 # Partition views
@@ -163,10 +170,9 @@ for corner in slow typical fast; do
   fi
   tool "${top}_$corner.log" HANDOFF_ODB="${odb[$top]}" HANDOFF_LIBS="$libs" \
     HANDOFF_SDC="$root/constraints/${top}_func.sdc" HANDOFF_SPEF="$folder/${top}_$tag.spef" \
-    HANDOFF_LIBRARY=${top}_$corner HANDOFF_LIB_OUT="$folder/${top}_$corner.lib" \
+    HANDOFF_LIBRARY=${top}_$corner HANDOFF_LIB_OUT="$work/${top}_${corner}_views.lib" \
     PLATFORM_DIR="$platform" "${lef[@]}" flow/handoff/block_views.tcl
-  grep -q "^  cell (\"$top\")" "$folder/${top}_$corner.lib" || fail "the $corner Liberty of $top holds no cell $top"
-  made "$top/${top}_$corner.lib" "written at $tag from ${odb[$top]} and ${top}_$tag.spef by flow/handoff/block_views.tcl"
+  grep -q "^  cell (\"$top\")" "$work/${top}_${corner}_views.lib" || fail "the $corner Liberty of $top holds no cell $top"
 done
 
 # The abstract obstructs the whole bounding box, notch included. Its
@@ -177,6 +183,28 @@ python3 flow/handoff/block_lef.py clip "$work/${top}_raw.lef" "$work/${top}_fact
 python3 flow/handoff/block_lef.py check "$folder/$top.lef" "$work/${top}_facts.json" | tee "$work/${top}_lef_check.log" ||
   fail "the block LEF of $top fails its check"
 made "$top/$top.lef" "written from ${odb[$top]} by flow/handoff/block_views.tcl, obstructions clipped to the outline by flow/handoff/block_lef.py"
+
+# The Liberty written on the partitions' views reads ports at the partitions
+# better than flat timing does, so it stays in the work folder for
+# comparison. The block's Liberty comes from flat sessions of the hand-off's
+# netlists and SPEFs, a corner each, run side by side.
+declare -A flat_jobs
+for corner in slow typical fast; do
+  flow/handoff/flat_block_lib.sh --handoff "$partial" --work "$work/${top}_${corner}_flat" \
+    --corner $corner --out "$folder/${top}_$corner.lib" --library ${top}_$corner \
+    > "$work/${top}_${corner}_flat.log" 2>&1 &
+  flat_jobs[$corner]=$!
+done
+for corner in slow typical fast; do
+  case $corner in
+    slow)    tag=SS ;;
+    typical) tag=TT ;;
+    fast)    tag=FF ;;
+  esac
+  wait "${flat_jobs[$corner]}" || fail "flat_block_lib.sh failed at $corner, see $work/${top}_${corner}_flat.log"
+  grep -q "^  cell (\"$top\")" "$folder/${top}_$corner.lib" || fail "the $corner Liberty of $top holds no cell $top"
+  made "$top/${top}_$corner.lib" "written at $tag by flow/handoff/flat_block_lib.sh from the hand-off's netlists and ${tag} SPEFs of every level, flat, with the block's derates"
+done
 
 # ============================================================================
 # Manifest

@@ -1,0 +1,135 @@
+#!/usr/bin/env bash
+# ============================================================================
+# flat_block_lib.sh
+# cpe_top's Liberty at one corner from flat timing
+# ============================================================================
+
+set -uo pipefail
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
+handoff=$root/build/handoff
+work=""
+corner=""
+out=""
+library=""
+sdc=$root/constraints/cpe_top_func.sdc
+limit=3600
+
+usage() {
+  cat <<EOF
+Usage: flow/handoff/flat_block_lib.sh --corner slow|typical|fast --out FILE.lib
+         [--handoff DIR] [--work DIR] [--library NAME] [--sdc FILE]
+         [--limit SECONDS]
+
+  --handoff DIR    hand-off folder with every level's netlist and SPEF, and
+                   cpe_top's LEF (build/handoff)
+  --work DIR       session folder (build/block_lib/CORNER)
+  --library NAME   library name (cpe_top_CORNER)
+  --sdc FILE       func constraints of cpe_top (constraints/cpe_top_func.sdc)
+  --limit SECONDS  time limit of the session ($limit)
+
+Exit status: 0 when the Liberty is written and loads in sta, 2 otherwise.
+EOF
+}
+
+fail() {
+  echo "flat_block_lib: $*" >&2
+  exit 2
+}
+
+while [[ $# -gt 0 ]]; do
+  case $1 in
+    --handoff) handoff=$2; shift ;;
+    --work)    work=$2; shift ;;
+    --corner)  corner=$2; shift ;;
+    --out)     out=$2; shift ;;
+    --library) library=$2; shift ;;
+    --sdc)     sdc=$2; shift ;;
+    --limit)   limit=$2; shift ;;
+    -h|--help) usage; exit 0 ;;
+    *)         usage >&2; fail "unknown option $1" ;;
+  esac
+  shift
+done
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+case $corner in
+  slow)    tag=SS ;;
+  typical) tag=TT ;;
+  fast)    tag=FF ;;
+  *)       usage >&2; fail "--corner must be slow, typical or fast" ;;
+esac
+[[ -n $out ]] || fail "--out is missing"
+[[ $limit =~ ^[1-9][0-9]*$ ]] || fail "--limit needs a positive whole number, not $limit"
+library=${library:-cpe_top_$corner}
+work=${work:-$root/build/block_lib/$corner}
+
+missing=()
+[[ -n ${FLOW_HOME:-} ]] || missing+=("FLOW_HOME is not set")
+for tool in sta python3; do
+  command -v $tool >/dev/null || missing+=("$tool is not on PATH")
+done
+for level in cpe_lane cpe_combiner cpe_top; do
+  for file in $level/$level.v $level/${level}_$tag.spef; do
+    [[ -s $handoff/$file ]] || missing+=("no $handoff/$file")
+  done
+done
+[[ -s $handoff/cpe_top/cpe_top.lef ]] || missing+=("no $handoff/cpe_top/cpe_top.lef")
+[[ -s $sdc ]] || missing+=("no constraints $sdc")
+if [[ ${#missing[@]} -gt 0 ]]; then
+  printf 'flat_block_lib: %s\n' "${missing[@]}" >&2
+  exit 2
+fi
+
+rm -rf "$work"
+mkdir -p "$work" "$(dirname "$out")"
+work=$(cd "$work" && pwd)
+handoff=$(cd "$handoff" && pwd)
+sdc=$(cd "$(dirname "$sdc")" && pwd)/$(basename "$sdc")
+rm -f "$out"
+
+# ============================================================================
+# Flat session
+# ============================================================================
+
+start=$(date +%s)
+(
+  cd "$work"
+  BLOCK_LIB_ROOT=$root BLOCK_LIB_HANDOFF=$handoff BLOCK_LIB_CORNER=$corner \
+  BLOCK_LIB_LIBRARY=$library BLOCK_LIB_SDC=$sdc BLOCK_LIB_WORK=$work \
+    timeout "$limit" sta -no_init -no_splash -threads 1 -exit "$root/flow/handoff/flat_block_lib.tcl" \
+    > session.log 2>&1
+)
+status=$?
+seconds=$(( $(date +%s) - start ))
+echo "flat_block_lib: $corner session finished with status $status in $seconds s"
+if [[ $status != 0 ]]; then
+  [[ $status == 124 ]] && echo "flat_block_lib: timed out after $limit s" >&2
+  grep -m3 -E '^Error|flat_block_lib:' "$work/session.log" >&2
+  fail "no Liberty written, see $work/session.log"
+fi
+
+# ============================================================================
+# Liberty
+# ============================================================================
+
+python3 "$root/flow/handoff/flat_block_lib.py" --raw "$work/raw.lib" --figures "$work/figures.txt" \
+  --lef "$handoff/cpe_top/cpe_top.lef" --corner $corner --out "$out" ||
+  fail "the figures do not fit the timing model, no Liberty written"
+
+# In stdin mode sta goes on after an error, so each step stops it itself
+sta -no_init -no_splash > "$work/load.log" 2>&1 <<EOF
+if {[catch {read_liberty {$out}} message]} { puts "load failed: \$message"; exit 1 }
+if {[llength [get_lib_cells -quiet $library/cpe_top]] != 1} { puts "no cell $library/cpe_top"; exit 1 }
+puts "pins [llength [get_lib_pins $library/cpe_top/*]]"
+exit 0
+EOF
+if [[ $? != 0 ]] || grep -q -E '^(Error|Warning)' "$work/load.log"; then
+  rm -f "$out"
+  cat "$work/load.log" >&2
+  fail "$out does not load cleanly in sta, removed"
+fi
+echo "flat_block_lib: $out loads in sta, $(grep '^pins' "$work/load.log")"
