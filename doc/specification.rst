@@ -22,11 +22,11 @@ the sign-off configurations, the design files and the build folders, as
 listed in the following table.
 
 ================  ==================================  ==============  ==============================
-Level             Instances                           Planned cells   SRAMs
+Level             Instances                           Placed cells    SRAMs
 ================  ==================================  ==============  ==============================
-``cpe_lane``      4 (``u_lane0`` to ``u_lane3``)      21,000 each     6 x ``fakeram_256x64`` each
-``cpe_combiner``  1 (``u_combiner``)                  20,000          4 x ``fakeregfile_128x64``
-``cpe_top``       1                                   11,000 own      none
+``cpe_lane``      4 (``u_lane0`` to ``u_lane3``)      10,387 each     6 x ``fakeram_256x64`` each
+``cpe_combiner``  1 (``u_combiner``)                  21,540          4 x ``fakeregfile_128x64``
+``cpe_top``       1                                   30,586 own      none
 ================  ==================================  ==============  ==============================
 
 The lane parameter ``CODES_PER_CYCLE`` sets the codes looked up per cycle and
@@ -36,6 +36,17 @@ synthesis gave about 9,500 lane cells at every accepted value from 3 to 6,
 well below the plan's 21,000, so the value nearest the plan, 6, is used. The
 block therefore holds 24 ``fakeram_256x64`` and four ``fakeregfile_128x64``,
 and a lane decodes six codes a cycle on bit-packed data.
+
+The placed cells of the table are the standard cells of each level's routed
+database, hold buffers included and tap, end-cap and fill cells left out.
+The plan estimated about 115,000 placed cells and 20 SRAMs for the block, at
+21,000 cells a lane and four SRAMs a lane. With the parameter at the upper end
+of its range, the block places 93,674 standard cells over every copy (108,515
+with its 14,841 tap and end-cap cells) and 28 SRAMs, so the estimate is
+corrected to these figures. Each lane stays near half of its planned 21,000
+cells at every value of the parameter, as trial synthesis showed, and the
+extra bitmap copies of the upper value are SRAMs rather than cells. The
+design is neither padded nor cut to meet the estimate.
 
 2 Top level
 ===========

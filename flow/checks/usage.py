@@ -6,6 +6,7 @@
 
 import argparse
 import os
+import re
 import shutil
 import sys
 from pathlib import Path
@@ -33,6 +34,9 @@ PHYSICAL_TYPES = {
     "CORE_ANTENNACELL": "antenna",
 }
 PHYSICAL_PREFIXES = {"ENDCAP": "end cap", "COVER": "cover"}
+
+# Buffers that hold repair names hold<N>, and the ECO rounds eco_..._hold<N>
+HOLD_NAME = re.compile(r"^(eco_\w*_)?hold\d+$")
 
 
 def um2(area, dbu):
@@ -128,6 +132,8 @@ def main():
     print(f"  {'core':<26} {um2(core, dbu):>12.1f} um2")
     print(f"  {'macros':<26} {um2(macro_area, dbu):>12.1f} um2  {len(macros):>7}")
     print(f"  {'standard cells':<26} {um2(cell_area, dbu):>12.1f} um2  {len(cells):>7}")
+    holds = [inst for inst in cells if HOLD_NAME.match(inst.getName())]
+    print(f"  {'  of which hold buffers':<26} {um2(footprint(holds), dbu):>12.1f} um2  {len(holds):>7}")
     for name, insts in sorted(physical.items()):
         print(f"  {name:<26} {um2(footprint(insts), dbu):>12.1f} um2  {len(insts):>7}")
 
