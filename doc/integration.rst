@@ -376,9 +376,13 @@ LEF               none                        abstract view, the block's obstruc
                                               notch stays free
 Liberty,          SS, TT, FF                  timing model of the final database with its
 partitions                                    extracted parasitics, one corner in each session
-Liberty,          SS, TT, FF                  timing model from flat timing of the hand-off's
-``cpe_top``                                   netlists and SPEFs of every level, one corner in
-                                              each session (``flow/handoff/flat_block_lib.sh``)
+Liberty,          SS, TT, FF; late and        timing model from flat timing of the hand-off's
+``cpe_top``       early                       netlists and SPEFs of every level, one corner in
+                                              each session (``flow/handoff/flat_block_lib.sh``),
+                                              a pair for each corner: ``cpe_top_CORNER.lib``
+                                              with the late clock-to-output paths, read with
+                                              ``-max``, and ``cpe_top_CORNER_early.lib`` with
+                                              the early ones, read with ``-min``
 ================  ==========================  ===================================================
 
 Each of ``cpe_top``, ``cpe_lane`` and ``cpe_combiner`` gets every view of
@@ -399,14 +403,18 @@ variation.
 The block's Liberty is written from flat timing, because a model written on
 the partitions' views reads the ports at the partitions better than flat
 timing does: by up to 114.2 ps of setup at ``scan_in[8]`` and 44.4 ps at
-``egress_tready``, which goes unregistered into ``u_combiner`` (release 1.1
-record, section 5). OpenSTA's ``write_timing_model`` gives the cell's pins
-and arcs, and each arc then takes the figure that a flat session measures
-at its port, with the block's derates (0.95 early, 1.05 late, and 10% on
+``egress_tready``, which goes unregistered into ``u_combiner`` (Fellah-CPE
+Release 1.1 Record, section 5). OpenSTA's ``write_timing_model`` gives the
+cell's pins and arcs, and each arc then takes the figure that a flat
+session measures at its port, with the block's derates (0.95 early, 1.05 late, and 10% on
 the SRAMs). The chip must therefore not derate ``cpe_top`` again. The arcs
-carry no clock uncertainty. An arc holds one table, so the fast library's
-clock-to-output arcs are the early paths, for hold, and the slow and
-typical libraries' the late paths, for setup. Setup and hold arcs are
+carry no clock uncertainty. OpenSTA reads one clock-to-output table an
+arc, so each corner has two libraries that differ only in those tables:
+``cpe_top_CORNER.lib`` holds the late paths and ``cpe_top_CORNER_early.lib``
+the early ones. The chip reads the pair with ``read_liberty -max`` and
+``read_liberty -min``, and must time ``cpe_top`` with propagated clocks:
+with ideal clocks OpenSTA takes the clock pins' tree latency out of the
+clock-to-output delay, and the outputs read early. Setup and hold arcs are
 scalar, measured at an ideal input transition, so a driver's slew at a pin
 adds delay inside the block that the model does not carry.
 
@@ -422,22 +430,24 @@ condition too.
 10 Open items
 =============
 
-The items still open are given in the following table, from the run
-records; the sign-off's pending list is empty. The top's items are those of
-run 16 after its third ECO round.
+The items still open in release 1.1 are given in the following table, from
+the Fellah-CPE Release 1.1 Record, section 9. The sign-off's pending list is
+empty, and every own check passes.
 
 =================================  =============================================================
 Item                               State
 =================================  =============================================================
-Flat timing at the partitions      met in run 16 ECO 3 (257e411): setup +1.2 ps at SS in
-                                   ``func`` from ``egress_tready`` into the combiner, hold
-                                   +8.5 ps at FF (own check); the margin into the combiner is
-                                   small, since its setup and hold paths share every cell at
-                                   the top
-Partitions' clock pins             met: spread 21.9 ps at SS and 18.2 ps at FF against 30 ps
-                                   in run 16 ECO 3 (own check)
-Clean build                        not yet made of the final flow; release 1.0 (af4bdb9) was
-                                   built from a clean checkout with ``make signoff``, and its
-                                   stages and first two rounds are those of the final
+Margins into the combiner          flat setup +1.2 ps at SS in ``func`` from ``egress_tready``
+                                   into ``u_combiner``, and sign-off hold +4.2 ps at FF on the
+                                   same port; both paths share every cell at the top
+Block Liberty, scalar arcs         setup, hold and clock-to-output arcs are measured at an ideal
+                                   input transition. With 30 ps at every input, the clock's
+                                   included, flat timing read up to 9.2 ps worse than the model
+                                   (``scan_out[4]``, SS) and 3.1 ps at ``egress_tready`` (what-if)
+Kit clock gate in ``shift`` mode   the chip's timing must remove the condition on the ICG's
+                                   falling arc, as sign-off does (section 9)
+Four-lane run-header rate          0.9486 on the bench's 2,048-row pages against 0.95; it meets
+                                   from 2,304-row pages, and pages of over 40 runs read 0.79 and
+                                   less (not diagnosed)
 Figures from a named run           sections 2, 3.1, 4.1, 4.2, 4.3, 5, 7 and this table
 =================================  =============================================================

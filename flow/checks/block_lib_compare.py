@@ -14,9 +14,10 @@ TOLERANCE = 0.05
 TAGS = {"slow": "SS", "fast": "FF"}
 EDGES = ("rise", "fall")
 KINDS = {"input": ("setup", "hold"), "output": ("late", "early")}
-# A Liberty arc has one clock-to-output table: it is judged against the late
-# paths at SS, where setup is closed, and the early ones at FF, for hold
-JUDGED = {"slow": {"setup", "hold", "late"}, "fast": {"setup", "hold", "early"}}
+# The chip reads a corner's pair with -max and -min: setup and the late
+# clock to output come from the late library, hold and the early clock to
+# output from the early one
+LIBRARY = {"setup": "late", "late": "late", "hold": "early", "early": "early"}
 ARCS = {"setup": "setup_rising", "hold": "hold_rising"}
 
 
@@ -183,8 +184,9 @@ def model_figure(liberty, port, clock, kind, edge, load):
 def rows(args):
     flat = read_flat(args.flat, args.corner)
     pins = read_pins(args.pins)
-    liberty = read_liberty(args.lib)
-    lines = [f"corner {args.corner}", f"liberty {args.corner} {args.lib}"]
+    liberty = {"late": read_liberty(args.lib), "early": read_liberty(args.early_lib)}
+    lines = [f"corner {args.corner}", f"liberty {args.corner} {args.lib}",
+             f"early_liberty {args.corner} {args.early_lib}"]
 
     for port, direction in sorted(flat["ports"].items(), key=lambda item: port_order(item[0])):
         if port not in pins:
@@ -199,9 +201,16 @@ def rows(args):
             if name != port:
                 continue
             load = flat["loads"].get(port, 0.0)
-            model = model_figure(liberty, port, clock, kind, edge, load)
+            side = LIBRARY[kind]
+            model = model_figure(liberty[side], port, clock, kind, edge, load)
             text = "missing" if model is None else f"{model:.5f}"
             lines.append(f"figure {args.corner} {port} {clock} {kind} {edge} {load:.4f} {text} {value:.4f}")
+            # The pair must share its setup and hold arcs
+            if kind in ARCS:
+                other = model_figure(liberty["early" if side == "late" else "late"],
+                                     port, clock, kind, edge, load)
+                if other is None or model is None or abs(other - model) > 1e-5:
+                    lines.append(f"arc_differs {args.corner} {port} {clock} {kind} {edge}")
     lines.append(f"done {args.corner}")
     args.out.write_text("\n".join(lines) + "\n")
     return 0
@@ -230,6 +239,11 @@ def read_rows(paths):
             entry = corners[words[1]]
             if key == "liberty" and len(words) == 3:
                 entry["liberty"] = words[2]
+            elif key == "early_liberty" and len(words) == 3:
+                entry["early_liberty"] = words[2]
+            elif key == "arc_differs" and len(words) == 6:
+                entry["problems"].append(f"{words[1]}: the {words[4]} arc of {words[2]} to {words[3]}, "
+                                         f"{words[5]}, differs between the late and early libraries")
             elif key == "pins" and len(words) == 4:
                 entry["pins"] = (int(number(words[2], where)), int(number(words[3], where)))
             elif key == "pin_missing" and len(words) == 4:
@@ -263,6 +277,9 @@ def judge(corners, wanted):
             problems.append(f"{corner}: no 'done' line, the rows are cut short")
         if entry["pins"] is None:
             problems.append(f"{corner}: no pin count of the Liberty")
+        for key in ("liberty", "early_liberty"):
+            if key not in entry:
+                problems.append(f"{corner}: no {key.replace('_', ' ')} line, the pair is not named")
         problems += entry["problems"]
         if not entry["listed"]:
             problems.append(f"{corner}: no port at the partitions")
@@ -283,16 +300,14 @@ def judge(corners, wanted):
                 problems.append(f"{corner}: the Liberty has no {kind} arc of {port} to {clock}, {edge}")
             else:
                 gain = optimism(kind, model, flat)
-                judged = kind in JUDGED[corner]
-                verdicts[corner, key] = (gain, judged, judged and gain > TOLERANCE)
+                verdicts[corner, key] = (gain, gain > TOLERANCE)
     return problems, verdicts
 
 
-def cell(value, judged=True):
+def cell(value):
     if value is None:
         return ""
-    text = f"{value + 0.0:.2f}" if abs(value) >= 0.005 else "0.00"
-    return text if judged else f"({text})"
+    return f"{value + 0.0:.2f}" if abs(value) >= 0.005 else "0.00"
 
 
 def rst_table(header, rows):
@@ -314,21 +329,23 @@ def report(corners, wanted, verdicts):
              "port without delay from the clock's edge at its port, without clock",
              "uncertainty. Flat timing reads both levels' netlists and every copy's SPEF",
              "with the block's derates; the model's setup and hold arcs are read as they",
-             "stand, its clock-to-output table at the port's sign-off load. Optimism is",
-             "how much better the model reads than flat timing; a judged figure fails",
-             f"above {TOLERANCE} ps. The model has one clock-to-output table, judged against the",
-             "late path at SS and the early path at FF; the other is shown in brackets.", ""]
+             "stand, its clock-to-output tables at the port's sign-off load. Each corner's",
+             "model is a pair read with -max and -min: setup and the late clock to output",
+             "come from the late library, hold and the early clock to output from the",
+             "early one. Optimism is how much better the model reads than flat timing; a",
+             f"figure fails above {TOLERANCE} ps.", ""]
     for corner in wanted:
         entry = corners[corner]
-        title = f"{TAGS[corner]}, {entry.get('liberty', 'no Liberty')}"
+        title = (f"{TAGS[corner]}, {entry.get('liberty', 'no Liberty')} and "
+                 f"{entry.get('early_liberty', 'no early Liberty')}")
         lines += [title, "-" * len(title), ""]
         for direction, kinds, header in (
                 ("input", ("setup", "hold"),
                  ["Port", "Partition", "Clock", "Edge", "Setup", "Flat", "Optimism",
                   "Hold", "Flat", "Optimism", "Result"]),
                 ("output", ("late", "early"),
-                 ["Port", "Partition", "Clock", "Edge", "Load (fF)", "Model", "Flat late", "Optimism",
-                  "Flat early", "Optimism", "Result"])):
+                 ["Port", "Partition", "Clock", "Edge", "Load (fF)", "Late", "Flat", "Optimism",
+                  "Early", "Flat", "Optimism", "Result"])):
             table = []
             ports = sorted((port for port, (kind, _) in entry["listed"].items() if kind == direction),
                            key=port_order)
@@ -341,14 +358,11 @@ def report(corners, wanted, verdicts):
                         failed = False
                         for kind in kinds:
                             load, model, flat = entry["figures"].get((port, clock, kind, edge), (None, None, None))
-                            gain, judged, bad = verdicts.get((corner, (port, clock, kind, edge)), (None, True, False))
+                            gain, bad = verdicts.get((corner, (port, clock, kind, edge)), (None, False))
                             failed |= bad
-                            if direction == "input":
-                                row += [cell(model), cell(flat), cell(gain, judged)]
-                            else:
-                                if kind == "late":
-                                    row += [f"{load:.2f}" if load is not None else "", cell(model)]
-                                row += [cell(flat), cell(gain, judged)]
+                            if direction == "output" and kind == "late":
+                                row.append(f"{load:.2f}" if load is not None else "")
+                            row += [cell(model), cell(flat), cell(gain)]
                         row.append("OPTIMISTIC" if failed else "met")
                         table.append(row)
             lines += [f"{direction.capitalize()}s", "~" * (len(direction) + 1), ""]
@@ -369,15 +383,15 @@ def decide(args):
 
     failures = 0
     for corner in wanted:
-        bad = sorted(((gain, key) for (name, key), (gain, judged, failed) in verdicts.items()
+        bad = sorted(((gain, key) for (name, key), (gain, failed) in verdicts.items()
                       if name == corner and failed), reverse=True)
         failures += len(bad)
         for gain, (port, clock, kind, edge) in bad[:args.show]:
             print(f"OPTIMISTIC {corner} {port} {clock} {kind} {edge} by {gain:.2f} ps")
         if len(bad) > args.show:
             print(f"OPTIMISTIC {corner}: {len(bad) - args.show} more, see the table")
-        for kind in sorted(JUDGED[corner]):
-            gains = [(gain, key[0], key[3]) for (name, key), (gain, judged, _) in verdicts.items()
+        for kind in ("setup", "hold", "late", "early"):
+            gains = [(gain, key[0], key[3]) for (name, key), (gain, _) in verdicts.items()
                      if name == corner and key[2] == kind]
             if gains:
                 gain, port, edge = max(gains)
@@ -398,7 +412,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     make = commands.add_parser("rows", help="rows of one corner from the Liberty and the flat figures")
     make.add_argument("--corner", required=True, choices=sorted(TAGS))
-    make.add_argument("--lib", required=True, type=Path)
+    make.add_argument("--lib", required=True, type=Path, help="late library, read with -max")
+    make.add_argument("--early-lib", required=True, type=Path, help="early library, read with -min")
     make.add_argument("--flat", required=True, type=Path, help="figures.txt of block_lib_compare.tcl")
     make.add_argument("--pins", required=True, type=Path, help="the Liberty's pins, as sta lists them")
     make.add_argument("--out", required=True, type=Path)

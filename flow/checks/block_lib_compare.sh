@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # block_lib_compare.sh
-# cpe_top's Liberty against flat timing at SS and FF
+# cpe_top's Liberty pairs against flat timing at SS and FF
 # ============================================================================
 
 set -uo pipefail
@@ -22,15 +22,17 @@ Usage: flow/checks/block_lib_compare.sh [options]
 
   --handoff DIR    hand-off folder whose netlists and SPEF the flat sessions
                    time (build/handoff)
-  --libs DIR       folder of cpe_top_slow.lib and cpe_top_fast.lib (HANDOFF/cpe_top)
+  --libs DIR       folder of the pairs cpe_top_slow.lib, cpe_top_slow_early.lib
+                   and cpe_top_fast.lib, cpe_top_fast_early.lib (HANDOFF/cpe_top)
   --sdc FILE       func constraints of cpe_top (constraints/cpe_top_func.sdc)
   --out DIR        session folders, rows and table (build/block_lib_compare)
   --jobs N         sessions at a time, one thread each ($jobs)
   --limit SECONDS  time limit of each session ($limit)
 
 Exit status: 0 when no figure of the Liberty is more optimistic than flat
-timing, 1 when one is, 2 when a file is missing, a session fails or times
-out, or a port, figure or line is missing or unreadable.
+timing, 1 when one is, 2 when a file is missing (the early library too), a
+session fails or times out, the pair does not load cleanly or differs in
+pins, or a port, figure or line is missing or unreadable.
 EOF
 }
 
@@ -77,7 +79,9 @@ for corner in $corners; do
       [[ -s $handoff/$file ]] || missing+=("no $handoff/$file")
     done
   done
-  [[ -s $libs/cpe_top_$corner.lib ]] || missing+=("no $libs/cpe_top_$corner.lib")
+  for file in cpe_top_$corner.lib cpe_top_${corner}_early.lib; do
+    [[ -s $libs/$file ]] || missing+=("no $libs/$file")
+  done
 done
 [[ -s $sdc ]] || missing+=("no constraints $sdc")
 if [[ ${#missing[@]} -gt 0 ]]; then
@@ -143,32 +147,44 @@ done
 [[ $failed == 0 ]] || fail "a flat session failed, see $out/flat_*/session.log"
 
 # ============================================================================
-# Liberty in plain sta
+# Liberty pair in plain sta
 # ============================================================================
 
-# In stdin mode sta goes on after an error, so each step stops it itself
+# Read as the chip reads it, the late library with -max and the early one
+# with -min. In stdin mode sta goes on after an error, so each step stops it
+# itself.
 for corner in $corners; do
   dir=$out/liberty_$corner
   mkdir -p "$dir"
-  lib=$libs/cpe_top_$corner.lib
+  late=$libs/cpe_top_$corner.lib
+  early=$libs/cpe_top_${corner}_early.lib
   sta -no_init -no_splash > "$dir/load.log" 2>&1 <<EOF
-if {[catch {read_liberty {$lib}} message]} { puts "load failed: \$message"; exit 1 }
-set cells [get_lib_cells -quiet */cpe_top]
-if {[llength \$cells] != 1} { puts "no single cell cpe_top"; exit 1 }
-set stream [open {$dir/pins.txt} w]
-puts \$stream "library [get_name [\$cells liberty_library]]"
-foreach pin [get_lib_pins -quiet */cpe_top/*] {
-  if {![\$pin is_bus]} { puts \$stream "pin [get_name \$pin] [get_property \$pin direction]" }
+foreach {side file} {max {$late} min {$early}} {
+  if {[catch {read_liberty -\$side \$file} message]} { puts "load failed: \$message"; exit 1 }
 }
-puts \$stream "status done"
-close \$stream
+foreach {side name} {late cpe_top_$corner early cpe_top_${corner}_early} {
+  set cells [get_lib_cells -quiet \$name/cpe_top]
+  if {[llength \$cells] != 1} { puts "no cell \$name/cpe_top"; exit 1 }
+  set stream [open "$dir/pins_\$side.txt" w]
+  puts \$stream "library \$name"
+  foreach pin [get_lib_pins -quiet \$name/cpe_top/*] {
+    if {![\$pin is_bus]} { puts \$stream "pin [get_name \$pin] [get_property \$pin direction]" }
+  }
+  puts \$stream "status done"
+  close \$stream
+}
 exit 0
 EOF
   if [[ $? != 0 ]] || grep -q -E '^(Error|Warning)' "$dir/load.log"; then
     cat "$dir/load.log" >&2
-    fail "$lib does not load cleanly in sta"
+    fail "$late and $early do not load cleanly in sta as -max and -min"
   fi
-  grep -qx "library cpe_top_$corner" "$dir/pins.txt" || fail "$lib is not library cpe_top_$corner"
+  grep -qx "library cpe_top_$corner" "$dir/pins_late.txt" || fail "$late is not library cpe_top_$corner"
+  grep -qx "library cpe_top_${corner}_early" "$dir/pins_early.txt" ||
+    fail "$early is not library cpe_top_${corner}_early"
+  if ! diff -q <(grep -v '^library' "$dir/pins_late.txt") <(grep -v '^library' "$dir/pins_early.txt") > /dev/null; then
+    fail "$late and $early have different pins"
+  fi
 done
 
 # ============================================================================
@@ -177,8 +193,8 @@ done
 
 for corner in $corners; do
   python3 "$checks/block_lib_compare.py" rows --corner $corner --lib "$libs/cpe_top_$corner.lib" \
-    --flat "$out/flat_$corner/figures.txt" --pins "$out/liberty_$corner/pins.txt" \
-    --out "$out/rows_$corner.txt" || fail "no rows of $corner"
+    --early-lib "$libs/cpe_top_${corner}_early.lib" --flat "$out/flat_$corner/figures.txt" \
+    --pins "$out/liberty_$corner/pins_late.txt" --out "$out/rows_$corner.txt" || fail "no rows of $corner"
 done
 
 python3 "$checks/block_lib_compare.py" decide --table "$out/table.rst" \

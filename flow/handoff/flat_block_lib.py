@@ -10,10 +10,12 @@ import re
 import sys
 from pathlib import Path
 
-# An arc has one clock-to-output table. write_timing_model fills it from the
-# late paths at every corner, which reads optimistic for hold in the fast
-# library, so that one takes the early paths.
-SIDES = {"slow": "late", "typical": "late", "fast": "early"}
+# OpenSTA reads one clock-to-output table an arc and ignores min_delay_flag
+# on a second timing group, so each corner gets two libraries, alike but for
+# that table: the late paths in one, read with -max, the early paths in the
+# other, read with -min.
+TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+SIDES = ("late", "early")
 CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
 # The clock pins' tree latencies stay as write_timing_model gives them,
 # without derates: the chip's clock tree balances on them and no check
@@ -106,13 +108,15 @@ def with_numbers(line, values):
     return re.sub(r'\("[^"]*"\)', f'("{text}")', line, count=1)
 
 
-def patch(raw, figures, supplies, corner):
-    side = SIDES[corner]
+def patch(raw, figures, supplies, side, library, pair):
+    """The model with one side's clock-to-output figures, and the numbers of
+    the lines that may differ from the other side's."""
     signoff = [float(load_key(value)) for value in figures["signoff_load"]]
     used = set()
     changes = {}
     templates = {}
     out = []
+    free = set()
     groups = []
     pin = timing = table = None
     table_axis = None
@@ -128,9 +132,13 @@ def patch(raw, figures, supplies, corner):
         opened = re.match(r'(\w+)\s*\(("?)([^")]*)\2\)\s*\{$', stripped)
 
         if groups == ["library"] and stripped.startswith("comment"):
+            read, other = ("max", "min") if side == "late" else ("min", "max")
             text = (f"{figures['tag']} flat timing of cpe_top: check and clock-to-output arcs with the "
-                    f"block's derates and no clock uncertainty, clock to output from the {side} paths")
+                    f"block's derates and no clock uncertainty. Clock to output from the {side} paths: "
+                    f"read this library with -{read} and {pair} with -{other}, and time with "
+                    f"propagated clocks")
             line = re.sub(r'".*"', f'"{text}"', line)
+            free.add(len(out))
         # The netlist has no supply ports, so neither has the model. VSS and VDD
         # come from the block LEF, placed as the database's model has them.
         elif groups == ["library", "cell"] and opened and opened.group(1) == "bus" and supplies:
@@ -145,8 +153,11 @@ def patch(raw, figures, supplies, corner):
         if opened:
             group, name = opened.group(1), opened.group(3)
             groups.append(group)
-            if group == "library" and name != figures["library"]:
-                raise Unusable(f"{where}: library {name}, not {figures['library']}")
+            if group == "library":
+                if name != figures["library"]:
+                    raise Unusable(f"{where}: library {name}, not {figures['library']}")
+                line = line.replace(f"({name})", f"({library})", 1)
+                free.add(len(out))
             if group == "pin":
                 pin = name
                 pins.append(name)
@@ -215,6 +226,7 @@ def patch(raw, figures, supplies, corner):
                     new = [figures[what][pin, clock, side, edge, load_key(load)] for load in axis]
                     used.add((what, pin, clock, side))
                     line = with_numbers(line, new)
+                    free.add(len(out))
             else:
                 raise Unusable(f"{where}: cannot take {kind}({template}) of a {timing_type} arc on {pin}")
         out.append(line)
@@ -228,7 +240,7 @@ def patch(raw, figures, supplies, corner):
         for key in figures[what]:
             if key[2] == side and (what,) + key[:3] not in used:
                 raise Unusable(f"flat {what} of {key[0]} from {key[1]} has no arc in the model")
-    return "\n".join(out) + "\n", changes, pins
+    return out, free, changes, pins
 
 
 def main():
@@ -236,23 +248,43 @@ def main():
     parser.add_argument("--raw", required=True, type=Path, help="write_timing_model's Liberty")
     parser.add_argument("--figures", required=True, type=Path, help="figures of flat_block_lib.tcl")
     parser.add_argument("--lef", required=True, type=Path, help="block LEF, for the supply pins")
-    parser.add_argument("--corner", required=True, choices=sorted(SIDES))
-    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--corner", required=True, choices=sorted(TAGS))
+    parser.add_argument("--out", required=True, type=Path, help="library of the late paths, read with -max")
+    parser.add_argument("--early-out", required=True, type=Path,
+                        help="library of the early paths, read with -min")
+    parser.add_argument("--early-library", required=True, help="name of the early library")
     args = parser.parse_args()
 
     try:
         figures = read_figures(args.figures, args.corner)
-        figures["tag"] = {"slow": "SS", "typical": "TT", "fast": "FF"}[args.corner]
+        figures["tag"] = TAGS[args.corner]
+        if args.early_library == figures["library"]:
+            raise Unusable(f"the early library needs a name of its own, not {args.early_library}")
         supplies = read_supplies(args.lef)
-        text, changes, pins = patch(args.raw, figures, supplies, args.corner)
+        written = {}
+        for side, path, library, pair in (
+                ("late", args.out, figures["library"], args.early_library),
+                ("early", args.early_out, args.early_library, figures["library"])):
+            written[side] = (path,) + patch(args.raw, figures, supplies, side, library, pair)
+        # Both libraries come from the same model; anything but the library
+        # name, the comment and the clock-to-output values must match
+        late, early = written["late"][1], written["early"][1]
+        if len(late) != len(early):
+            raise Unusable(f"the late and early libraries have {len(late)} and {len(early)} lines")
+        free = written["late"][2] | written["early"][2]
+        for count, (one, other) in enumerate(zip(late, early)):
+            if count not in free and one != other:
+                raise Unusable(f"line {count + 1} differs between the late and early libraries: {one.strip()!r}")
     except (Unusable, OSError) as problem:
         print(f"flat_block_lib.py: {problem}", file=sys.stderr)
         return 2
 
-    args.out.write_text(text)
-    print(f"flat_block_lib.py: {args.out}, {len(pins)} pins, supplies {' '.join(supplies)}")
-    for kind, (low, high) in sorted(changes.items()):
-        print(f"  {kind:<26} flat less write_timing_model {low:+9.2f} to {high:+9.2f} ps")
+    for side in SIDES:
+        path, lines, _, changes, pins = written[side]
+        path.write_text("\n".join(lines) + "\n")
+        print(f"flat_block_lib.py: {path}, {side} paths, {len(pins)} pins, supplies {' '.join(supplies)}")
+        for kind, (low, high) in sorted(changes.items()):
+            print(f"  {kind:<26} flat less write_timing_model {low:+9.2f} to {high:+9.2f} ps")
     return 0
 
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # flat_block_lib.sh
-# cpe_top's Liberty at one corner from flat timing
+# cpe_top's late and early Liberty from flat timing
 # ============================================================================
 
 set -uo pipefail
@@ -11,24 +11,33 @@ handoff=$root/build/handoff
 work=""
 corner=""
 out=""
+early_out=""
 library=""
+early_library=""
 sdc=$root/constraints/cpe_top_func.sdc
 limit=3600
 
 usage() {
   cat <<EOF
 Usage: flow/handoff/flat_block_lib.sh --corner slow|typical|fast --out FILE.lib
-         [--handoff DIR] [--work DIR] [--library NAME] [--sdc FILE]
-         [--limit SECONDS]
+         [--early-out FILE.lib] [--handoff DIR] [--work DIR] [--library NAME]
+         [--early-library NAME] [--sdc FILE] [--limit SECONDS]
 
-  --handoff DIR    hand-off folder with every level's netlist and SPEF, and
-                   cpe_top's LEF (build/handoff)
-  --work DIR       session folder (build/block_lib/CORNER)
-  --library NAME   library name (cpe_top_CORNER)
-  --sdc FILE       func constraints of cpe_top (constraints/cpe_top_func.sdc)
-  --limit SECONDS  time limit of the session ($limit)
+  --out FILE             library of the late clock-to-output paths, read with -max
+  --early-out FILE       library of the early paths, read with -min
+                         (FILE_early.lib beside --out)
+  --handoff DIR          hand-off folder with every level's netlist and SPEF,
+                         and cpe_top's LEF (build/handoff)
+  --work DIR             session folder (build/block_lib/CORNER)
+  --library NAME         name of the late library (cpe_top_CORNER)
+  --early-library NAME   name of the early library (LIBRARY_early)
+  --sdc FILE             func constraints of cpe_top (constraints/cpe_top_func.sdc)
+  --limit SECONDS        time limit of the session ($limit)
 
-Exit status: 0 when the Liberty is written and loads in sta, 2 otherwise.
+The two libraries differ only in their clock-to-output tables.
+
+Exit status: 0 when both libraries are written, load in sta without
+warnings and have the same pins, 2 otherwise.
 EOF
 }
 
@@ -39,15 +48,17 @@ fail() {
 
 while [[ $# -gt 0 ]]; do
   case $1 in
-    --handoff) handoff=$2; shift ;;
-    --work)    work=$2; shift ;;
-    --corner)  corner=$2; shift ;;
-    --out)     out=$2; shift ;;
-    --library) library=$2; shift ;;
-    --sdc)     sdc=$2; shift ;;
-    --limit)   limit=$2; shift ;;
-    -h|--help) usage; exit 0 ;;
-    *)         usage >&2; fail "unknown option $1" ;;
+    --handoff)       handoff=$2; shift ;;
+    --work)          work=$2; shift ;;
+    --corner)        corner=$2; shift ;;
+    --out)           out=$2; shift ;;
+    --early-out)     early_out=$2; shift ;;
+    --library)       library=$2; shift ;;
+    --early-library) early_library=$2; shift ;;
+    --sdc)           sdc=$2; shift ;;
+    --limit)         limit=$2; shift ;;
+    -h|--help)       usage; exit 0 ;;
+    *)               usage >&2; fail "unknown option $1" ;;
   esac
   shift
 done
@@ -65,6 +76,10 @@ esac
 [[ -n $out ]] || fail "--out is missing"
 [[ $limit =~ ^[1-9][0-9]*$ ]] || fail "--limit needs a positive whole number, not $limit"
 library=${library:-cpe_top_$corner}
+early_library=${early_library:-${library}_early}
+early_out=${early_out:-${out%.lib}_early.lib}
+[[ $early_library != "$library" ]] || fail "the early library needs a name of its own, not $library"
+[[ $early_out != "$out" ]] || fail "--early-out is the same file as --out"
 work=${work:-$root/build/block_lib/$corner}
 
 missing=()
@@ -85,11 +100,11 @@ if [[ ${#missing[@]} -gt 0 ]]; then
 fi
 
 rm -rf "$work"
-mkdir -p "$work" "$(dirname "$out")"
+mkdir -p "$work" "$(dirname "$out")" "$(dirname "$early_out")"
 work=$(cd "$work" && pwd)
 handoff=$(cd "$handoff" && pwd)
 sdc=$(cd "$(dirname "$sdc")" && pwd)/$(basename "$sdc")
-rm -f "$out"
+rm -f "$out" "$early_out"
 
 # ============================================================================
 # Flat session
@@ -117,19 +132,39 @@ fi
 # ============================================================================
 
 python3 "$root/flow/handoff/flat_block_lib.py" --raw "$work/raw.lib" --figures "$work/figures.txt" \
-  --lef "$handoff/cpe_top/cpe_top.lef" --corner $corner --out "$out" ||
+  --lef "$handoff/cpe_top/cpe_top.lef" --corner $corner --out "$out" \
+  --early-out "$early_out" --early-library "$early_library" ||
   fail "the figures do not fit the timing model, no Liberty written"
 
+# Each library alone in plain sta
 # In stdin mode sta goes on after an error, so each step stops it itself
-sta -no_init -no_splash > "$work/load.log" 2>&1 <<EOF
-if {[catch {read_liberty {$out}} message]} { puts "load failed: \$message"; exit 1 }
-if {[llength [get_lib_cells -quiet $library/cpe_top]] != 1} { puts "no cell $library/cpe_top"; exit 1 }
-puts "pins [llength [get_lib_pins $library/cpe_top/*]]"
+for side in late early; do
+  if [[ $side == late ]]; then
+    lib=$out name=$library
+  else
+    lib=$early_out name=$early_library
+  fi
+  sta -no_init -no_splash > "$work/load_$side.log" 2>&1 <<EOF
+if {[catch {read_liberty {$lib}} message]} { puts "load failed: \$message"; exit 1 }
+if {[llength [get_lib_cells -quiet $name/cpe_top]] != 1} { puts "no cell $name/cpe_top"; exit 1 }
+set stream [open {$work/pins_$side.txt} w]
+foreach pin [get_lib_pins $name/cpe_top/*] {
+  puts \$stream "[get_name \$pin] [get_property \$pin direction] [\$pin is_bus]"
+}
+close \$stream
+puts "pins [llength [get_lib_pins $name/cpe_top/*]]"
 exit 0
 EOF
-if [[ $? != 0 ]] || grep -q -E '^(Error|Warning)' "$work/load.log"; then
-  rm -f "$out"
-  cat "$work/load.log" >&2
-  fail "$out does not load cleanly in sta, removed"
+  if [[ $? != 0 ]] || grep -q -E '^(Error|Warning)' "$work/load_$side.log"; then
+    rm -f "$out" "$early_out"
+    cat "$work/load_$side.log" >&2
+    fail "$lib does not load cleanly in sta, both libraries removed"
+  fi
+done
+
+if ! cmp -s <(sort "$work/pins_late.txt") <(sort "$work/pins_early.txt"); then
+  rm -f "$out" "$early_out"
+  diff <(sort "$work/pins_late.txt") <(sort "$work/pins_early.txt") | head -5 >&2
+  fail "the late and early libraries have different pins, both removed"
 fi
-echo "flat_block_lib: $out loads in sta, $(grep '^pins' "$work/load.log")"
+echo "flat_block_lib: $out and $early_out load in sta, $(grep '^pins' "$work/load_late.log") each"

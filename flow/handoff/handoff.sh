@@ -187,11 +187,14 @@ made "$top/$top.lef" "written from ${odb[$top]} by flow/handoff/block_views.tcl,
 # The Liberty written on the partitions' views reads ports at the partitions
 # better than flat timing does, so it stays in the work folder for
 # comparison. The block's Liberty comes from flat sessions of the hand-off's
-# netlists and SPEFs, a corner each, run side by side.
+# netlists and SPEFs, a corner each, run side by side. Each corner has a pair
+# that the chip reads with -max and -min, since an arc holds one
+# clock-to-output table: the late paths in one, the early in the other.
 declare -A flat_jobs
 for corner in slow typical fast; do
   flow/handoff/flat_block_lib.sh --handoff "$partial" --work "$work/${top}_${corner}_flat" \
     --corner $corner --out "$folder/${top}_$corner.lib" --library ${top}_$corner \
+    --early-out "$folder/${top}_${corner}_early.lib" --early-library ${top}_${corner}_early \
     > "$work/${top}_${corner}_flat.log" 2>&1 &
   flat_jobs[$corner]=$!
 done
@@ -202,8 +205,15 @@ for corner in slow typical fast; do
     fast)    tag=FF ;;
   esac
   wait "${flat_jobs[$corner]}" || fail "flat_block_lib.sh failed at $corner, see $work/${top}_${corner}_flat.log"
-  grep -q "^  cell (\"$top\")" "$folder/${top}_$corner.lib" || fail "the $corner Liberty of $top holds no cell $top"
-  made "$top/${top}_$corner.lib" "written at $tag by flow/handoff/flat_block_lib.sh from the hand-off's netlists and ${tag} SPEFs of every level, flat, with the block's derates"
+  for side in late early; do
+    if [ $side = late ]; then
+      name=${top}_$corner read=max
+    else
+      name=${top}_${corner}_early read=min
+    fi
+    grep -q "^  cell (\"$top\")" "$folder/$name.lib" || fail "the $corner $side Liberty of $top holds no cell $top"
+    made "$top/$name.lib" "written at $tag by flow/handoff/flat_block_lib.sh from the hand-off's netlists and ${tag} SPEFs of every level, flat, with the block's derates; clock to output from the $side paths, read with -$read"
+  done
 done
 
 # ============================================================================
