@@ -406,8 +406,9 @@ timing does: by up to 114.2 ps of setup at ``scan_in[8]`` and 44.4 ps at
 ``egress_tready``, which goes unregistered into ``u_combiner`` (Fellah-CPE
 Release 1.1 Record, section 5). OpenSTA's ``write_timing_model`` gives the
 cell's pins and arcs, and each arc then takes the figure that a flat
-session measures at its port, with the block's derates (0.95 early, 1.05 late, and 10% on
-the SRAMs). The chip must therefore not derate ``cpe_top`` again. The arcs
+session measures at its port, with the block's derates (0.95 early, 1.05
+late, and 10% on the SRAMs). The chip must therefore not derate
+``cpe_top`` again. The arcs
 carry no clock uncertainty. OpenSTA reads one clock-to-output table an
 arc, so each corner has two libraries that differ only in those tables:
 ``cpe_top_CORNER.lib`` holds the late paths and ``cpe_top_CORNER_early.lib``
@@ -418,14 +419,35 @@ clock-to-output delay, and the outputs read early. Setup and hold arcs are
 scalar, measured at an ideal input transition, so a driver's slew at a pin
 adds delay inside the block that the model does not carry.
 
+The following table gives the most optimistic figure of the block's model
+against flat timing, in ps, at the ports whose first or last register lies
+in a partition (``egress_tready``, ``scan_in[0]`` to ``scan_in[9]``, the
+egress outputs and ``scan_out[0]`` to ``scan_out[9]``), for the model
+written on the partitions' views (before) and the flat pair (after), from
+the release 1.1 build.
+
+=======  ==================  ===================================  =========
+Corner   Figure (count)      Before: most optimistic              After
+=======  ==================  ===================================  =========
+SS       setup (22)          +114.22 at ``scan_in[8]``            +0.00
+SS       hold (22)           +36.37 at ``egress_tready``          +0.00
+SS       late output (600)   +105.85 at ``scan_out[4]``           +0.00
+SS       early output (600)  +77.63 at ``scan_out[0]``            +0.00
+FF       setup (22)          +81.35 at ``scan_in[0]``             +0.00
+FF       hold (22)           +22.33 at ``egress_tready``          +0.00
+FF       late output (600)   +60.24 at ``scan_out[4]``            +0.00
+FF       early output (600)  +49.47 at ``scan_out[0]``            +0.00
+=======  ==================  ===================================  =========
+
 The kit's clock gate (ICG) carries a condition on its falling arc that
 disables its default arc, so a gate held open by ``SE`` passes no rising
 edge in OpenSTA. Sign-off and the hand-off's sessions time a copy of the
 kit's sequential Liberty without that condition. A chip that reads the kit
-as shipped leaves the registers behind the gates untimed in ``shift`` mode
-(514 port paths of the combiner and 580 of the top in the hand-off's
-comparison) and reads port hold up to 20.2 ps better than sign-off, so the chip's timing must remove the
-condition too.
+as shipped leaves the registers behind the gates untimed in ``shift`` mode,
+so the chip's timing must remove the condition too. In a what-if of the
+SDC comparison on the tenth pass's finals with the kit as shipped, 514
+port figures of the combiner and 580 of the top went untimed in ``shift``
+mode, and port hold read up to 20.2 ps better than sign-off.
 
 10 Open items
 =============

@@ -42,7 +42,9 @@ the last trial of run 17's second round. Run 17 did not close, and the
 pass's flow commits were reverted (``ninth_pass.rst`` 4). Rows 67 and 68
 are the tenth pass (``tenth_pass.rst``): the combiner's ECO round again
 and the top's third ECO round on run 16's routed database, each with the
-full sign-off; they are the finals on main.
+full sign-off; they are the finals on main. Rows 69 to 71 are release 1.1,
+the clean checkout's ``make signoff`` (``release_1_1.rst``), whose
+databases equal those of rows 42, 67 and 68.
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -115,4 +117,7 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 66   6885b54     cpe_top         ECO 2        -17.8      -36     +9.3      0         n/a    n/a              ``ninth_pass.rst`` 3.4
 67   62a1ea7     cpe_combiner    ECO          +23.8      0       +7.1      0         0      53.9%            ``tenth_pass.rst`` 3
 68   257e411     cpe_top         ECO 3        +13.3      0       +4.2      0         0      77.2%            ``tenth_pass.rst`` 3
+69   b5e37f1     cpe_lane        release      +77.0      0       +12.8     0         0      54.8%            ``release_1_1.rst`` 3
+70   b5e37f1     cpe_combiner    release      +23.8      0       +7.1      0         0      53.9%            ``release_1_1.rst`` 3
+71   b5e37f1     cpe_top         release      +13.3      0       +4.2      0         0      77.2%            ``release_1_1.rst`` 3
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

@@ -16,51 +16,49 @@ returns bitmaps or packed row IDs on a 256-bit AXI4-Stream to the host DMA.
 The block has three levels: `cpe_top`, four copies of the hardened
 `cpe_lane` and one hardened `cpe_combiner`.
 
-![Routed cpe_top of run 16 after its second ECO round with the repeater into the combiner (runs/eighth_pass.rst), the L-shaped die with its five partitions; M7 to M9 are hidden, so the channels' routing shows](runs/img/cpe_top_run16r2b.png)
+![Routed cpe_top of run 16 after its third ECO round, the final of release 1.1 (runs/tenth_pass.rst), the L-shaped die with its five partitions; M7 to M9 are hidden, so the channels' routing shows](runs/img/cpe_top_run16_eco3.png)
 
 ## Status
 
-Main now gives SIGNOFF PASS on `cpe_lane`, `cpe_combiner` and `cpe_top`,
-with `signoff/pending` empty, and every own check passes (`make
-own-checks`): the tenth pass (`runs/tenth_pass.rst`, commits 62a1ea7 and
-257e411) took the combiner's ECO round in at the top by a third ECO round
-on run 16's routed database.
+Release 1.1 is commit b5e37f1 (`runs/release_1_1.rst`). From a clean
+checkout of it, `make signoff` rebuilt every level to GDS, every level
+gave SIGNOFF PASS with `signoff/pending` empty, every own check passed,
+and `signoff run --release` passed on `cpe_lane`, `cpe_combiner` and
+`cpe_top`. The assembled block closes flat (setup +1.2 ps, hold +8.5 ps
+across both levels). The databases equal the tenth pass's
+(`runs/tenth_pass.rst`), which took the combiner's ECO round in at the top
+by a third ECO round on run 16's routed database.
 
-- `cpe_lane` (84c5699, after its ECO round) is release 1.0's, unchanged.
-- `cpe_combiner` takes its final from its ECO round (a5a1ce3, back in
-  62a1ea7): SLVT on the `egress_tready` enable path and a BUFx12 at its
-  tree's root, so that its clock latency is within 3.8 ps of the lane's.
-  SIGNOFF PASS, setup +23.8 ps, hold +7.1 ps.
-- `cpe_top`: the stages and the first two ECO rounds are run 16's,
-  built on the views of the combiner's base final (`flow/cpe_top/build_views`);
-  the third round (`flow/cpe_top/eco3_args`) reads the partitions' final
-  views, takes a delay cell out ahead of the combiner's clock pin, gives
-  the delay cells ahead of `u_lane0` and `u_lane1` BUFx4 LVT, and repairs
-  hold (32 buffers). SIGNOFF PASS, setup +13.3 ps at SS, hold +4.2 ps at
-  FF.
-- Own checks: flat timing across both levels meets (setup +1.2 ps, hold
-  +8.5 ps; it missed by 4.9 ps on release 1.0), and the partitions' clock
-  pins spread 21.9 ps at SS and 18.2 ps at FF against 30 ps (49.5 and
-  41.0 ps on release 1.0).
-- `signoff run --release` passes on the combiner and the top as well
-  (the lane's release run of release 1.0 stands, on the same database).
-- Not done in this pass: a build from a clean checkout. The combiner's
-  ECO round and the top's third round were each shown to repeat byte for
-  byte, and the stages before them are those that release 1.0's clean
-  build gave on the same views.
+- `cpe_lane` takes its final from its ECO round (84c5699): setup +77.0 ps,
+  hold +12.8 ps.
+- `cpe_combiner` takes its final from its ECO round (62a1ea7): SLVT on the
+  `egress_tready` enable path and a BUFx12 at its tree's root. Setup
+  +23.8 ps, hold +7.1 ps.
+- `cpe_top` is run 16 after its third ECO round (257e411), which reads the
+  partitions' final views and repairs hold (32 buffers). Setup +13.3 ps at
+  SS, hold +4.2 ps at FF.
+- The hand-off (`make handoff`) now writes each level's SDC per mode and
+  corner with the port budgets as figures, so that a chip's timer loads
+  them with the hand-off folder and the kit alone. Their worst port slacks
+  equal the project's constraints' within 0.001 ps. The block's Liberty is
+  written from flat timing, and no port of it reads better than flat
+  timing (it read up to 114.2 ps better when written on the partitions'
+  views).
 
-Release 1.0 is commit af4bdb9 (`runs/release_1_0.rst`): from a clean
-checkout of it, `make signoff` rebuilt every level, every level gave
-SIGNOFF PASS, and `make handoff` built the 33 hand-off views; its two own
-checks that missed are those that the tenth pass mends. The ninth pass
-(`runs/ninth_pass.rst`) rebuilt the top on the combiner's new views (run
-17), which placed differently and did not close; its flow commits were
-reverted, and the tenth pass keeps run 16's placement instead.
+Release 1.0 is commit af4bdb9 (`runs/release_1_0.rst`); two of its own
+checks missed (flat timing by 4.9 ps, the partitions' clock pins by 19.5
+ps), and the tenth pass mends both. The ninth pass (`runs/ninth_pass.rst`)
+rebuilt the top on the combiner's new views (run 17), which did not close;
+its flow commits were reverted.
 
-The open items stand in `runs/tenth_pass.rst` 5, whose records also hold
-the history and the trials. The RTL is frozen at commit 0343c03;
-the changes since then each name their reason (fa1dce8, the ingress skid
-register's enable; dcafdf2, the combiner's read rate).
+Open items, each with its reason, stand in `runs/release_1_1.rst` 9:
+the four-lane run-header rate misses the bench's 0.95 on 2,048-row pages
+(0.9486), the top's tree stage inserts 3,012 hold buffers against
+"hundreds", the margins into the combiner are thin, ten mutants survive
+in the partitions' mutation runs, and the block Liberty's arcs are scalar.
+The RTL is frozen at commit 0343c03; the changes since then each name
+their reason (fa1dce8, the ingress skid register's enable; dcafdf2, the
+combiner's read rate).
 
 The outline is the one fixed at RTL freeze. The die is the L-shaped polygon
 (0, 0), (366, 0), (366, 122), (244, 122), (244, 244), (0, 244) um, in a
@@ -70,44 +68,48 @@ um. The partition origins are given in the top floorplan, section 3.
 
 ## Targets and measured results
 
-Each figure names the commit and the run behind it. The sign-off figures
-are those that `signoff run --record` wrote into `runs/signoff.csv`: the
-lane's from release 1.0's clean build (af4bdb9, `runs/release_1_0.rst` 3),
-the combiner's and the top's from the tenth pass (`runs/tenth_pass.rst` 3).
+Each figure names the commit and the run behind it. "Release 1.1 build"
+is the clean checkout's `make signoff` at b5e37f1 (`runs/release_1_1.rst` 1);
+its sign-off figures equal those of each level's `signoff run --release`
+in the same build and of `runs/signoff.csv`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Lane codes a cycle (one lane) | at least 3.9 | 5.96 | 63601d8, sign-off `bench` |
-| Lane run headers a cycle | at least 0.95 | 0.99 | 63601d8, sign-off `bench` |
-| Codes a cycle a lane, four lanes | 4 | 4.00 | 63601d8, sign-off `bench` |
-| Run headers a cycle a lane, four lanes, 64-row runs | 0.95 | 0.95 (0.9486) | dcafdf2, bench `test=workload` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS | 84c5699, `runs/fifth_pass.rst` 7.1 |
-| Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS | 62a1ea7 (ECO round), `runs/tenth_pass.rst` 3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | 257e411 run 16 ECO 3, `runs/tenth_pass.rst` 3 |
-| Lane setup / hold WNS, SS / FF | 0 ps or more | +77.0 / +12.8 ps | 84c5699, sign-off `slack` |
-| Combiner setup / hold WNS, SS / FF | 0 ps or more | +23.8 / +7.1 ps | 62a1ea7 (ECO round), sign-off `slack` |
-| Top setup WNS / TNS, func, SS | 0 ps or more | +13.3 ps / 0 | 257e411 run 16 ECO 3, sign-off `slack` |
-| Top hold WNS, func / shift, FF | 0 ps or more | +4.2 / +4.2 ps (`egress_tready` into `u_combiner`) | 257e411 run 16 ECO 3, sign-off `slack` |
-| Top slew and min pulse width | 320 ps; met | 289.9 ps at SS; met | 257e411 run 16 ECO 3, sign-off `electrical`, `slack` |
-| Top port skew, SS / TT / FF | at most 47.2 ps | 19.6 / 25.0 / 27.8 ps; clock slew 36.6 ps at TT (60 ps) | 257e411 run 16 ECO 3, sign-off `clocks` |
-| Top detailed route violations | 0 | 0 | 257e411 run 16 ECO 3, sign-off `routing` |
-| Static IR drop, top, VDD / VSS | at most 2.2% | 1.679% / 1.951% | 257e411 run 16 ECO 3, sign-off `ir` |
-| Top DRC (sign-off deck) | 0 | 0 | 257e411 run 16 ECO 3, sign-off `drc` |
-| Top power (TT, bench workload) | none given | 192.7 mW | 257e411 run 16 ECO 3, sign-off `power` |
-| Static IR drop, lane / combiner | at most 0.8% | 0.44% / 0.33% | 84c5699, 62a1ea7, sign-off `ir` |
-| Lane utilization (routed) | 54% | 54.8% | 84c5699, `flow/checks/usage.py` |
-| Combiner utilization (routed) | 52% | 53.9% (within the check's 2 points) | 62a1ea7, `flow/checks/usage.py` |
-| SLVT share, lane / combiner / top | at most 35% | 18.6% / 6.1% / 7.5% | 84c5699, 62a1ea7, 257e411 run 16 ECO 3, `flow/checks/usage.py` |
-| Rail reach to a via up | at most 15 um (own check) | lane 4.81, combiner 2.68, top 5.08 um | 84c5699, 62a1ea7, 257e411 run 16 ECO 3, `flow/checks/rail_vias.py` |
-| Top hold buffers at the tree stage | hundreds | 3,012 (10,104 in run 10) | e3921bf run 16, `runs/sixth_pass.rst` 4 |
-| Channels between partitions | at most 12 um | 9.98 to 10.56 um | 257e411 run 16 ECO 3, `flow/scripts/check_channels.py` |
-| Scan chains flushed | every chain | 12 of 12, 15,654 flops (final netlists) | 257e411 run 16 ECO 3, `tests/scan/run_scan_flush.sh` |
-| Credit round trip | at most 8 cycles | 5 | dcafdf2, `tests/run_credit_loop.sh` |
-| Partition clock pins, spread | at most 30 ps | 21.9 ps SS, 18.2 ps FF | 257e411 run 16 ECO 3, `flow/checks/run_clock_ports.sh` |
+| Lane codes a cycle (one lane) | at least 3.9 | 5.96 | b5e37f1, release 1.1 build, sign-off `bench` |
+| Lane run headers a cycle (one lane) | at least 0.95 | 0.99 | b5e37f1, release 1.1 build, sign-off `bench` |
+| Codes a cycle a lane, four lanes | 4 | 4.00 | b5e37f1, release 1.1 build, sign-off `bench` |
+| Run headers a cycle a lane, four lanes, 64-row runs on 2,048-row pages | 0.95 | 0.9486, MISS (open): each page boundary costs about 2 cycles (1.73 a page over the set); meets from 2,304-row pages (0.9501) | b5e37f1, `tests/run_rate_sweep.sh` (`runs/release_1_1.rst` 7) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS | b5e37f1, release 1.1 build |
+| Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS | b5e37f1, release 1.1 build |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS | b5e37f1, release 1.1 build |
+| Lane setup / hold WNS, SS / FF | 0 ps or more | +77.0 / +12.8 ps | b5e37f1, release 1.1 build, sign-off `slack` |
+| Combiner setup / hold WNS, SS / FF | 0 ps or more | +23.8 / +7.1 ps | b5e37f1, release 1.1 build, sign-off `slack` |
+| Top setup WNS / TNS, func, SS | 0 ps or more | +13.3 ps / 0 | b5e37f1, release 1.1 build, sign-off `slack` |
+| Top hold WNS, func / shift, FF | 0 ps or more | +4.2 / +4.2 ps (`egress_tready` into `u_combiner`) | b5e37f1, release 1.1 build, sign-off `slack` |
+| Top slew and min pulse width | 320 ps; met | 289.9 ps at SS; met | b5e37f1, release 1.1 build, sign-off `electrical`, `slack` |
+| Top port skew, SS / TT / FF | at most 47.2 ps | 19.6 / 25.0 / 27.8 ps; clock slew 36.6 ps at TT (60 ps) | b5e37f1, release 1.1 build, sign-off `clocks` |
+| Top detailed route violations | 0 | 0 | b5e37f1, release 1.1 build, sign-off `routing` |
+| Static IR drop, top, VDD / VSS | at most 2.2% | 1.679% / 1.951% | b5e37f1, release 1.1 build, sign-off `ir` |
+| Top DRC (sign-off deck) | 0 | 0 | b5e37f1, release 1.1 build, sign-off `drc` |
+| Top power (TT, bench workload) | none given | 192.7 mW | b5e37f1, release 1.1 build, sign-off `power` |
+| Static IR drop, lane / combiner | at most 0.8% | 0.44% / 0.33% | b5e37f1, release 1.1 build, sign-off `ir` |
+| Placed cells over every copy (4 lanes, 1 combiner, top) | about 115,000, corrected to the build's count | 93,674 standard cells (lane 10,387 each, combiner 21,540, top 30,586), of which 9,226 hold buffers; 14,841 tap and end-cap and 180,943 fill cells apart | b5e37f1, release 1.1 build, `flow/checks/usage.py` |
+| SRAM macros | 20, corrected to 28 | 28: 24 `fakeram_256x64`, 4 `fakeregfile_128x64` (`CODES_PER_CYCLE` = 6, the upper end) | b5e37f1, release 1.1 build, `flow/checks/usage.py` |
+| Lane utilization (routed) | 54% | 54.8% | b5e37f1, release 1.1 build, `flow/checks/usage.py` |
+| Combiner utilization (routed) | 52% | 53.9%, 1.9 points over; the own check allows 2 points either way | b5e37f1, release 1.1 build, `flow/checks/usage.py` |
+| SLVT share, lane / combiner / top | at most 35% | 18.6% / 6.1% / 7.5% | b5e37f1, release 1.1 build, `flow/checks/usage.py` |
+| Rail reach to a via up | at most 15 um (own check) | lane 4.81, combiner 2.68, top 5.08 um | b5e37f1, release 1.1 build, `flow/checks/rail_vias.py` |
+| Top hold buffers at the tree stage | hundreds | 3,012, open (10,104 in run 10) | b5e37f1, release 1.1 build (run 16's tree stage), `runs/sixth_pass.rst` 4 |
+| Channels between partitions | at most 12 um | 9.98 to 10.56 um | b5e37f1, release 1.1 build, `flow/scripts/check_channels.py` |
+| Scan chains flushed | every chain | 12 of 12, 15,654 flops (final netlists) | b5e37f1, release 1.1 build, `tests/scan/run_scan_flush.sh` |
+| Credit round trip | at most 8 cycles | 5 | b5e37f1, release 1.1 build, `tests/run_credit_loop.sh` |
+| Partition clock pins, spread | at most 30 ps | 21.9 ps SS, 18.2 ps FF | b5e37f1, release 1.1 build, `flow/checks/run_clock_ports.sh` |
+| Flat timing, whole block | met | setup +1.2 ps (func SS, into `u_combiner`); hold +8.5 ps (func and shift FF) | b5e37f1, release 1.1 build, `flow/checks/run_flat_timing.sh` |
+| Hand-off SDCs against the project's constraints, worst port slack | within 1 ps | within 0.001 ps, every level, mode, SS and FF | b5e37f1, release 1.1 build, `flow/checks/handoff_sdc_compare.sh` |
+| Block Liberty against flat timing, ports at the partitions | never more optimistic | at most 0.00 ps (was up to +114.2 ps setup at `scan_in[8]`, +44.4 ps at `egress_tready`) | b5e37f1, release 1.1 build, `flow/checks/block_lib_compare.sh` |
 | Boundary slack, view-based against flat, worst difference | none given | +96.4 ps setup into `u_combiner` (shift; func +90.8 ps into `u_lane0`), +7.0 ps hold | 257e411 run 16 ECO 3, `flow/checks/run_boundary_timing.sh` |
-| Flat timing, whole block | met | setup +1.2 ps (func SS, into `u_combiner`); hold +8.5 ps (func and shift FF) | 257e411 run 16 ECO 3, `flow/checks/run_flat_timing.sh` |
-| RTL line and branch coverage | at least 90% | sign-off `coverage` passes | 63601d8 |
-| Mutants caught, top, all and control | 85%, 70% | 96.7% (29 of 30), 100% | 67ae520, `signoff --only mutants` |
+| RTL line and branch coverage | at least 90% | sign-off `coverage` passes | b5e37f1, release 1.1 build |
+| Mutants caught, top, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20); lane 90.0% and 85.0%, combiner 86.7% and 100%; survivors listed as open | b5e37f1, release 1.1 build, sign-off `mutants` |
 
 ## Building and testing
 
@@ -136,10 +138,13 @@ clock pins and the sum of the levels' IR drops.
 `make bump-sources` writes the top's supply feed points into its sign-off
 configuration.
 `make handoff` writes every integration view into `build/handoff` with a
-manifest (GDS, netlist, SPEF at SS, TT and FF and SDC per mode of each
-level, the partitions' and the block's LEF and Liberty views), and `make
-pin-orders` writes the pin-order tables of `doc/pins` from the final
-layouts.
+manifest (GDS, netlist, SPEF at SS, TT and FF and SDC per mode and corner
+of each level, the partitions' and the block's LEF and Liberty views), then
+compares the hand-off SDCs' port slacks with the project's constraints and
+the block's Liberty with flat timing. `make pin-orders` writes the
+pin-order tables of `doc/pins` from the final layouts.
+`tests/run_rate_sweep.sh` gives the bench's four-lane run-header rate at
+other page lengths.
 
 The project needs these tools, installed on the build machine:
 `signoff` (the sign-off command, which judges every level), OpenROAD-flow-scripts
