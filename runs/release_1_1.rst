@@ -208,12 +208,13 @@ unconstrained endpoints in ``func``, as in the tenth pass.
 ================
 
 ``make handoff HANDOFF_BUILD=`` in the same clone, at b5e37f1 with a clean
-tree, beside the sign-off runs, ran its negative tests (the block LEF's, the hand-off SDC check's,
-the block Liberty comparison's, the boundary check's, the interface slack
-script's and the pin order's), the pin order check (``doc/pins`` equal to
-the final layouts), ``flow/handoff/handoff.sh`` and the two comparisons
-below, and exited 0 after 29 minutes. It wrote 48 files into ``build/handoff``, each named in its
-``MANIFEST.txt`` with its size, SHA-256 and what made it.
+tree, beside the sign-off runs, ran its negative tests (the block LEF's,
+the hand-off SDC check's, the block Liberty comparison's, the boundary
+check's, the interface slack script's and the pin order's), the pin order
+check (``doc/pins`` equal to the final layouts), ``flow/handoff/handoff.sh``
+and the two comparisons below, and exited 0 after 29 minutes. It wrote 48
+files into ``build/handoff``, each named in its ``MANIFEST.txt`` with its
+size, SHA-256 and what made it.
 
 ========================  =====================================================
 Level                     Views
@@ -276,7 +277,7 @@ cpe_top       shift  SS      4986.1    31.3      5452.4    101.7     0.0001     
 cpe_top       shift  FF      5398.6    4.2       5627.3    49.2      0.0005      689    0.0010
 ============  =====  ======  ========  ========  ========  ========  ==========  =====  ==========
 
-Every difference is within 0.001 ps, against the limit of 1 ps, and the
+Every difference is at most 0.001 ps, against the limit of 1 ps, and the
 check passed. The reference register changes between corners (the lane's
 is ``u_decoder.item_data[33]`` at SS and ``u_lookup.mask[13]`` at FF), so
 each corner has its own file. The TT files are written but not compared.

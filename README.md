@@ -21,7 +21,9 @@ The block has three levels: `cpe_top`, four copies of the hardened
 ## Status
 
 Release 1.1 is commit b5e37f1 (`runs/release_1_1.rst`). From a clean
-checkout of it, `make signoff` rebuilt every level to GDS, every level
+checkout (cloned at 1e31414 and moved to b5e37f1 before any file that the
+commits between them change was read), `make signoff` rebuilt every level
+to GDS in 4 h 51 min, every level
 gave SIGNOFF PASS with `signoff/pending` empty, every own check passed,
 and `signoff run --release` passed on `cpe_lane`, `cpe_combiner` and
 `cpe_top`. The assembled block closes flat (setup +1.2 ps, hold +8.5 ps
