@@ -91,7 +91,6 @@ module cpe_lane
   logic        item_open;
   logic        item_setup;
   logic        item_counted;
-  logic        finish;
   logic        item_group_end;
   logic        item_error;
   logic [6:0]  item_rows;
@@ -114,7 +113,6 @@ module cpe_lane
     .beat_bytes        (beat_bytes),
     .budget_ok         (budget_ok),
     .issue             (issue),
-    .finish            (finish),
     .item_valid        (item_valid),
     .item_packed       (item_packed),
     .item_run          (item_run),
@@ -184,7 +182,6 @@ module cpe_lane
     .look_valid        (look_valid),
     .look_enable       (look_enable),
     .look_slice        (look_slice),
-    .finish            (finish),
     .look_run          (look_run),
     .look_rows         (look_rows),
     .look_final        (look_final),

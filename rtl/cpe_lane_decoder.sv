@@ -19,7 +19,6 @@ module cpe_lane_decoder
 
   input  logic        budget_ok,
   output logic        issue,
-  input  logic        finish,
 
   output logic        item_valid,
   output logic        item_packed,
@@ -92,10 +91,10 @@ module cpe_lane_decoder
   // Chunk boundaries
   // ==========================================================================
 
-  // Code extraction counts the rows and reports the end of a page two
-  // cycles after its final item left here. The next chunk can start in the
-  // cycle of that report.
+  // The page's rows are counted here as code extraction counts them, so
+  // that the next chunk can start in the cycle after the final item.
   logic [1:0] next_kind;
+  logic       finish;
   logic       ending;
   logic       lead;
   logic       start;
@@ -366,6 +365,37 @@ module cpe_lane_decoder
   assign packed_left = run_left - {10'd0, step_codes};
   assign next_codes  = (packed_left < 13'(CODES)) ? packed_left[2:0] : 3'(CODES);
   assign next_bits   = {3'd0, next_codes} * {2'd0, page_width};
+
+  // ==========================================================================
+  // Page rows
+  // ==========================================================================
+
+  logic [12:0] page_left;
+  logic        page_live;
+  logic        counted;
+  logic        final_item;
+
+  assign counted    = act_decode | act_fill;
+  assign final_item = counted & page_live & (page_left <= {6'd0, segment});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      page_left <= 13'd0;
+      page_live <= 1'b0;
+      finish    <= 1'b0;
+    end else begin
+      finish <= final_item;
+      if (start & ((next_kind == LANE_PAGE) | (next_kind == LANE_ZERO))) begin
+        page_left <= next_header[20:8];
+        page_live <= 1'b1;
+      end else if (counted & page_live) begin
+        page_left <= page_left - {6'd0, segment};
+        if (final_item) begin
+          page_live <= 1'b0;
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Control

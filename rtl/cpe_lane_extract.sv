@@ -34,8 +34,6 @@ module cpe_lane_extract
   output logic [8*CODES_PER_CYCLE-1:0] ram_addr,
   output logic [63:0]                  ram_wdata,
 
-  output logic                         finish,
-
   output logic                         look_valid,
   output logic [CODES_PER_CYCLE-1:0]   look_enable,
   output logic [2*CODES_PER_CYCLE-1:0] look_slice,
@@ -83,9 +81,7 @@ module cpe_lane_extract
     if (rst) begin
       rows_left <= 13'd0;
       page_done <= 1'b1;
-      finish    <= 1'b0;
     end else begin
-      finish <= final_rows;
       if (item_open) begin
         rows_left <= item_data[20:8];
         page_done <= 1'b0;
