@@ -82,6 +82,17 @@ module cpe_parser (
   logic [33:0] remaining;
   logic [6:0]  bitmap_beats;
   logic        bitmap_full;
+  logic        payload_done;
+
+  logic         stage_valid;
+  logic         stage_hold;
+  logic [1:0]   stage_lane;
+  logic [3:0]   stage_select;
+  logic [3:0]   stage_ready;
+  logic         stage_write;
+  logic         stage_free;
+  logic [262:0] stage_entry;
+  logic [3:0]   lane_busy;
 
   // ==========================================================================
   // Header check, first cycle
@@ -219,7 +230,7 @@ module cpe_parser (
   // ==========================================================================
 
   logic [3:0] own_select;
-  logic       own_full;
+  logic       own_busy;
   logic       page_beyond;
   logic       page_ends;
   logic       ends_now;
@@ -231,7 +242,7 @@ module cpe_parser (
   logic       closing;
 
   assign own_select = 4'b0001 << head_own;
-  assign own_full   = |(queue_full & own_select);
+  assign own_busy   = |(lane_busy & own_select);
 
   assign page_beyond = head_page_end > group_end;
   assign page_ends   = head_page_end == group_end;
@@ -286,8 +297,8 @@ module cpe_parser (
 
       fill_active[i]  = (state == S_DECIDE) ? (accept & fill_enable[i])
                                             : ((state == S_FILL) & fill_busy[i]);
-      fill_write[i]   = fill_active[i] & ~queue_full[i];
-      fill_more[i]    = fill_active[i] & (fill_big[i] | queue_full[i]);
+      fill_write[i]   = fill_active[i] & ~lane_busy[i];
+      fill_more[i]    = fill_active[i] & (fill_big[i] | lane_busy[i]);
       fill_final[i]   = fill_to_end & ~fill_big[i];
       fill_word[i]    = {next_row[i][31:0], 11'd0, fill_count[i], 4'd0, 1'b0, fill_final[i],
                          cpe_pkg::LANE_ZERO};
@@ -305,9 +316,13 @@ module cpe_parser (
   logic [63:0] head_word;
   logic        head_word_last;
   logic        header_write;
+  logic [6:0]  beats_seen;
+  logic [33:0] payload_left;
   logic        payload_to_lane;
-  logic        payload_write;
+  logic        payload_take;
+  logic        decide_take;
   logic        payload_pop;
+  logic        payload_load;
   logic        payload_end;
   logic        header_end;
   logic        chunk_end;
@@ -331,16 +346,23 @@ module cpe_parser (
 
   // The header waits only for a gap fill of its own lane. Fills of other
   // lanes go to their own queues, in the same cycle or later.
-  assign header_write = ~own_full
+  assign header_write = ~own_busy
                       & (((state == S_DECIDE) & accept & (head_page | head_bitmap)
                           & ~(head_page & head_gap))
                          | (state == S_WRITE));
   assign header_end   = header_write & head_last;
 
   // Payload beats
-  assign payload_to_lane = head_page ? ~head_no_bitmap : ~bitmap_beats[6];
-  assign payload_write   = (state == S_PAY) & in_valid & payload_to_lane & ~own_full;
-  assign payload_pop     = (state == S_PAY) & in_valid & (~payload_to_lane | ~own_full);
+  // The decide cycle takes the first payload beat before the chunk is
+  // judged, so that ingress ready stays off the checks. A rejected chunk's
+  // beat is dropped as a discard would drop it.
+  assign beats_seen      = (state == S_DECIDE) ? 7'd0 : bitmap_beats;
+  assign payload_left    = (state == S_DECIDE) ? {2'd0, head_raw[159:128]} : remaining;
+  assign payload_to_lane = head_page ? ~head_no_bitmap : ~beats_seen[6];
+  assign payload_take    = in_valid & (~payload_to_lane | stage_free);
+  assign decide_take     = (state == S_DECIDE) & ~head_last & (head_page | head_bitmap) & payload_take;
+  assign payload_pop     = ((state == S_PAY) & payload_take) | (decide_take & accept);
+  assign payload_load    = payload_pop & payload_to_lane;
   assign payload_end     = payload_pop & in_last;
   assign chunk_end       = header_end | payload_end;
 
@@ -363,11 +385,54 @@ module cpe_parser (
     end
   end
 
-  assign payload_last = in_last | (head_bitmap & (bitmap_beats == 7'd63));
+  assign payload_last = in_last | (head_bitmap & (beats_seen == 7'd63));
 
-  assign bitmap_ok  = payload_end & (bitmap_beats == 7'd63) & bitmap_full & keep_full;
+  assign bitmap_ok  = payload_end & (beats_seen == 7'd63) & bitmap_full & keep_full;
   assign length_bad = header_end ? (|head_raw[159:128])
-                                 : ((|remaining[33:6]) | (remaining[5:0] != in_bytes));
+                                 : ((|payload_left[33:6]) | (payload_left[5:0] != in_bytes));
+
+  // Payload stage
+  // A payload beat reaches its queue a cycle after it is taken. A beat
+  // taken ahead of its header is held until the header is written. A lane
+  // with a staged beat that is not held takes no other entry, which keeps
+  // its entries in order.
+  logic stage_clk;
+
+  assign stage_select = {4{stage_valid}} & (4'b0001 << stage_lane);
+  assign stage_ready  = stage_select & {4{~stage_hold}};
+  assign stage_write  = |(stage_ready & ~queue_full);
+  assign stage_free   = ~stage_valid | stage_write;
+  assign lane_busy    = queue_full | stage_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+      stage_hold  <= 1'b0;
+      stage_lane  <= 2'd0;
+    end else begin
+      if (stage_free) begin
+        stage_valid <= payload_load;
+        stage_lane  <= head_own;
+      end
+      if (stage_free & payload_load) begin
+        stage_hold <= (state == S_DECIDE) & ~header_write;
+      end else if (header_write) begin
+        stage_hold <= 1'b0;
+      end
+    end
+  end
+
+  cpe_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (((state == S_PAY) | (state == S_DECIDE)) & in_valid & payload_to_lane & stage_free),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_entry <= {payload_bytes, payload_beats, payload_last, 1'b0, in_data};
+  end
 
   // Queue writes
   // The entry select uses only registered terms. In the decide cycle a lane
@@ -379,11 +444,11 @@ module cpe_parser (
     for (int i = 0; i < LANES; i++) begin
       take_fill[i]   = (state == S_FILL)
                      | ((state == S_DECIDE) & ~head_bitmap & ~(head_page & own_select[i] & ~head_gap));
-      queue_write[i] = fill_write[i] | (own_select[i] & (header_write | payload_write));
-      if (take_fill[i]) begin
+      queue_write[i] = fill_write[i] | (own_select[i] & header_write) | (stage_ready[i] & ~queue_full[i]);
+      if (stage_ready[i]) begin
+        queue_entry[i] = stage_entry;
+      end else if (take_fill[i]) begin
         queue_entry[i] = {3'd7, 2'd0, 1'b1, 1'b1, in_data[255:64], fill_word[i]};
-      end else if (state == S_PAY) begin
-        queue_entry[i] = {payload_bytes, payload_beats, payload_last, 1'b0, in_data};
       end else begin
         queue_entry[i] = {3'd7, 2'd0, head_word_last, 1'b1, in_data[255:64], head_word};
       end
@@ -396,8 +461,9 @@ module cpe_parser (
 
   always_comb begin
     case (state)
-      S_DECIDE: in_ready = 1'b1;
-      S_PAY:    in_ready = ~payload_to_lane | ~own_full;
+      S_HEAD:   in_ready = 1'b1;
+      S_DECIDE: in_ready = ~head_last & (head_page | head_bitmap) & (~payload_to_lane | stage_free);
+      S_PAY:    in_ready = ~payload_to_lane | stage_free;
       S_DISC:   in_ready = 1'b1;
       default:  in_ready = 1'b0;
     endcase
@@ -411,7 +477,7 @@ module cpe_parser (
                       | (chunk_end & head_bitmap & bitmap_ok);
   assign event_reject = ((state == S_DECIDE) & ~accept & ~hunting)
                       | (chunk_end & head_bitmap & ~bitmap_ok);
-  assign reject_code  = (state == S_DECIDE) ? decide_code : 4'd11;
+  assign reject_code  = ((state == S_DECIDE) & ~payload_end) ? decide_code : 4'd11;
 
   // ==========================================================================
   // Group records
@@ -458,7 +524,7 @@ module cpe_parser (
         S_DECIDE: begin
           ends_held <= page_ends;
           if (~accept) begin
-            state <= head_last ? S_HEAD : S_DISC;
+            state <= (head_last | (decide_take & in_last)) ? S_HEAD : S_DISC;
           end else begin
             hunting       <= 1'b0;
             close_pending <= head_page & page_close;
@@ -474,7 +540,7 @@ module cpe_parser (
               state <= S_FILL;
             end else if (~header_write) begin
               state <= S_WRITE;
-            end else if (head_last) begin
+            end else if (head_last | payload_end) begin
               state <= after_chunk;
             end else begin
               state <= S_PAY;
@@ -488,7 +554,7 @@ module cpe_parser (
               state <= S_CLOSE;
             end else if (~header_done) begin
               state <= S_WRITE;
-            end else if (head_last) begin
+            end else if (head_last | payload_done) begin
               state <= after_chunk;
             end else begin
               state <= S_PAY;
@@ -498,7 +564,7 @@ module cpe_parser (
 
         S_WRITE: begin
           if (header_write) begin
-            state <= head_last ? after_chunk : S_PAY;
+            state <= (head_last | payload_done) ? after_chunk : S_PAY;
           end
         end
 
@@ -599,11 +665,14 @@ module cpe_parser (
       remaining    <= 34'd0;
       bitmap_beats <= 7'd0;
       bitmap_full  <= 1'b0;
+      payload_done <= 1'b0;
     end else if (state == S_DECIDE) begin
-      remaining    <= {2'd0, head_raw[159:128]};
-      bitmap_beats <= 7'd0;
-      bitmap_full  <= 1'b1;
+      remaining    <= {2'd0, head_raw[159:128]} - (payload_pop ? {28'd0, in_bytes} : 34'd0);
+      bitmap_beats <= {6'd0, payload_pop};
+      bitmap_full  <= ~payload_pop | keep_full;
+      payload_done <= payload_end;
     end else if (payload_pop) begin
+      payload_done <= payload_end;
       remaining   <= remaining - {28'd0, in_bytes};
       bitmap_full <= bitmap_full & keep_full;
       if (~bitmap_beats[6]) begin
