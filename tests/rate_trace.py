@@ -5,13 +5,15 @@
 # ============================================================================
 #
 # Usage: tests/rate_trace.py TRACE BENCH_LOG [SET ...]
+#        tests/rate_trace.py TRACE --show LANE FIRST LAST
 #
 # Reads the per-cycle trace of tests/run_rate_trace.sh and the bench log
-# that names each set's ingress window, and prints for each set and lane
-# how the decoder spent every cycle of the window. A cycle in which the
-# decoder waits for payload or for a header is charged to what the parser
-# was doing then. Exit status 1 when a file or a window cannot be read, or
-# when a line of the trace does not parse.
+# that names each set's ingress window, and prints for each set how the
+# parser and each lane's decoder spent every cycle of the window. A cycle in
+# which a decoder waits for payload or for a header is charged to what the
+# parser was doing then. Exit status 1 when a file or a window cannot be
+# read, or when a line of the trace does not parse. --show prints one lane's
+# line for each cycle from FIRST to LAST.
 
 import re
 import sys
@@ -52,6 +54,27 @@ def windows(log_path):
     except OSError as error:
         fail("cannot read %s: %s" % (log_path, error))
     return found
+
+
+def parser_class(row):
+    state = PARSER_STATES[row["parser_state"]]
+    moved = row["parser_valid"] and row["parser_ready"]
+    if not row["parser_valid"] and state in ("HEAD", "DECIDE", "PAY", "DISC"):
+        return "ingress empty"
+    if state == "HEAD":
+        return "header beat taken" if moved else "header wait"
+    if state == "DECIDE":
+        return "decide, payload beat taken" if moved else "decide, no beat taken"
+    if state == "PAY":
+        if moved:
+            return "payload beat taken"
+        return "payload held: lane %d busy" % row["parser_own"]
+    return state.lower()
+
+
+PARSER_LIST = ["header beat taken", "header wait", "decide, payload beat taken", "decide, no beat taken",
+               "payload beat taken"] + ["payload held: lane %d busy" % lane for lane in range(LANES)] + \
+              ["fill", "write", "close", "open", "disc", "ingress empty"]
 
 
 def starved_cause(row, lane):
@@ -139,7 +162,38 @@ def parse(line, number):
     return row
 
 
+DECODER_STATES = ["IDLE", "DECODE", "FILL", "DRAIN", "LOAD"]
+
+
+def show(trace_path, lane, first, last):
+    print("%-7s %-7s %-4s %-5s | %-5s %-6s %-4s | %-5s %-5s | %-6s %-4s %-5s %-4s %-4s %-5s" % (
+        "Cycle", "Parser", "Own", "Take", "Used", "Staged", "Full", "Port", "Lane", "Dec", "Mode", "Issue",
+        "Open", "End", "Class"))
+    with open(trace_path) as handle:
+        for number, line in enumerate(handle, 1):
+            row = parse(line, number)
+            if not first <= row["cycle"] <= last:
+                continue
+            state = (row["decoder_state"] >> (3 * lane)) & 7
+            kind, _ = classify(row, lane)
+            print("%-7d %-7s %-4d %-5d | %-5d %-6d %-4d | %d/%-3d %d/%-3d | %-6s %-4d %-5d %-4d %-4d %s" % (
+                row["cycle"], PARSER_STATES[row["parser_state"]], row["parser_own"],
+                row["parser_valid"] & row["parser_ready"],
+                (row["queue_used"] >> (8 * lane)) & 0xFF, bit(row["queue_staged"], lane), bit(row["queue_full"], lane),
+                bit(row["port_valid"], lane), bit(row["port_ready"], lane),
+                bit(row["lane_valid"], lane), bit(row["lane_ready"], lane),
+                DECODER_STATES[state] if state < len(DECODER_STATES) else state,
+                (row["decoder_mode"] >> (2 * lane)) & 3, bit(row["act_decode"], lane),
+                bit(row["decoder_start"], lane), bit(row["decoder_ending"], lane), kind))
+
+
 def main(arguments):
+    if len(arguments) == 5 and arguments[1] == "--show":
+        try:
+            show(arguments[0], int(arguments[2]), int(arguments[3]), int(arguments[4]))
+        except (OSError, ValueError) as error:
+            fail("cannot show the trace: %s" % error)
+        return
     if len(arguments) < 2:
         fail("usage: rate_trace.py TRACE BENCH_LOG [SET ...]")
     trace_path, log_path = arguments[0], arguments[1]
@@ -150,6 +204,7 @@ def main(arguments):
             fail("the bench log gives no window for set %s" % name)
 
     counts = {name: [dict() for _ in range(LANES)] for name in sets}
+    parser = {name: dict() for name in sets}
     codes = {name: [0] * LANES for name in sets}
     seen = {name: 0 for name in sets}
     try:
@@ -160,6 +215,8 @@ def main(arguments):
                     first, last = found[name]
                     if first <= row["cycle"] <= last:
                         seen[name] += 1
+                        kind = parser_class(row)
+                        parser[name][kind] = parser[name].get(kind, 0) + 1
                         for lane in range(LANES):
                             kind, count = classify(row, lane)
                             counts[name][lane][kind] = counts[name][lane].get(kind, 0) + 1
@@ -173,6 +230,12 @@ def main(arguments):
         if seen[name] != window:
             fail("set %s: the trace holds %d of the window's %d cycles" % (name, seen[name], window))
         print("Set %s, cycles %d to %d (%d cycles)" % (name, first, last, window))
+        print("  %-40s %8s" % ("Parser", "Cycles"))
+        for kind in PARSER_LIST:
+            if parser[name].get(kind):
+                print("  %-40s %8d" % (kind, parser[name][kind]))
+        for kind in sorted(set(parser[name]) - set(PARSER_LIST)):
+            fail("set %s: parser class %s has no place in the table" % (name, kind))
         print("  %-40s %8s %8s %8s %8s" % ("Class", "Lane 0", "Lane 1", "Lane 2", "Lane 3"))
         for kind in WORK + LOST:
             values = [counts[name][lane].get(kind, 0) for lane in range(LANES)]
