@@ -10,7 +10,7 @@ package cpe_pkg;
   localparam int LANE_CREDITS    = 128;
 
   // Top sizing
-  localparam int LANE_QUEUE_BEATS = 4;
+  localparam int LANE_QUEUE_BEATS = 6;
 
   // Sync fields
   localparam logic [31:0] INGRESS_SYNC = 32'hC3A5_5A3C;
