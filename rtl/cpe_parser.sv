@@ -437,7 +437,9 @@ module cpe_parser (
   // Queue writes
   // The entry select uses only registered terms. In the decide cycle a lane
   // can only take a zero page, except the page's own lane without a gap and
-  // the lane of a bitmap load, which take their header.
+  // the lane of a bitmap load, which take their header. A header entry
+  // carries the stage's upper bits, which the lane never reads, so that
+  // those bits need no select.
   logic [3:0] take_fill;
 
   always_comb begin
@@ -448,9 +450,9 @@ module cpe_parser (
       if (stage_ready[i]) begin
         queue_entry[i] = stage_entry;
       end else if (take_fill[i]) begin
-        queue_entry[i] = {3'd7, 2'd0, 1'b1, 1'b1, in_data[255:64], fill_word[i]};
+        queue_entry[i] = {3'd7, 2'd0, 1'b1, 1'b1, stage_entry[255:64], fill_word[i]};
       end else begin
-        queue_entry[i] = {3'd7, 2'd0, head_word_last, 1'b1, in_data[255:64], head_word};
+        queue_entry[i] = {3'd7, 2'd0, head_word_last, 1'b1, stage_entry[255:64], head_word};
       end
     end
   end
