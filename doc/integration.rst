@@ -31,7 +31,7 @@ to M7 within the layer rule. Run 14, whose floorplan, pins and grid run
 partitions pass their own sign-off, the lane at commit 84c5699 with a
 setup slack of +77.0 ps at SS and a hold slack of +12.8 ps at FF, and the
 combiner at commit 62a1ea7 with +23.8 ps and +7.1 ps. Flat timing across
-both levels meets; the items still open are given in section 10.
+both levels meets; the items still open are given in section 11.
 
 2 Outline and notch
 ===================
@@ -449,7 +449,35 @@ SDC comparison on the tenth pass's finals with the kit as shipped, 514
 port figures of the combiner and 580 of the top went untimed in ``shift``
 mode, and port hold read up to 20.2 ps better than sign-off.
 
-10 Open items
+10 Ingress traffic
+==================
+
+The block reaches its stated rates with four lanes only when the source of
+its ingress, the storage fabric's DMA, keeps the ingress contract of the
+Interface Specification, section 7.2. The source sends the pages of the
+enabled lanes in rotation, one page a turn, and each page within the limits
+of the following table.
+
+====================================  ===========================
+Page                                  Payload beats (32 bytes)
+====================================  ===========================
+Any page                              at most 8
+Repeated runs, widths 1 to 8          at least 2
+Repeated runs, widths 9 and 10        at least 3
+Bit-packed codes, widths 9 and 10     at least 2
+====================================  ===========================
+
+Inside the contract, four lanes read at least 0.9545 run headers and 4.00
+codes a cycle a lane in the project's sweep at widths 1, 4 and 10. A longer
+page holds the ingress while its lane works through it, and the other lanes
+wait. A page of 16 payload beats of 10-bit codes then reads 2.23 codes a
+cycle a lane, and section 7.3 of the Interface Specification gives the rate
+at any length. A column whose pages are longer should be split into pages
+of at most 8 payload beats by the source. Shorter pages lose a cycle a page
+boundary on each lane, and the ingress header beat a page, and the sweep
+gives their rates (Release 1.2 Record, section 3).
+
+11 Open items
 =============
 
 The items still open in release 1.1 are given in the following table, from

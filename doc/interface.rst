@@ -228,9 +228,8 @@ only for its own rows, and a lane that sends nothing for a group returns
 zeros for the group.
 
 The source must send each group's pages in row order for each lane. Pages for
-different lanes may be interleaved in any order that keeps the page rule. To
-keep all four lanes busy at their full rate, the pages of the enabled lanes
-should be sent in rotation, each at most 4 payload beats long.
+different lanes may be interleaved in any order that keeps the page rule.
+Section 7.2 gives the page lengths at which four lanes keep their full rate.
 
 The payload length of a page is checked against ``payload_bytes``, also for
 a page that is not decoded. A mismatch gives the trailer the ``length`` flag
@@ -410,10 +409,75 @@ of the two above.
 7 Throughput
 ============
 
+7.1 Lane rates
+--------------
+
 A lane decodes six codes a cycle on bit-packed data and one run header a
-cycle on repeated runs of up to 64 rows. Each lane has its own queue of four
-ingress beats, so with four lanes enabled and pages sent in rotation as
-section 3.5 gives, the lanes share the ingress. Four lanes of 10-bit codes in
-pages of four payload beats then need more than the 256 bits a cycle that the
-ingress carries, and each lane gets at least four codes a cycle. A page
-boundary costs a lane two cycles.
+cycle on repeated runs of up to 64 rows. A page boundary costs the lane one
+cycle, whether one lane is enabled or four, and the header of a bit-packed
+run costs one more. A page of ``R`` repeated runs therefore takes ``R + 1``
+lane cycles.
+
+7.2 Ingress contract
+--------------------
+
+With four lanes enabled the lanes share the ingress, which carries one beat a
+cycle. The parser takes a chunk of ``P`` payload beats in ``P + 1`` cycles.
+A turn is the page that one lane's column sends before the next lane's page,
+with the pages of the enabled lanes sent in rotation. Four lanes keep at
+least 0.95 run headers and 3.9 codes a cycle a lane when every turn keeps
+the limits in the following table.
+
+====================================  =========  ==============================
+Turn                                  Payload    Reason
+                                      beats
+====================================  =========  ==============================
+Any page, longest                     8          the lane's queue
+Repeated runs at widths 1 to 8        2 or more  the page boundary (21 runs)
+Repeated runs at widths 9 and 10      3 or more  the page boundary (24 runs)
+Bit-packed codes at widths 9 and 10   2 or more  the ingress's 256 bits a cycle
+====================================  =========  ==============================
+
+A page of 4,096 rows of 64-row runs takes 6 payload beats at widths 1 to 8
+and 8 at widths 9 and 10, so every such page keeps the upper limit. The
+lower limits follow from arithmetic. A page of ``R`` runs reads ``R / (R + 1)``
+run headers a cycle, which is 0.95 from 19 runs. A turn of ``P`` beats of
+10-bit codes carries at most ``25.6 P`` codes in the ``4 (P + 1)`` cycles of a
+round of four turns, which is 3.2 codes a cycle a lane at one beat.
+
+The rates at the ends of the contract are given in the following table, from
+the steady rates of the four-lane sweep at widths 1, 4 and 10 (Release 1.2
+Record, section 3). Widths between those were not swept.
+
+===================  ======  =========  =========  =========
+Kind                 Width   Shortest   Longest    Rate at both ends
+===================  ======  =========  =========  =========
+Run headers          1, 4    2          6          0.9545, 0.9846
+Run headers          10      3          8          0.9600, 0.9846
+Codes                1       1          8          5.64, 5.96
+Codes                4       1          8          4.67, 5.86
+Codes                10      2          8          4.00, 4.55
+===================  ======  =========  =========  =========
+
+7.3 Rate past the contract
+--------------------------
+
+A turn of ``E = P + 1`` queue entries (its header and its payload beats) that
+is longer than the ``C`` entries a lane can absorb holds the ingress until
+the lane has worked through all but ``C`` of them, and the lanes behind it
+wait. A round of four turns then takes
+
+    ``T = 4 max(E, (E - C) d + L)`` cycles,
+
+where ``W`` is the lane's cycles for the page at its full rate, ``d = W / P``,
+``C`` is the queue depth plus 3 (9 entries, with the parser's payload stage,
+the lane port's register slices and the decoder's window) and ``L`` is 10
+cycles of latency at the start of a turn. Where ``T`` exceeds ``W``, the
+lane's rate is its full rate times ``W / T``. A turn is absorbed while ``E <= C``, which is the 8 payload
+beats of the contract.
+
+Against the sweep at widths 1, 4 and 10 from 9 to 16 beats, the formula
+reads within 3.4% of the steady rate, except at 9 and 10 beats at width 10
+and 10 beats at width 4, where it reads up to 10.8% high. At width 10, a
+turn of 12 payload beats reads 2.71 codes a cycle a lane (2.75 by the
+formula), and a turn of 16 reads 2.23.

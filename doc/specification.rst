@@ -51,25 +51,53 @@ design is neither padded nor cut to meet the estimate.
 2 Top level
 ===========
 
-The top holds the ingress register, the parser, one queue of four 256-bit
+The top holds the ingress register, the parser, one queue of six 256-bit
 beats for each lane, four width converters, the lane port slices, the
 station on ``u_lane3``'s lane port, the link and credit stations, the register
 port crossing, the core-domain register file, the reset synchronizers and the
 scan ports.
 
-The parser takes one ingress beat a cycle. It checks each header, writes a
-64-bit lane header into the queue of the lane that the chunk names, and
-writes the payload beats after it. It writes fill headers (zero pages) into
-lane queues where the interface specification asks for zero fill, one a
-cycle. It sends group records to the combiner. Each lane's width converter
+The parser takes one ingress beat a cycle. It reads and takes a chunk's
+header beat in one cycle and checks it in the next, in which it also takes
+the first payload beat, so a chunk of ``P`` payload beats takes ``P + 1``
+cycles. It writes a 64-bit lane header into the queue of the lane that the
+chunk names, and writes the payload beats after it through a one-beat
+payload stage, a cycle after it takes each. A beat taken before its header
+is written waits in the stage, and a lane with a staged beat takes no fill
+or header before it, so that every queue receives its entries in order. It
+writes fill headers (zero pages) into lane queues where the interface
+specification asks for zero fill, one a cycle. It sends group records to the combiner. Each lane's width converter
 reads its queue and sends the lane header and the payload to the lane over
 the 64-bit lane port.
 
 Each queue entry is written through its own clock gate. Because the gates
 are clocked ahead of the flops, a write is first registered in a one-beat
 write stage at the queue's input and reaches its entry in the next cycle.
-A beat therefore becomes readable two cycles after the parser writes it,
-and the queue reports full one entry early while a write is staged.
+A beat therefore becomes readable two cycles after the parser writes it. A
+staged write counts as a used entry, so the queue holds its full depth.
+
+2.1 Lane queue depth
+--------------------
+
+The queue depth follows from the ingress contract of the Interface
+Specification, section 7.2. A lane absorbs a turn of ``P`` payload beats,
+which takes ``E = P + 1`` entries with its header, while ``E`` is at most
+``C = D + 3``: the queue's ``D`` entries, the parser's payload stage and
+about two entries in the lane port's register slices and the decoder's
+window. The contract's 8 payload beats therefore need ``D = 6``. The four
+queues of six entries hold 6,864 flops, and placement gave them 1,014 um2
+more cell area than four queues of four entries. The depths placed with the
+release 1.1 parser are given in the following table, with the longest turn
+that keeps the rates at widths 1, 4 and 10 in the sweep of the release 1.2
+RTL at that depth (Release 1.2 Record, sections 3 and 5).
+
+=====  ==============  ==================  ==============================
+Depth  Longest turn    Flops, four queues  Cell area beyond four entries
+=====  ==============  ==================  ==============================
+4      5 beats         4,736               0 um2
+6      8 beats         6,864               1,014 um2
+8      11 beats        8,992               2,032 um2
+=====  ==============  ==================  ==============================
 
 3 Partition ports
 =================
@@ -191,7 +219,8 @@ L1       128-bit window and bit offset. A run header is decoded at the offset, a
          the offset advances by the consumed bits: 8 x (header bytes + value bytes)
          for a header, and min(CODES_PER_CYCLE, codes left in the run) x width in
          a bit-packed run. This add and the header length select form the lane's
-         one-cycle loop.
+         one-cycle loop. The page's rows are counted here, so the next page starts
+         in the cycle after the final item
 L2       code extraction from the aligned bits, with the row position
 L3       SRAM address registers, one copy for each code. A repeated run uses copy 0
 L4       SRAM read, captured in the next cycle. The 16-bit slice chosen by

@@ -15,22 +15,22 @@ cpe_combiner,setup_slack_ns,0.023783
 cpe_combiner,synth_cells,19329
 cpe_combiner,timed_endpoints,14716
 cpe_combiner,wire_length_um,138966
-cpe_lane,bench_four_lane_codes_per_cycle,4
-cpe_lane,bench_four_lane_runs_per_cycle,0.95
-cpe_lane,bench_lane_codes_per_cycle,5.96
-cpe_lane,bench_lane_runs_per_cycle,0.99
-cpe_lane,cell_area_um2,1355.25
+cpe_lane,bench_four_lane_codes_per_cycle,4.8
+cpe_lane,bench_four_lane_runs_per_cycle,0.98
+cpe_lane,bench_lane_codes_per_cycle,5.97
+cpe_lane,bench_lane_runs_per_cycle,1
+cpe_lane,cell_area_um2,1361.35
 cpe_lane,core_area_um2,10245.7
 cpe_lane,die_area_um2,10687.7
 cpe_lane,excepted_endpoints,0
 cpe_lane,exceptions,4
-cpe_lane,hold_slack_ns,0.012841
+cpe_lane,hold_slack_ns,0.013506
 cpe_lane,period_ns,0.9434
-cpe_lane,power_mw,35.557
-cpe_lane,setup_slack_ns,0.076976
-cpe_lane,synth_cells,9514
-cpe_lane,timed_endpoints,6086
-cpe_lane,wire_length_um,64949.8
+cpe_lane,power_mw,35.5753
+cpe_lane,setup_slack_ns,0.062817
+cpe_lane,synth_cells,9630
+cpe_lane,timed_endpoints,6146
+cpe_lane,wire_length_um,65767.8
 cpe_top,bench_four_lane_codes_per_cycle,4
 cpe_top,bench_four_lane_runs_per_cycle,0.95
 cpe_top,bench_lane_codes_per_cycle,5.96

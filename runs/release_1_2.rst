@@ -1,0 +1,353 @@
+..
+   ===========================================================================
+   release_1_2.rst
+   Release record: Fellah-CPE 1.2, four lanes at the stated rates
+   ===========================================================================
+
+==============================
+Fellah-CPE Release 1.2 Record
+==============================
+
+Release 1.2 is a functional ECO of release 1.1 (commit b5e37f1) on the
+ingress path. Four lanes fell short of the stated rates on the bench's
+2,048-row pages, and far short on longer pages. A per-cycle trace found
+three causes, and each is fixed in the RTL: the lane decoder lost a cycle at
+every page boundary, the parser took two cycles for every chunk header, and
+the lane queues held too few beats for a turn of more than four payload
+beats. No port, pin order or outline changes, and the function, the model
+and the vectors stay. The ingress contract under which four lanes keep the
+rates is stated in the Interface Specification, section 7.2.
+
+This record gives the trace, the sweep before and after, the contract, the
+changes, the capacity evaluation, the checks before layout and the
+re-closure of the levels that the change reaches.
+
+1 Changes
+=========
+
+The commits of the ECO are given in the following table. Each RTL commit
+names the trace or sweep figure that it answers.
+
+========  ======================================================================
+Commit    Change
+========  ======================================================================
+0f5a43d   open items move to ``tb/pending``, which the lock holds
+c5c14cb   per-cycle rate probe (``tests/trace/``) and lost-cycle counts
+c79221d   lane: the decoder counts a page's rows, one cycle a page boundary
+6225725   top: the parser takes the first payload beat in its decide cycle
+c89759b   four-lane sweep against page length, judged in CI (``make rates``)
+03f192a   top: lane queues of six entries
+71d615d   top: header and fill entries take the payload stage's upper bits
+========  ======================================================================
+
+The locked testbench is unchanged (``signoff lock``: 0 of 68 locked files
+missing or changed). New tests and sweeps are under ``tests/``.
+
+2 Trace
+=======
+
+2.1 Method
+----------
+
+``tests/run_rate_trace.sh`` binds ``tests/trace/cpe_rate_probe.sv`` into the
+top of a copy of the bench and runs the workload test. The probe writes one
+line a cycle: the parser's state and ingress handshake, each lane queue's
+occupancy, write stage and full flag, each lane port's valid and ready at
+the top's slice and at the lane, and each lane decoder's state, actions and
+window flags. ``tests/rate_trace.py`` charges each cycle of a set's ingress
+window to the parser's work and to each decoder's work or loss. A cycle in
+which a decoder waits for payload or for a header is charged to what the
+parser was doing in that cycle.
+
+2.2 Before (release 1.1 RTL)
+----------------------------
+
+On ``fourlane_runs`` (32 runs of 64 rows a page, width 10, four payload
+beats), each lane's cycles of the 2,159-cycle window were spent as the
+following table gives (lane 0).
+
+======================================  ======  ===================================
+Class                                   Cycles  Cause
+======================================  ======  ===================================
+Run header decoded                      2,024
+Item decoded past the page's end        63      end report a cycle late (decoder)
+Page open                               64      page boundary (decoder)
+Starved, parser in header cycles        3       window start
+Starved, in flight                      4       window start
+======================================  ======  ===================================
+
+A page boundary cost two cycles: the page open and one dead item. Code
+extraction reported a page's end two cycles after the final item, so the
+decoder issued one item past the end before it could open the next page.
+This was the same with one lane (``workload_rle``: 47 items past the end
+and 48 page opens for 48 pages), so the reading that one lane loses one
+cycle a boundary and four lanes two is disproved. One lane reads 0.99 on
+that set because its pages hold about 124 runs. The queue's full flag is
+not early: a staged write counts as a used entry, and four entries are
+used before the queue reports full.
+
+The parser spent 256 cycles of the window waiting with a header beat at its
+input (one a chunk), because it read the header in one cycle and took it in
+the next. On ``fourlane`` (10-bit codes, four payload beats a page) this held
+a round of four pages to 24 cycles against 19 cycles of lane work, and each
+lane starved 4 cycles a page (420 in the window) with the parser on other
+lanes' chunks.
+
+On 64-run pages (8 payload beats a page, 9 queue entries with the header),
+each lane starved for about 1,900 of the 7,286 cycles while the parser was
+held on another lane's full queue, and for 640 more while it wrote another
+lane's chunk. The parser was held 4,726 cycles in all. The cycles follow
+the payload beats, as the release 1.1 record read: a turn longer than the
+queue keeps the parser on that lane until the lane has worked through all
+but the queued entries, and the other lanes run dry.
+
+2.3 After
+---------
+
+With the three changes, ``fourlane_runs`` takes 2,082 cycles, with one page
+open a page and no item past the end (lane 0: 2,011 run headers, 63 page
+opens, 7 cycles starved at the window's start). The parser takes a beat in
+every cycle that a lane can take one. On 64-run pages the set takes 4,139
+cycles (64 page opens a lane, at most 29 cycles starved), and on
+``fourlane`` the parser takes an ingress beat in 2,100 of the 2,102 cycles,
+so that set is bound by the ingress. A page boundary costs one cycle with
+one lane (``workload_rle``: 48 page opens, no item past the end) and with
+four.
+
+An excerpt of the trace on ``fourlane_runs`` at commit 03f192a, lane 0, around
+its page boundary at cycle 19514, is given below (``tests/rate_trace.py
+TRACE --show 0 19508 19520``). Used is the queue's occupancy, and Port and
+Lane give valid and ready at the top's slice and at the lane. The lane
+decodes a run header in every cycle but the page open, and its queue holds
+four to six entries.
+
+::
+
+    Cycle   Parser  Own  Take  | Used  Staged Full | Port  Lane  | Dec    Mode Issue Open End  Class
+    19508   PAY     3    1     | 4     0      0    | 1/0   1/0   | DECODE 0    1     0    0    run header
+    19509   HEAD    3    1     | 4     0      0    | 1/1   1/1   | DECODE 0    1     0    0    run header
+    19510   DECIDE  0    0     | 4     0      0    | 1/1   1/1   | DECODE 0    1     0    0    run header
+    19511   PAY     0    0     | 4     1      0    | 1/0   1/0   | DECODE 0    1     0    0    run header
+    19512   PAY     0    0     | 4     0      0    | 1/0   1/0   | DECODE 0    1     0    0    run header
+    19513   PAY     0    0     | 4     0      0    | 1/0   1/0   | DECODE 0    1     0    0    run header
+    19514   PAY     0    1     | 4     0      0    | 1/0   1/0   | DECODE 0    0     1    1    page open
+    19515   PAY     0    1     | 4     0      0    | 1/1   1/1   | DECODE 0    1     0    0    run header
+    19516   PAY     0    1     | 4     1      0    | 1/1   1/1   | DECODE 0    1     0    0    run header
+    19517   PAY     0    0     | 5     1      1    | 1/1   1/1   | DECODE 0    1     0    0    run header
+    19518   PAY     0    0     | 6     0      1    | 1/1   1/1   | DECODE 0    1     0    0    run header
+    19519   PAY     0    0     | 6     0      1    | 1/0   1/0   | DECODE 0    1     0    0    run header
+    19520   PAY     0    1     | 5     0      0    | 1/1   1/1   | DECODE 0    1     0    0    run header
+
+3 Sweep
+=======
+
+``tests/run_chunk_sweep.sh`` runs the locked bench's workload test on copies
+of the sources in which the sets ``fourlane_runs`` and ``fourlane`` give each
+lane one page a turn of 1 to 16 payload beats: repeated 64-row runs, or one
+bit-packed run of random codes, at widths 1, 4 and 10. Every bench run
+passed. Each point runs at two lengths of its set, and the steady rate is
+taken between them, which removes the ramp at the window's start and the
+work still queued at its end. The bench's own window rate reads higher on
+slowly drained sets: width-1 codes read up to 6.32 codes a cycle a lane over
+the window, above the lane's six. A run-header turn of more than one
+4,096-row page (7 beats and more at widths 1 and 4, 9 and more at width 10)
+breaks the page rule, which fills the lanes still to send and rejects their
+pages, so such points are listed as beyond the rule and not run.
+
+The steady run-header rates before (release 1.1 RTL, b5e37f1) and after
+(commit 03f192a, and the same at every point at 71d615d) are given in the
+following table.
+
+======  ================  ================  ================
+Beats   Width 1           Width 4           Width 10
+        before / after    before / after    before / after
+======  ================  ================  ================
+1       0.8333 / 0.9091   0.8333 / 0.9091   0.6667 / 0.8889
+2       0.9130 / 0.9545   0.9130 / 0.9545   0.8889 / 0.9412
+3       0.9412 / 0.9697   0.9412 / 0.9697   0.9231 / 0.9600
+4       0.9545 / 0.9767   0.9545 / 0.9767   0.9412 / 0.9697
+5       0.9636 / 0.9815   0.9636 / 0.9815   0.9524 / 0.9756
+6       0.9697 / 0.9846   0.9697 / 0.9846   0.9231 / 0.9796
+7       beyond the rule   beyond the rule   0.6829 / 0.9825
+8       beyond the rule   beyond the rule   0.5614 / 0.9846
+======  ================  ================  ================
+
+The steady code rates are given in the following table.
+
+======  ================  ================  ================
+Beats   Width 1           Width 4           Width 10
+        before / after    before / after    before / after
+======  ================  ================  ================
+1       5.51 / 5.64       4.31 / 4.67       2.00 / 3.00
+2       5.79 / 5.86       5.22 / 5.45       3.00 / 4.00
+3       5.83 / 5.88       5.41 / 5.58       3.60 / 4.50
+4       5.89 / 5.93       5.51 / 5.64       4.00 / 4.80
+5       5.91 / 5.93       5.67 / 5.78       3.33 / 5.00
+6       5.91 / 5.94       5.70 / 5.78       2.92 / 5.43
+7       5.94 / 5.96       4.54 / 5.79       2.44 / 5.50
+8       5.03 / 5.96       3.57 / 5.86       2.27 / 4.55
+9       3.99 / 5.96       3.14 / 5.86       2.15 / 3.50
+10      3.41 / 5.97       2.81 / 4.79       2.07 / 3.10
+11      3.06 / 4.96       2.60 / 4.02       2.00 / 2.92
+12      2.82 / 4.15       2.46 / 3.50       1.95 / 2.71
+13      2.63 / 3.65       2.33 / 3.17       1.91 / 2.48
+14      2.50 / 3.31       2.24 / 2.95       1.84 / 2.38
+15      2.39 / 3.06       2.18 / 2.76       1.81 / 2.29
+16      2.31 / 2.87       2.11 / 2.62       1.82 / 2.23
+======  ================  ================  ================
+
+The bench's ``fourlane_runs`` set (4 beats at width 10) reads 0.9697 steady
+and 0.98 in the bench's FIGURE line (window rate 0.9837 at 03f192a, against
+0.9486 before). Its ``fourlane`` set reads 4.80 codes a cycle a lane (4.00
+before). ``make rates`` runs the reduced set (width 10 at 2, 3 and 8 beats,
+run headers at width 4 and 2 beats, codes at width 1 and 8 beats) with the
+judge in every CI run, and ``make rates-full`` every point.
+
+Four lanes miss 0.95 run headers at one payload beat at every width and at
+two beats at width 10, and 3.9 codes at one beat at width 10, after the
+change as before. These are outside the contract of section 4, because the
+lane's page boundary and the ingress bound them. At one beat a page holds
+10 runs (8 at width 10), which read at most 10 / 11 = 0.9091 (8 / 9 =
+0.8889), and a turn of one beat of 10-bit codes carries 24 codes in two
+ingress cycles a lane, 3.0 codes a cycle a lane.
+
+4 Ingress contract
+==================
+
+The contract is stated in the Interface Specification, section 7.2, and
+given to the teams that feed the ingress in the Integration Notes, section
+10. The source sends the pages of the enabled lanes in rotation, one page a
+turn, each of at most 8 payload beats. A page of repeated runs takes at
+least 2 payload beats at widths 1 to 8 and 3 at widths 9 and 10, and a page
+of bit-packed codes at width 9 or 10 at least 2. Inside the contract the
+sweep reads at least 0.9545 run headers and 4.00 codes a cycle a lane at
+widths 1, 4 and 10 (``make rates-full``, 39 points judged, no miss).
+
+Past 8 beats, a round of four turns of ``E = P + 1`` queue entries takes
+``T = 4 max(E, (E - C) d + L)`` cycles, with ``C`` = 9 entries (the queue's
+six, the parser's payload stage and about two in the port slices and the
+decoder's window), ``d`` the lane's cycles a payload beat at its full rate
+and ``L`` = 10 cycles. The two constants come from two points of the sweep
+at six entries (widths 1 and 10 at 12 beats), with ``C`` taken as the depth
+plus 3. Against the sweep at six entries from 9 to 16 beats, the formula
+reads within 3.4% of the steady rate, except at width 10 and 9 and 10 beats
+(10.8% and 6.4% high) and at width 4 and 10 beats (4.4% high). Against the
+sweeps at 4, 7 and 8 entries it reads within 11.1%, highest at the first
+lengths past each depth's bound at width 10. It reads high where a turn's
+own ingress cycles and the wait for the lane overlap, which the maximum
+leaves out.
+
+6 Checks before layout
+======================
+
+The changed RTL at commits 03f192a and 71d615d passed the following before the
+re-closure's first flow stage. The lane's coverage and mutants ran at commit
+c79221d, whose lane sources differ from 03f192a's only in the top's queue
+depth in ``cpe_pkg``. The combiner's sources are unchanged but for that
+line, and its coverage and mutants were not run again.
+
+==================================================  ===================================================
+Check                                               Result
+==================================================  ===================================================
+``signoff run cpe_top.toml --only                   pass; bench 14 of 14, coverage 3 of 3, mutants
+lock,design,bench,coverage,mutants``                96.7% all, 100% control (survivor 25, a scan-enable
+                                                    term, as in release 1.1)
+``signoff run cpe_lane.toml --only                  pass; 13 of 13 (through the top's bench)
+lock,design,bench``
+``signoff run cpe_lane.toml --only                  pass at commit c79221d; survivors 12, 16, 28, 101,
+coverage,mutants``                                  102 and 103, the same as release 1.1's
+``signoff run cpe_combiner.toml --only              pass; 13 of 13
+lock,design,bench``
+Four-state reset check (``tb/run_xcheck.sh``)       XCHECK PASS
+Credit loop (``tests/run_credit_loop.sh``)          CREDIT LOOP PASS, round trip 5 cycles, limit 8
+Model and vectors (``make model vectors-check``)    pass; the committed vectors equal the generator's
+Rates (``make rates``)                              pass; 7 points judged inside the contract
+==================================================  ===================================================
+
+``make ci`` as a whole ran in the CI runs listed in section 9.
+
+5 Capacity
+==========
+
+5.1 At the top
+--------------
+
+The lane queues sit at the top, in the west strip and the south channel.
+Copies of the top at queue depths of 6, 7 and 8 (``LANE_QUEUE_BEATS``) were
+taken through synthesis, floorplan, placement and the clock tree with the
+committed flow, on the partitions' release 1.1 views. The runs marked
+``p`` carry the parser's payload stage with its earlier entry select
+(commit 6225725), the runs marked ``d`` the release 1.1 parser. The results
+are given in the following table, with the release 1.1 build's own stages.
+
+=============================  ===========  ===========  ===========  ===========  ===========  ===========
+Figure                         1.1 (4)      d, 6         d, 8         p, 6         p, 7         p, 8
+=============================  ===========  ===========  ===========  ===========  ===========  ===========
+Queue flops (four queues)      4,736        6,864        8,992        7,440        8,504        9,568
+Cells, placed                  29,737       33,930       37,662       37,664       38,765       40,883
+Cell area, placed (um2)        4,459        5,473        6,491        6,005        6,428        6,969
+Setup WNS, placed (ps)         -17.5        -77.1        +15.1        -39.2        -1.9         -1.7
+Hold buffers, tree stage       3,012        not run      not run      3,738        4,752        1,167
+Setup / hold after the tree    -6.9 / +12.6 not run      not run      -6.4 / +6.5  -67.1 / -3.2 -22.2 / +6.4
+(ps, the stage's repair)
+=============================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Every run placed and legalized inside the locked outline and channels, so
+the top holds queues of 8 entries (a bound of 11 beats in the sweep) as
+well as 6. Each entry of the four queues costs about 510 um2 of placed cell
+area (1,014 um2 for two, 2,032 for four). Setup and hold after the tree
+differ more between runs of one depth than between depths: the hold buffers
+of the tree stage follow the tree's balance, and 1.1's own build gave 3,012.
+Six entries were taken, the smallest depth that holds the contract's 8
+beats, because the top closes with the least margin of the three levels
+(setup +13.3 ps, hold +4.2 ps in release 1.1) and every entry adds flops and
+hold buffers at the top. The 8-beat cost, 1,014 um2 and 2,128 flops over
+four queues, is the sizing for a derivative. The entry select of the
+payload stage was then changed (commit 71d615d), which took the parser's
+cost at synthesis from 470 um2 and 3,500 cells to 124 um2 and 874 cells.
+
+5.2 Inside the lane
+-------------------
+
+Buffering behind the lane port cannot hold a longer turn. The top's 256-bit
+queue empties into the 64-bit lane port at one entry every four cycles, so
+a turn of 8 payload beats holds the parser for about 21 cycles whatever the
+lane can take, and four turns take about 84 cycles against the 64 of a
+lane's page. With the top's queues at four entries, a lane FIFO of 8 beats
+or more read 0.7625 run headers a cycle a lane on 64-run pages at every
+depth swept (2 to 128 beats), and 48-run pages stayed at 0.9239. Two lane
+FIFOs were placed at the lane's locked outline, on a copy at commit
+c79221d (``runs/whatif/lane_input_flops.patch``, with
+``LANE_INPUT_BEATS`` at 32 or 8). The results are given in the following
+table.
+
+==================================  ============  ============  ============  ============
+Figure                              c79221d       32 beats,     8 beats,      32 beats, a
+                                                  flops         flops         128x64 file
+==================================  ============  ============  ============  ============
+Cells, synthesized                  9,630         13,887        10,723        11,247
+Cell area (um2)                     1,130.5       2,034.6       1,354.8       1,315.5
+Outline derived without the lock    103.68 x      113.40 x      106.38 x      108.54 x
+(core, um)                          98.82         108.00        100.98        103.14
+Utilization at the locked outline   53.3%, pass   63.8%, fails  55.9%, pass   58.1%, fails
+Setup WNS after placement repair    +32.1 ps      +15.9 ps      +49.6 ps      +51.6 ps
+Rate, 64-run pages                  0.5622        0.7625        0.7625        0.7625
+==================================  ============  ============  ============  ============
+
+The flop FIFO of 32 beats breaks the lane's utilization target of 54% by
+9.8 points and its outline, and the 8-beat FIFO keeps both but not the rate.
+
+5.3 In a two-port SRAM
+----------------------
+
+A ``fakeregfile_128x64`` (8.36 x 33.6 um) in the lane fits beside the
+middle column's lower SRAM, mirrored, with its pins east into the east
+channel (``runs/whatif/lane_input_regfile.patch``, the last column of the
+table above). It legalized with no cell in any keep-out, but the lane then
+holds seven macros against the floorplan checker's six and sits at 58.1%,
+and it reads 0.7625 for the reason of section 5.2. At the top, a queue of
+256-bit entries in two-port SRAMs needs four 64-bit macros a lane, sixteen
+in all, to be written at one beat a cycle. They would stand in the 10 to
+12 um channels, which carry the top's cells and wires, or in the 20 um west
+strip beside the parser. No top run was made with SRAMs, so this option
+was not evaluated at placement.
