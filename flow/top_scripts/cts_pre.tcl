@@ -154,6 +154,14 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 962 "cts_pre: $copies clock gate copies"
 
+# A copy hangs on its gate's enable net as it stands, so the enable's
+# driver, sized for one gate, reached copies up to 250 um away: at six
+# queue entries a lane the enables read up to 1.4 ns of slew and set the
+# tree stage's worst setup (-239 ps after its repair). The new loads are
+# repaired here, before the tree is built.
+estimate_parasitics -placement
+repair_design
+
 # ----------------------------------------------------------------------------
 # Regional roots
 # ----------------------------------------------------------------------------
