@@ -80,7 +80,7 @@ module cpe_beat_queue #(
     cpe_clock_gate u_gate (
       .clk         (clk),
       .enable      (staged & write_ptr[e]),
-      .rst         (rst),
+      .rst         (1'b0),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );

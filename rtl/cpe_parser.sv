@@ -425,7 +425,7 @@ module cpe_parser (
   cpe_clock_gate u_stage_gate (
     .clk         (clk),
     .enable      (((state == S_PAY) | (state == S_DECIDE)) & in_valid & payload_to_lane & stage_free),
-    .rst         (rst),
+    .rst         (1'b0),
     .test_enable (test_enable),
     .gated_clk   (stage_clk)
   );
