@@ -351,3 +351,75 @@ in all, to be written at one beat a cycle. They would stand in the 10 to
 12 um channels, which carry the top's cells and wires, or in the 20 um west
 strip beside the parser. No top run was made with SRAMs, so this option
 was not evaluated at placement.
+
+7 Re-closure
+============
+
+7.1 Partitions
+--------------
+
+The lane's RTL changed (commit c79221d), and ``cpe_pkg`` changed for every
+level (commit 03f192a), so both partitions were rebuilt with the committed
+flow and ECO rounds (``make final-cpe_lane final-cpe_combiner``, started at
+commit 03f192a, whose lane and combiner sources and flow equal those of the
+later commits) and signed off with ``signoff run --record``. The lane's
+outline stays 105.84 x 100.98 um: the flow derived it from the new netlist
+as before (cell area 1,222.3 against 1,218.9 um2).
+
+The combiner's sources are unchanged but for the package's queue depth,
+which it does not read. Its floorplan, placement and tree databases, its
+final database and its final netlist equal release 1.1's by SHA-256, and
+its sign-off figures are release 1.1's.
+
+The partitions' figures against release 1.1 are given in the following
+table, from ``signoff run`` on each level's final.
+
+===========================  ==================  ==================
+Figure                       cpe_lane 1.1 / 1.2  cpe_combiner 1.1 /
+                                                 1.2
+===========================  ==================  ==================
+Verdict                      PASS / PASS         PASS / PASS
+Setup, func SS               +77.0 / +62.8 ps    +23.8 / +23.8 ps
+Hold, func FF                +12.8 / +13.5 ps    +7.1 / +7.1 ps
+Utilization                  54.8% / 54.9%       53.9% / 53.9%
+Placed cells                 10,387 / 10,537     21,540 / 21,540
+Synthesized cells            9,514 / 9,630       19,329 / 19,329
+IR drop, VDD / VSS           0.444 / 0.406% to   0.335 / 0.316%, same
+                             0.662 / 0.633%
+Power (TT)                   35.56 / 35.58 mW    35.93 / 35.99 mW
+Clock latency (mean, SS)     200.2 / 179.8 ps    unchanged
+===========================  ==================  ==================
+
+The lane's worst setup path is the same in both releases, from ``in_valid``
+into the input slice's skid register (``u_input.skid_data``), which the
+change does not touch. In the rebuilt lane the path's data delay is 21 ps
+longer (the slice's load enable drives 66 loads through one buffer), and
+its capture clock 16.4 ps earlier against 23.3 ps for the port budget's
+reference register, so the path lost 14.2 ps. The lane's worst IR
+drop moved from the macro tree's buffer ``clkbuf_macro_1`` (3.1 mV) to the
+builder's gated tree root ``clkbuf_0_u_builder.clk_stage`` at (73.3, 92.6),
+4.6 mV, under the 0.8% limit. The combiner's power reads 0.06 mW more
+because the bench's four-lane sets, whose activity it uses, now run faster.
+Neither was changed further.
+
+7.2 Top, tree stage
+-------------------
+
+The top's first run at six entries (commit 71d615d) ended its tree stage at
+-239.2 ps setup and -15.2 ps hold after the stage's repair, against -6.9
+and +12.6 ps in release 1.1. Two causes were found in the paths and fixed
+in turn; a trial of each from the same placement decided it.
+
+- The queue gates' region copies (``flow/top_scripts/cts_pre.tcl``) hung on
+  their gate's enable net, driven by a NAND2x1 sized for one gate, and 123
+  enables read up to 1.4 ns of slew. The copies reach flops up to 250 um
+  away, because synthesis and placement spread each entry's 263 flops by
+  bit over the channels. The flow now repairs the new loads before the
+  tree (commit 45dd14c): -71.7 / -19.8 ps, 3,755 hold buffers.
+- The worst path then ran from the core reset flop through about 600 ps of
+  buffers into the same enables, since a gate's reset opens it. The queue
+  entries and the payload stage hold no reset, so their gates no longer
+  take it (commit 7a12b17): -17.6 / +1.4 ps, 3,812 hold buffers.
+
+The placement of that run is the re-closure's; its stages after the tree
+follow in section 7.3.

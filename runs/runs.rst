@@ -44,7 +44,11 @@ are the tenth pass (``tenth_pass.rst``): the combiner's ECO round again
 and the top's third ECO round on run 16's routed database, each with the
 full sign-off; they are the finals on main. Rows 69 to 71 are release 1.1,
 the clean checkout's ``make signoff`` (``release_1_1.rst``), whose
-databases equal those of rows 42, 67 and 68.
+databases equal those of rows 42, 67 and 68. From row 72 on the rows are
+release 1.2's functional ECO in the working build (``release_1_2.rst``):
+the partitions' sign-off, and the top's tree stage at six queue entries
+before and after the two fixes of section 7.2 (the stage's own figures
+after its repair).
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -120,4 +124,9 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 69   b5e37f1     cpe_lane        release      +77.0      0       +12.8     0         0      54.8%            ``release_1_1.rst`` 3
 70   b5e37f1     cpe_combiner    release      +23.8      0       +7.1      0         0      53.9%            ``release_1_1.rst`` 3
 71   b5e37f1     cpe_top         release      +13.3      0       +4.2      0         0      77.2%            ``release_1_1.rst`` 3
+72   03f192a     cpe_lane        sign-off     +62.8      0       +13.5     0         0      54.9%            ``release_1_2.rst`` 7.1
+73   03f192a     cpe_combiner    sign-off     +23.8      0       +7.1      0         0      53.9%            ``release_1_2.rst`` 7.1
+74   71d615d     cpe_top         cts          -239.2     n/a     -15.2     n/a       n/a    n/a              ``release_1_2.rst`` 7.2
+75   45dd14c     cpe_top         cts          -71.7      n/a     -19.8     n/a       n/a    n/a              ``release_1_2.rst`` 7.2
+76   7a12b17     cpe_top         cts          -17.6      n/a     +1.4      n/a       n/a    n/a              ``release_1_2.rst`` 7.2
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

@@ -1,8 +1,8 @@
 name,figure,value
-cpe_combiner,bench_four_lane_codes_per_cycle,4
-cpe_combiner,bench_four_lane_runs_per_cycle,0.95
-cpe_combiner,bench_lane_codes_per_cycle,5.96
-cpe_combiner,bench_lane_runs_per_cycle,0.99
+cpe_combiner,bench_four_lane_codes_per_cycle,4.8
+cpe_combiner,bench_four_lane_runs_per_cycle,0.98
+cpe_combiner,bench_lane_codes_per_cycle,5.97
+cpe_combiner,bench_lane_runs_per_cycle,1
 cpe_combiner,cell_area_um2,2947.33
 cpe_combiner,core_area_um2,7661.5
 cpe_combiner,die_area_um2,8045.24
@@ -10,7 +10,7 @@ cpe_combiner,excepted_endpoints,0
 cpe_combiner,exceptions,4
 cpe_combiner,hold_slack_ns,0.007099
 cpe_combiner,period_ns,0.9434
-cpe_combiner,power_mw,35.9329
+cpe_combiner,power_mw,35.9886
 cpe_combiner,setup_slack_ns,0.023783
 cpe_combiner,synth_cells,19329
 cpe_combiner,timed_endpoints,14716
