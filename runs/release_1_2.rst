@@ -423,3 +423,112 @@ in turn; a trial of each from the same placement decided it.
 
 The placement of that run is the re-closure's; its stages after the tree
 follow in section 7.3.
+
+7.3 Top, routed
+---------------
+
+From that tree stage the top's global route ended with no overflow at
+-165.5 ps of setup and -3.2 ps of hold (the flow's figures), against -98.4
+and +2.7 ps in release 1.1. The
+routed base final has no routing violation and reads -186.7 ps of setup
+(TNS -9,367 ps) and -2.8 ps of hold in the flow's own report, against
+-98.8 ps (TNS -2,843 ps) for release 1.1's base final at sign-off. Its 160
+failing setup endpoints fall into the groups of the following table (an
+OpenROAD session on the base final with the flow's SDC and SPEF at SS).
+
+======================================================  =========  ======
+Path group                                              Worst      Ends
+======================================================  =========  ======
+lane queue's read pointer into the port slice           -186.7 ps  82
+(``g_path[*].u_queue.read_ptr`` to ``u_port``)
+``u_combiner/scan_out`` to ``scan_out`` (shift path     -169.5 ps  2
+timed at the functional period by the flow)
+``u_combiner/grp_ready`` into the record slice          -108.8 ps  63
+(``u_records.out_data``)
+width converter's part counter into the port slice      -48.9 ps   2
+core reset flop into ``u_reg_file.packet_seen``         -48.2 ps   1
+payload stage into the queues' write stage              -18.6 ps   3
+others                                                  -31.9 ps   7
+======================================================  =========  ======
+
+The queue's read path is the cause that the change brings. Synthesis and
+placement spread each entry's 263 flops by bit over the channels between
+the strip and the lane ports, up to 250 um from the queue's pointers, and
+the read pointer's one-hot select drives every bit of six entries. On the
+worst path the select takes 370 ps of buffers from the pointer, and the
+selected bit 350 ps of wire and buffers to the port slice in the south
+channel, in a path of 976 ps against the 943 ps period. The record slice
+from the combiner's ``grp_ready`` lost its place near the combiner to the
+queues' cells. Neither was fixed in this session (section 9).
+
+7.4 Against release 1.1
+-----------------------
+
+The figures that the re-closure has reached so far are given against
+release 1.1 in the following table. The top's figures are the flow's own
+on its routed base final; no ECO round or sign-off run of the new top was
+completed, so its sign-off figures (setup, hold, slew, IR drop, power,
+clock-pin spread, hold buffers after the ECO rounds) are not yet known.
+
+==================================  =====================  =====================
+Figure                              Release 1.1            Release 1.2 so far
+==================================  =====================  =====================
+Lane setup / hold (sign-off)        +77.0 / +12.8 ps       +62.8 / +13.5 ps
+Lane hold buffers (final)           1,015                  1,049
+Lane SLVT share                     18.6%                  9.6%
+Combiner setup / hold (sign-off)    +23.8 / +7.1 ps        same database
+Top, tree stage, setup / hold       -6.9 / +12.6 ps        -17.6 / +1.4 ps
+Top hold buffers, tree stage        3,012                  3,812
+Top, global route, setup / hold     -98.4 / +2.7 ps        -165.5 / -3.2 ps
+Top cells at placement              29,737                 34,908
+Top cell area at placement          4,459 um2              5,622 um2
+Top, routed base, setup             -98.8 ps (sign-off)    -186.7 ps (flow)
+Top setup / hold (final sign-off)   +13.3 / +4.2 ps        not reached
+==================================  =====================  =====================
+
+8 Release build
+===============
+
+No release build was made. The clean checkout's ``make signoff`` of the
+release commit needs a top that closes with the committed flow and ECO
+rounds, and the top's queue read path (section 7.3) does not yet. The
+release 1.2 build, the ``--release`` runs, the hand-off with both
+comparisons and the TT SDC comparison, and the SHA-256 comparison against
+release 1.1 remain to be done.
+
+9 Open items
+============
+
+The items still open are given in the following table, each with its
+reason.
+
+===================================  ==============================================================
+Item                                 State and reason
+===================================  ==============================================================
+Top closure at six queue entries     open. The routed base reads -186.7 ps of setup (flow), with 82
+                                     endpoints on the lane queues' read path into the port slices
+                                     and 63 on ``u_combiner/grp_ready`` into the record slice
+                                     (section 7.3). A compact placement of each lane's queue, or a
+                                     read select that drives fewer loads a line, is to be evaluated
+                                     at placement and global route before the next full run
+Release 1.2 build and hand-off       not made (section 8)
+Shortest pages                       four lanes miss 0.95 run headers at one payload beat (0.9091,
+                                     0.8889 at width 10) and at two beats at width 10 (0.9412), and
+                                     3.9 codes at one beat at width 10 (3.00). The lane's page open
+                                     and the ingress's header beat bound them, and the contract
+                                     excludes them (section 4)
+Formula past the contract            reads up to 10.8% high at the first lengths past 8 beats at
+                                     width 10 (section 4)
+Widths not swept                     the sweep covers widths 1, 4 and 10 only, as asked
+Lane setup margin                    +62.8 ps against +77.0 ps, from the rebuilt placement and tree on
+                                     a path that the change does not touch (section 7.1)
+Lane IR drop                         0.662% against 0.444% (limit 0.8%), at a gated tree root
+                                     (section 7.1)
+Mutant survivors                     lane 12, 16, 28, 101, 102 and 103, top 25, as in release 1.1;
+                                     the combiner's mutants were not run again (section 6)
+From release 1.1                     the tree stage's hold buffers (3,812 at six entries) against
+                                     "hundreds", the block Liberty's scalar arcs, the partitions'
+                                     views against flat timing, the kit ICG's falling-arc condition
+                                     in shift mode, the TT hand-off SDCs, ``flow_top.sdc``'s one hold
+                                     path and DRT-1231 (Release 1.1 Record, section 9)
+===================================  ==============================================================

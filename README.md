@@ -20,11 +20,26 @@ The block has three levels: `cpe_top`, four copies of the hardened
 
 ## Status
 
+Release 1.2, a functional ECO on the ingress path, is in progress
+(`runs/release_1_2.rst`). A per-cycle trace named three causes of lost
+cycles with four lanes, and each is fixed in the RTL: the lane decoder now
+counts a page's rows, so a page boundary costs one cycle (c79221d); the
+parser takes a chunk in P + 1 cycles through a payload stage (6225725,
+71d615d); and each lane queue holds six entries (03f192a). Four lanes meet
+0.95 run headers and 3.9 codes a cycle a lane inside the ingress contract
+of the Interface Specification, section 7.2 (pages in rotation, at most 8
+payload beats), in the sweep at widths 1, 4 and 10 (`make rates-full`).
+Both partitions are re-closed and sign off (the lane at +62.8 / +13.5 ps,
+the combiner's databases equal release 1.1's). The top does not yet close
+at six entries: its routed base reads -186.7 ps of setup, mostly on the
+lane queues' read path. No release 1.2 build has been made, so the block
+as released is still release 1.1.
+
 Release 1.1 is commit b5e37f1 (`runs/release_1_1.rst`). From a clean
 checkout (cloned at 1e31414 and moved to b5e37f1 before any file that the
 commits between them change was read), `make signoff` rebuilt every level
 to GDS in 4 h 51 min, every level
-gave SIGNOFF PASS with `signoff/pending` empty, every own check passed,
+gave SIGNOFF PASS with its pending list empty, every own check passed,
 and `signoff run --release` passed on `cpe_lane`, `cpe_combiner` and
 `cpe_top`. The assembled block closes flat (setup +1.2 ps, hold +8.5 ps
 across both levels). The databases equal the tenth pass's
@@ -53,14 +68,16 @@ ps), and the tenth pass mends both. The ninth pass (`runs/ninth_pass.rst`)
 rebuilt the top on the combiner's new views (run 17), which did not close;
 its flow commits were reverted.
 
-Open items, each with its reason, stand in `runs/release_1_1.rst` 9:
-the four-lane run-header rate misses the bench's 0.95 on 2,048-row pages
-(0.9486), the top's tree stage inserts 3,012 hold buffers against
-"hundreds", the margins into the combiner are thin, ten mutants survive
-in the partitions' mutation runs, and the block Liberty's arcs are scalar.
-The RTL is frozen at commit 0343c03; the changes since then each name
-their reason (fa1dce8, the ingress skid register's enable; dcafdf2, the
-combiner's read rate).
+Open items, each with its reason, stand in `runs/release_1_2.rst` 9 and
+`runs/release_1_1.rst` 9: release 1.2's top does not yet close, no
+release 1.2 build has been made, four lanes miss the rates on pages
+shorter than the contract, the top's tree stage inserts 3,812 hold buffers
+against "hundreds", the margins into the combiner are thin, ten mutants
+survive in the partitions' mutation runs, and the block Liberty's arcs are
+scalar. The RTL is frozen at commit 0343c03; the changes since then each
+name their reason (fa1dce8, the ingress skid register's enable; dcafdf2,
+the combiner's read rate; c79221d, 6225725, 03f192a, 71d615d and 7a12b17,
+release 1.2's four-lane rates and the top's tree stage).
 
 The outline is the one fixed at RTL freeze. The die is the L-shaped polygon
 (0, 0), (366, 0), (366, 122), (244, 122), (244, 244), (0, 244) um, in a
@@ -77,13 +94,14 @@ in the same build and of `runs/signoff.csv`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Lane codes a cycle (one lane) | at least 3.9 | 5.96 | b5e37f1, release 1.1 build, sign-off `bench` |
-| Lane run headers a cycle (one lane) | at least 0.95 | 0.99 | b5e37f1, release 1.1 build, sign-off `bench` |
-| Codes a cycle a lane, four lanes | 4 | 4.00 | b5e37f1, release 1.1 build, sign-off `bench` |
-| Run headers a cycle a lane, four lanes, 64-row runs on 2,048-row pages | 0.95 | 0.9486, MISS (open): each page boundary costs about 2 cycles (1.73 a page over the set); meets from 2,304-row pages (0.9501) | b5e37f1, `tests/run_rate_sweep.sh` (`runs/release_1_1.rst` 7) |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS | b5e37f1, release 1.1 build |
+| Lane codes a cycle (one lane) | at least 3.9 | 5.97 (5.96 in release 1.1) | 7a12b17, sign-off `bench` (`runs/release_1_2.rst` 6) |
+| Lane run headers a cycle (one lane) | at least 0.95 | 1.00 (0.99 in release 1.1) | 7a12b17, sign-off `bench` |
+| Codes a cycle a lane, four lanes | 4 | 4.80 (4.00 in release 1.1) | 7a12b17, sign-off `bench` |
+| Run headers a cycle a lane, four lanes, 64-row runs on 2,048-row pages | 0.95 | 0.98 in the bench's FIGURE line, 0.9697 steady (0.9486 in release 1.1) | 7a12b17, sign-off `bench`; `make rates-full` (`runs/release_1_2.rst` 3) |
+| Four lanes inside the ingress contract (Interface Specification 7.2), widths 1, 4 and 10 | 0.95 run headers, 3.9 codes | at least 0.9545 run headers and 4.00 codes a cycle a lane (39 points); shortest pages outside it miss (open) | 7a12b17, `make rates-full` (`runs/release_1_2.rst` 3, 4) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2 working build, +62.8 / +13.5 ps); release 1.1: SIGNOFF PASS, `--release` PASS | 03f192a, working build (`runs/release_1_2.rst` 7.1); b5e37f1, release 1.1 build |
 | Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS | b5e37f1, release 1.1 build |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS | b5e37f1, release 1.1 build |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS. Release 1.2's top at six queue entries is not closed: routed base -186.7 ps setup (flow), open | b5e37f1, release 1.1 build; 7a12b17, working build (`runs/release_1_2.rst` 7.3) |
 | Lane setup / hold WNS, SS / FF | 0 ps or more | +77.0 / +12.8 ps | b5e37f1, release 1.1 build, sign-off `slack` |
 | Combiner setup / hold WNS, SS / FF | 0 ps or more | +23.8 / +7.1 ps | b5e37f1, release 1.1 build, sign-off `slack` |
 | Top setup WNS / TNS, func, SS | 0 ps or more | +13.3 ps / 0 | b5e37f1, release 1.1 build, sign-off `slack` |
@@ -117,7 +135,9 @@ in the same build and of `runs/signoff.csv`.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 own tests, checks that the committed vectors equal the generator's output,
-the four-state reset check, the credit loop check, `signoff run --only
+the four-state reset check, the credit loop check, the four-lane rates at
+the ends of the ingress contract with their judge and its negative test
+(`make rates`), `signoff run --only
 lock,design,bench,coverage,mutants` on the top and `lock,design,bench` on
 the partitions, the flow through placement of both partitions with
 `signoff run --early` on their placed databases and on the top's netlist,
@@ -146,7 +166,11 @@ compares the hand-off SDCs' port slacks with the project's constraints and
 the block's Liberty with flat timing. `make pin-orders` writes the
 pin-order tables of `doc/pins` from the final layouts.
 `tests/run_rate_sweep.sh` gives the bench's four-lane run-header rate at
-other page lengths.
+other page lengths, and `make rates-full` the four-lane rates of both kinds
+against page length at widths 1, 4 and 10, judged against the ingress
+contract (`make rates`, a reduced set, runs in `make ci`).
+`tests/run_rate_trace.sh` and `tests/rate_trace.py` trace the parser, the
+lane queues and the lane decoders cycle by cycle.
 
 The project needs these tools, installed on the build machine:
 `signoff` (the sign-off command, which judges every level), OpenROAD-flow-scripts
