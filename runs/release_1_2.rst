@@ -505,7 +505,8 @@ reason.
 ===================================  ==============================================================
 Item                                 State and reason
 ===================================  ==============================================================
-Top closure at six queue entries     open. The routed base reads -186.7 ps of setup (flow), with 82
+Top closure at six queue entries     open, listed in ``tb/pending`` (``cpe_top:slack``). The routed
+                                     base reads -186.7 ps of setup (flow), with 82
                                      endpoints on the lane queues' read path into the port slices
                                      and 63 on ``u_combiner/grp_ready`` into the record slice
                                      (section 7.3). A compact placement of each lane's queue, or a
@@ -524,8 +525,9 @@ Lane setup margin                    +62.8 ps against +77.0 ps, from the rebuilt
                                      a path that the change does not touch (section 7.1)
 Lane IR drop                         0.662% against 0.444% (limit 0.8%), at a gated tree root
                                      (section 7.1)
-Mutant survivors                     lane 12, 16, 28, 101, 102 and 103, top 25, as in release 1.1;
-                                     the combiner's mutants were not run again (section 6)
+Mutant survivors                     lane 12, 16, 28, 101, 102 and 103, top 25, as in release 1.1,
+                                     each listed in ``tb/pending`` with its mutation; no better test
+                                     yet. The combiner's mutants were not run again (section 6)
 From release 1.1                     the tree stage's hold buffers (3,812 at six entries) against
                                      "hundreds", the block Liberty's scalar arcs, the partitions'
                                      views against flat timing, the kit ICG's falling-arc condition
