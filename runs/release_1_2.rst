@@ -511,7 +511,11 @@ Top closure at six queue entries     open, listed in ``tb/pending`` (``cpe_top:s
                                      and 63 on ``u_combiner/grp_ready`` into the record slice
                                      (section 7.3). A compact placement of each lane's queue, or a
                                      read select that drives fewer loads a line, is to be evaluated
-                                     at placement and global route before the next full run
+                                     at placement and global route before the next full run. A
+                                     first try, each lane queue's flops held in one region (halves
+                                     of the strip, the south channel's west and middle), stopped
+                                     global placement at its first iteration (GPL-0304); it was
+                                     not pursued and is not committed
 Release 1.2 build and hand-off       not made (section 8)
 Shortest pages                       four lanes miss 0.95 run headers at one payload beat (0.9091,
                                      0.8889 at width 10) and at two beats at width 10 (0.9412), and
