@@ -246,23 +246,24 @@ c79221d, whose lane sources differ from 03f192a's only in the top's queue
 depth in ``cpe_pkg``. The combiner's sources are unchanged but for that
 line, and its coverage and mutants were not run again.
 
-==================================================  ===================================================
-Check                                               Result
-==================================================  ===================================================
-``signoff run cpe_top.toml --only                   pass; bench 14 of 14, coverage 3 of 3, mutants
-lock,design,bench,coverage,mutants``                96.7% all, 100% control (survivor 25, a scan-enable
-                                                    term, as in release 1.1)
-``signoff run cpe_lane.toml --only                  pass; 13 of 13 (through the top's bench)
-lock,design,bench``
-``signoff run cpe_lane.toml --only                  pass at commit c79221d; survivors 12, 16, 28, 101,
-coverage,mutants``                                  102 and 103, the same as release 1.1's
-``signoff run cpe_combiner.toml --only              pass; 13 of 13
-lock,design,bench``
-Four-state reset check (``tb/run_xcheck.sh``)       XCHECK PASS
-Credit loop (``tests/run_credit_loop.sh``)          CREDIT LOOP PASS, round trip 5 cycles, limit 8
-Model and vectors (``make model vectors-check``)    pass; the committed vectors equal the generator's
-Rates (``make rates``)                              pass; 7 points judged inside the contract
-==================================================  ===================================================
+=================================================  ====================================================
+Check                                              Result
+=================================================  ====================================================
+Top: lock, design, bench, coverage, mutants        pass; bench 14 of 14, coverage 3 of 3, mutants
+                                                   96.7% all, 100% control (survivor 25, a scan-enable
+                                                   term, as in release 1.1)
+Lane: lock, design, bench                          pass; 13 of 13 (through the top's bench)
+Lane: coverage, mutants                            pass at commit c79221d; survivors 12, 16, 28, 101,
+                                                   102 and 103, the same as release 1.1's
+Combiner: lock, design, bench                      pass; 13 of 13
+Four-state reset check (``tb/run_xcheck.sh``)      XCHECK PASS
+Credit loop (``tests/run_credit_loop.sh``)         CREDIT LOOP PASS, round trip 5 cycles, limit 8
+Model and vectors (``make model vectors-check``)   pass; the committed vectors equal the generator's
+Rates (``make rates``)                             pass; 7 points judged inside the contract
+=================================================  ====================================================
+
+Each row of the first three is ``signoff run signoff/LEVEL.toml --only``
+with the checks named.
 
 ``make ci`` as a whole ran in the CI runs listed in section 9.
 
@@ -280,17 +281,17 @@ committed flow, on the partitions' release 1.1 views. The runs marked
 (commit 6225725), the runs marked ``d`` the release 1.1 parser. The results
 are given in the following table, with the release 1.1 build's own stages.
 
-=============================  ===========  ===========  ===========  ===========  ===========  ===========
-Figure                         1.1 (4)      d, 6         d, 8         p, 6         p, 7         p, 8
-=============================  ===========  ===========  ===========  ===========  ===========  ===========
-Queue flops (four queues)      4,736        6,864        8,992        7,440        8,504        9,568
-Cells, placed                  29,737       33,930       37,662       37,664       38,765       40,883
-Cell area, placed (um2)        4,459        5,473        6,491        6,005        6,428        6,969
-Setup WNS, placed (ps)         -17.5        -77.1        +15.1        -39.2        -1.9         -1.7
-Hold buffers, tree stage       3,012        not run      not run      3,738        4,752        1,167
-Setup / hold after the tree    -6.9 / +12.6 not run      not run      -6.4 / +6.5  -67.1 / -3.2 -22.2 / +6.4
+=============================  ============  ========  ========  ============  ============  ============
+Figure                         1.1 (4)       d, 6      d, 8      p, 6          p, 7          p, 8
+=============================  ============  ========  ========  ============  ============  ============
+Queue flops (four queues)      4,736         6,864     8,992     7,440         8,504         9,568
+Cells, placed                  29,737        33,930    37,662    37,664        38,765        40,883
+Cell area, placed (um2)        4,459         5,473     6,491     6,005         6,428         6,969
+Setup WNS, placed (ps)         -17.5         -77.1     +15.1     -39.2         -1.9          -1.7
+Hold buffers, tree stage       3,012         not run   not run   3,738         4,752         1,167
+Setup / hold after the tree    -6.9 / +12.6  not run   not run   -6.4 / +6.5   -67.1 / -3.2  -22.2 / +6.4
 (ps, the stage's repair)
-=============================  ===========  ===========  ===========  ===========  ===========  ===========
+=============================  ============  ========  ========  ============  ============  ============
 
 Every run placed and legalized inside the locked outline and channels, so
 the top holds queues of 8 entries (a bound of 11 beats in the sweep) as
