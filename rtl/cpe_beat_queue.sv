@@ -52,7 +52,12 @@ module cpe_beat_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Kept apart in every queue. The parser gives every lane the same upper
+  // 192 bits, so synthesis merged the four queues' staged entries into one
+  // register that drove 24 entries in four lanes, and placement then spread
+  // each queue's entries between the lanes' ports: at six entries a lane the
+  // routed top read -186.7 ps on the head select into the port slices.
+  (* keep *) always_ff @(posedge clk) begin
     staged_entry <= write_entry;
   end
 
