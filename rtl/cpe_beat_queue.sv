@@ -15,10 +15,11 @@ module cpe_beat_queue #(
   input  logic [262:0] write_entry,
   output logic         full,
 
-  // Head entry, read one 64-bit part at a time
+  // Head entry, read one 64-bit part at a time; out_part_next is the part
+  // that the next cycle reads
   output logic         out_valid,
   input  logic         out_pop,
-  input  logic [1:0]   out_part,
+  input  logic [1:0]   out_part_next,
   output logic [63:0]  out_word,
   output logic         out_header,
   output logic         out_last,
@@ -61,17 +62,32 @@ module cpe_beat_queue #(
     staged_entry <= write_entry;
   end
 
+  // Head select, one line for each entry and 64-bit part: read_select[e][p]
+  // is read_ptr[e] & (part == p) in every cycle, where part is the width
+  // converter's, registered from the next pointer and the next part. A
+  // read_ptr line drove 263 loads, and at six entries a lane the routed top
+  // read -186.7 ps from it through the part select into the port slices. A
+  // select line drives 64.
+  logic [DEPTH-1:0]      next_read_ptr;
+  logic [DEPTH-1:0][3:0] read_select;
+
+  assign next_read_ptr = out_pop ? {read_ptr[DEPTH-2:0], read_ptr[DEPTH-1]} : read_ptr;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr <= {{(DEPTH-1){1'b0}}, 1'b1};
-      read_ptr  <= {{(DEPTH-1){1'b0}}, 1'b1};
-      used      <= '0;
+      write_ptr   <= {{(DEPTH-1){1'b0}}, 1'b1};
+      read_ptr    <= {{(DEPTH-1){1'b0}}, 1'b1};
+      read_select <= {{(4*DEPTH-1){1'b0}}, 1'b1};
+      used        <= '0;
     end else begin
       if (staged) begin
         write_ptr <= next_write_ptr;
       end
-      if (out_pop) begin
-        read_ptr <= {read_ptr[DEPTH-2:0], read_ptr[DEPTH-1]};
+      read_ptr <= next_read_ptr;
+      for (int e = 0; e < DEPTH; e++) begin
+        for (int p = 0; p < 4; p++) begin
+          read_select[e][p] <= next_read_ptr[e] & (out_part_next == 2'(p));
+        end
       end
       used <= (used & ~(read_ptr & {DEPTH{out_pop}})) | (write_ptr & {DEPTH{staged}});
     end
@@ -97,26 +113,18 @@ module cpe_beat_queue #(
     assign entry_data[e] = stored;
   end
 
-  // Head select
-  logic [255:0] head_data;
-  logic [6:0]   head_control;
+  // Head select: the control bits by entry, the word by entry and part
+  logic [6:0] head_control;
 
   always_comb begin
-    head_data    = '0;
     head_control = '0;
+    out_word     = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      head_data    = head_data | (entry_data[e][255:0] & {256{read_ptr[e]}});
       head_control = head_control | (entry_data[e][262:256] & {7{read_ptr[e]}});
+      for (int p = 0; p < 4; p++) begin
+        out_word = out_word | (entry_data[e][64*p +: 64] & {64{read_select[e][p]}});
+      end
     end
-  end
-
-  always_comb begin
-    case (out_part)
-      2'd0:    out_word = head_data[63:0];
-      2'd1:    out_word = head_data[127:64];
-      2'd2:    out_word = head_data[191:128];
-      default: out_word = head_data[255:192];
-    endcase
   end
 
   assign out_header = head_control[0];

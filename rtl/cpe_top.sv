@@ -189,7 +189,7 @@ module cpe_top (
   for (genvar i = 0; i < LANES; i++) begin : g_path
     logic        head_valid;
     logic        head_pop;
-    logic [1:0]  head_part;
+    logic [1:0]  head_part_next;
     logic [63:0] head_word;
     logic        head_header;
     logic        head_last;
@@ -213,7 +213,7 @@ module cpe_top (
       .full        (queue_full[i]),
       .out_valid   (head_valid),
       .out_pop     (head_pop),
-      .out_part    (head_part),
+      .out_part_next (head_part_next),
       .out_word    (head_word),
       .out_header  (head_header),
       .out_last    (head_last),
@@ -230,7 +230,7 @@ module cpe_top (
       .entry_last   (head_last),
       .entry_beats  (head_beats),
       .entry_bytes  (head_bytes),
-      .entry_part   (head_part),
+      .entry_part_next (head_part_next),
       .entry_pop    (head_pop),
       .lane_valid   (slice_valid),
       .lane_ready   (slice_ready),

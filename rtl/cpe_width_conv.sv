@@ -14,7 +14,7 @@ module cpe_width_conv (
   input  logic        entry_last,
   input  logic [1:0]  entry_beats,
   input  logic [2:0]  entry_bytes,
-  output logic [1:0]  entry_part,
+  output logic [1:0]  entry_part_next,
   output logic        entry_pop,
 
   // Lane beats
@@ -31,7 +31,6 @@ module cpe_width_conv (
 
   assign final_part = part == entry_beats;
 
-  assign entry_part  = part;
   assign lane_valid  = entry_valid;
   assign lane_data   = entry_word;
   assign lane_header = entry_header;
@@ -39,11 +38,14 @@ module cpe_width_conv (
   assign lane_bytes  = final_part ? entry_bytes : 3'd7;
   assign entry_pop   = entry_valid & lane_ready & final_part;
 
+  // The queue registers its head select from the next part
+  assign entry_part_next = (entry_valid & lane_ready) ? (final_part ? 2'd0 : part + 2'd1) : part;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       part <= 2'd0;
-    end else if (entry_valid & lane_ready) begin
-      part <= final_part ? 2'd0 : part + 2'd1;
+    end else begin
+      part <= entry_part_next;
     end
   end
 
