@@ -56,7 +56,7 @@ inputs_of() {
       ls $s/scan_stitch.tcl $s/place_repair.tcl $s/pin_lists.tcl $s/egress_order.tcl \
         $(ls $s/"$unit"_pins.tcl 2>/dev/null)
       if [ "$level" = cpe_top ]; then
-        ls $t/scan_stitch.tcl $t/channels_release.tcl
+        ls $t/place_post.tcl $t/place_slices.tcl $t/scan_stitch.tcl $t/channels_release.tcl
       fi
       ;;
     cts)

@@ -107,9 +107,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/route_layers.tcl
 # ============================================================================
 
 # Every pin is placed by the floorplan, so the skip-IO placement does not
-# run and the chains are stitched after the main global placement
+# run. After the main global placement the record slice is moved beside
+# the combiner's group pins (place_slices.tcl), and the chains are stitched.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
-export POST_GLOBAL_PLACE_TCL         = $(TOP_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_SCRIPTS)/place_post.tcl
 
 export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/channels_release.tcl
 
