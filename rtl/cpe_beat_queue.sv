@@ -62,16 +62,25 @@ module cpe_beat_queue #(
     staged_entry <= write_entry;
   end
 
-  // Head select, one line for each entry and 64-bit part: read_select[e][p]
-  // is read_ptr[e] & (part == p) in every cycle, where part is the width
-  // converter's, registered from the next pointer and the next part. A
-  // read_ptr line drove 263 loads, and at six entries a lane the routed top
-  // read -186.7 ps from it through the part select into the port slices. A
-  // select line drives 64.
-  logic [DEPTH-1:0]      next_read_ptr;
-  logic [DEPTH-1:0][3:0] read_select;
+  // Head select, one line for each entry and 64-bit part: line e * 4 + p,
+  // read_select[e * 4 + p], is read_ptr[e] & (part == p) in every cycle,
+  // where part is the width converter's, registered from the next pointer
+  // and the next part. A read_ptr line drove 263 loads, and at six entries
+  // a lane the routed top read -186.7 ps from it through the part select
+  // into the port slices. A select line drives 64.
+  logic [DEPTH-1:0]   next_read_ptr;
+  logic [4*DEPTH-1:0] next_read_select;
+  logic [4*DEPTH-1:0] read_select;
 
   assign next_read_ptr = out_pop ? {read_ptr[DEPTH-2:0], read_ptr[DEPTH-1]} : read_ptr;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int p = 0; p < 4; p++) begin
+        next_read_select[e*4+p] = next_read_ptr[e] & (out_part_next == 2'(p));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -83,12 +92,8 @@ module cpe_beat_queue #(
       if (staged) begin
         write_ptr <= next_write_ptr;
       end
-      read_ptr <= next_read_ptr;
-      for (int e = 0; e < DEPTH; e++) begin
-        for (int p = 0; p < 4; p++) begin
-          read_select[e][p] <= next_read_ptr[e] & (out_part_next == 2'(p));
-        end
-      end
+      read_ptr    <= next_read_ptr;
+      read_select <= next_read_select;
       used <= (used & ~(read_ptr & {DEPTH{out_pop}})) | (write_ptr & {DEPTH{staged}});
     end
   end
@@ -122,7 +127,7 @@ module cpe_beat_queue #(
     for (int e = 0; e < DEPTH; e++) begin
       head_control = head_control | (entry_data[e][262:256] & {7{read_ptr[e]}});
       for (int p = 0; p < 4; p++) begin
-        out_word = out_word | (entry_data[e][64*p +: 64] & {64{read_select[e][p]}});
+        out_word = out_word | (read_select[e*4+p] ? entry_data[e][64*p +: 64] : 64'd0);
       end
     end
   end
