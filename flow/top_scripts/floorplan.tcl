@@ -127,6 +127,20 @@ foreach first $boxes {
   }
 }
 
+# East of the combiner the row channel has u_lane3 below it and the open
+# egress area above it, so the rule above leaves it free. u_lane2's and
+# u_lane3's links run west along it to the combiner's inputs. At six queue
+# entries a lane (commit a2566aa) u_lane3's queue was placed in it, and the
+# first global route overflowed in 153 gcells (99 of them between x = 200
+# and 270 um, on the links' wires, the queue's entry clocks and its staged
+# entry). The band is held to half density too; with it the queue moved
+# north into the egress area and the first global route had no overflow.
+set combiner [[$block findInst u_combiner] getBBox]
+set lane3 [[$block findInst u_lane3] getBBox]
+set blockage [odb::dbBlockage_create $block [$combiner xMax] [$lane3 yMax] \
+  [[$block getCoreArea] xMax] [$combiner yMin]]
+$blockage setMaxDensity 50
+
 # The first full run's global route overflowed in 36 gcells at the row
 # channel's mouth on the strip, where lane queue flops that had spread into
 # the channel met the strip's cells. West of the lanes' link pins the row
