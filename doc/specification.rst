@@ -75,6 +75,12 @@ are clocked ahead of the flops, a write is first registered in a one-beat
 write stage at the queue's input and reaches its entry in the next cycle.
 A beat therefore becomes readable two cycles after the parser writes it. A
 staged write counts as a used entry, so the queue holds its full depth.
+Each queue keeps a write stage of its own, although the parser gives every
+lane the same upper 192 bits, so that placement keeps each queue between
+the parser and its lane's port slice. The queue's head is read through a
+registered one-hot select for each entry and 64-bit part, set from the next
+read pointer and the width converter's next part, so that a select line
+drives 64 entry bits rather than an entry's 263.
 
 2.1 Lane queue depth
 --------------------
@@ -85,9 +91,12 @@ which takes ``E = P + 1`` entries with its header, while ``E`` is at most
 ``C = D + 3``: the queue's ``D`` entries, the parser's payload stage and
 about two entries in the lane port's register slices and the decoder's
 window. The contract's 8 payload beats therefore need ``D = 6``. The four
-queues of six entries hold 6,864 flops, and placement gave them 1,014 um2
-more cell area than four queues of four entries. The depths placed with the
-release 1.1 parser are given in the following table, with the longest turn
+queues of six entries held 6,864 flops with the release 1.1 parser, and
+placement gave them 1,014 um2 more cell area than four queues of four
+entries. With each queue's write stage kept apart and the head select
+registered by entry and part, they hold 7,536 flops (576 in the three
+write stages that synthesis had merged, 96 in the selects). The depths
+placed with the release 1.1 parser are given in the following table, with the longest turn
 that keeps the rates at widths 1, 4 and 10 in the sweep of the release 1.2
 RTL at that depth (Release 1.2 Record, sections 3 and 5).
 

@@ -267,6 +267,18 @@ with the checks named.
 
 ``make ci`` as a whole ran in the CI runs listed in section 9.
 
+The top's RTL changes of section 7.4 (commits a966483, 86c7137 and 92b583d)
+touch only the top's sources (``cpe_beat_queue``, ``cpe_width_conv`` and
+``cpe_top``), and at commit 92b583d the following were run again: the top's
+lock, design, bench, coverage and mutants (pass; bench 14 of 14, lines
+99.2%, branches 98.4%, mutants 96.7% all, 29 of 30, and 100% control,
+survivor 25 as before), the four-state reset check (XCHECK PASS; it had
+failed to compile at 86c7137, which 92b583d fixed), the credit loop (CREDIT
+LOOP PASS), ``make rates`` (7 points inside the contract) and ``make
+vectors-check`` (pass). The bench's four-lane figures are unchanged (0.98
+run headers and 4.8 codes a cycle a lane). The lane and combiner sources
+are unchanged, and their checks were not run again.
+
 5 Capacity
 ==========
 
@@ -462,7 +474,88 @@ channel, in a path of 976 ps against the 943 ps period. The record slice
 from the combiner's ``grp_ready`` lost its place near the combiner to the
 queues' cells. Neither was fixed in this session (section 9).
 
-7.4 Against release 1.1
+7.4 Top, causes of the routed miss and the changes
+--------------------------------------------------
+
+The paths of the routed base of section 7.3 were read in an OpenROAD session
+(SS, the flow's SDC and SPEF) together with the placement of its cells by
+region, and three causes were found.
+
+- Synthesis merged the four queues' staged entries. The parser gives every
+  lane the same upper 192 bits of an entry, so the staged-entry registers of
+  lanes 0 to 2 kept 71 flops each and lane 3's 263 flops drove the entries of
+  all four queues (24 loads a bit). Placement then drew each queue's entries
+  towards the others: lane 1's reached the column channel east of ``u_lane0``
+  while its port slice sits in the south channel, and the worst path's wire
+  ran round ``u_lane0`` (the top routes only M7, north and south, over a
+  partition, which the placer's wire estimate does not see). Release 1.1's
+  netlist merged them too; at four entries the queues were smaller and
+  stayed nearer their ports.
+- Each read-pointer line drove 263 loads, and the part select followed the
+  entry select: on the placed top (ideal clocks) the read pointer's buffer
+  tree took 190 to 260 ps of the port slices' 880 ps paths, and on lane 3 the
+  part select's tree 265 ps.
+- The record slice sat half in the strip beside the parser; its flops' enable
+  logic takes ``grp_ready`` from the combiner, late, and the parser's state,
+  and the worst path carried 700 ps of wire.
+
+Besides these, the path crossed from the strip's region of the tree to the
+south channel's, and the launch came 78 ps after the capture: the tree's
+latency was 648 ps, set by the gated branches of ``south_c`` (628 ps), and the
+timing derates of 5% apply to the parts of the tree that the two regions do
+not share.
+
+Trials from one synthesis each (experiment copies outside the checkout,
+placement and tree stage, and the first global route where noted) decided
+the changes. The port slices' worst setup of lanes 0 to 3 and the record
+slice's are at placement with ideal clocks; the tree stage's figures are the
+flow's after its repair.
+
+===============================  ===========================  ============  ============  ===============
+Trial                            Port slices, lanes 0 to 3    Record slice  Tree stage    First global
+                                 (placement, ps)              (placement)   setup / hold  route overflow
+===============================  ===========================  ============  ============  ===============
+Section 7.3's run (7a12b17)      +109.8/+4.6/+42.2/+71.0      +122.3 ps     -17.6 / +1.4  none at the end
+A: staged entries kept apart     +156.3/+202.3/+52.3/+75.1    +128.7 ps     +2.9 / -40.7  12 gcells
+B: A, select by entry and part,  +188.3/+196.9/+109.8/+126.3  +41.4 ps      -16.3 / +1.6  128 gcells
+slice moved (4 levels of gates)
+C: B, slice moved (8 levels),    not read                     not read      -7.0 / +9.1   153 gcells
+commit a2566aa
+D: C, row channel east of the    +222.5/+190.8/+128.1/+76.5   +107.4 ps     -7.7 / +5.7   none
+combiner at half density
+===============================  ===========================  ============  ============  ===============
+
+Trial A's hold figure is one scan input, ``u_reg_core.ack_rdata[2]/SI``, that
+the stage's repair left (-40.7 ps after legalization); the trial was not
+followed further. In
+trial B the slice's enable gates, which also take the parser's state, stayed
+in the strip, since the move took only four levels of gates; eight took
+them (465 gates on that netlist, as twelve did). Trials B and C overflowed
+where ``u_lane3``'s queue sat in the row channel east of the combiner, on the
+path of ``u_lane2``'s and ``u_lane3``'s links: 99 of the overflowing gcells of
+B's second global route lay between x = 200 and 270 um, on the links' wires,
+the queue's entry clocks and its staged entry. Held to half density in
+global placement, as the channels between partitions are, the band moved
+most of that queue north into the egress area (trial D). The tree's latency
+fell from 648 ps to 552 ps (trial D), and its gate copies from 127 to 90.
+
+The changes, each in its own commit:
+
+========  ======================================================================
+Commit    Change
+========  ======================================================================
+a966483   top: each lane queue's staged entry is kept apart (``keep``); 576 flops
+86c7137   top: the head select is registered by entry and 64-bit part
+92b583d   top: the select lines as one vector, which Icarus compiles (xcheck)
+a2566aa   flow: the record slice is moved beside the combiner's group pins
+99a05a2   floorplan: the row channel east of the combiner at half density
+========  ======================================================================
+
+The RTL changes keep the function: the select equals the pointer's line
+and the converter's part in every cycle, and the kept registers are copies.
+The checks before layout were run again on 92b583d (section 6).
+
+7.6 Against release 1.1
 -----------------------
 
 The figures that the re-closure has reached so far are given against
