@@ -103,21 +103,26 @@ namespace eval top_slices {
       }
     }
 
-    # The flops in a block of columns 1.2 um apart and rows 0.54 um apart
-    # (two rows), from 3 um off the partition's halo outwards, centred on
-    # the pins; each gate at the mean of the cells that it drives, level by
-    # level
-    set columns 5
+    # The flops in a block of columns 1.6 um apart (a scan flop is 1.35 um
+    # wide) and rows 0.81 um apart (three rows), from 3 um off the
+    # partition's edge outwards, centred on the pins; each gate at the mean
+    # of the cells that it drives, level by level. That holds the slice
+    # near half density. Run 99a05a2's block of five columns 1.2 um apart
+    # and rows 0.54 um apart put about 200 cells into each 10 x 4 um of the
+    # column channel there, against about 35 elsewhere, and the incremental
+    # global route after the stage's hold repair had not ended after 45
+    # minutes in FastRoute's maze routing of congestion nets.
+    set columns 4
     set rows [expr {int(ceil($flops / double($columns)))}]
-    set y0 [expr {$pin_y - $rows * 0.54 * $dbu / 2}]
+    set y0 [expr {$pin_y - $rows * 0.81 * $dbu / 2}]
     set index 0
     foreach name [lsort [dict keys [dict filter $taken value 0]]] {
       set cell [$block findInst $name]
       set column [expr {$index % $columns}]
       set row [expr {$index / $columns}]
-      set offset [expr {(3.0 + 1.2 * $column) * $dbu}]
+      set offset [expr {(3.0 + 1.6 * $column) * $dbu}]
       set x [expr {$west ? [$box xMin] - $offset : [$box xMax] + $offset}]
-      set y [expr {$y0 + $row * 0.54 * $dbu}]
+      set y [expr {$y0 + $row * 0.81 * $dbu}]
       $cell setLocation [expr {int($x)}] [expr {int($y)}]
       incr index
     }
