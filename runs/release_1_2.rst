@@ -274,8 +274,9 @@ lock, design, bench, coverage and mutants (pass; bench 14 of 14, lines
 99.2%, branches 98.4%, mutants 96.7% all, 29 of 30, and 100% control,
 survivor 25 as before), the four-state reset check (XCHECK PASS; it had
 failed to compile at 86c7137, which 92b583d fixed), the credit loop (CREDIT
-LOOP PASS), ``make rates`` (7 points inside the contract) and ``make
-vectors-check`` (pass). The bench's four-lane figures are unchanged (0.98
+LOOP PASS), ``make rates`` (7 points inside the contract), ``make rates-full`` (39
+points inside the contract, and every steady rate of section 3's tables
+the same to the digits given) and ``make vectors-check`` (pass). The bench's four-lane figures are unchanged (0.98
 run headers and 4.8 codes a cycle a lane). The lane and combiner sources
 are unchanged, and their checks were not run again.
 
@@ -555,14 +556,122 @@ The RTL changes keep the function: the select equals the pointer's line
 and the converter's part in every cycle, and the kept registers are copies.
 The checks before layout were run again on 92b583d (section 6).
 
+7.5 Top, the runs on the changes
+--------------------------------
+
+Two runs of the top were made on the changes from one synthesis of commit
+92b583d's RTL (the floorplan and place stages of both read commit
+99a05a2's floorplan).
+
+- Run 99a05a2 (the checkout's build): placement and tree stage as trial D
+  (tree stage -11.6 / +4.0 ps, 80 gate copies, latency 576 ps). Both of
+  its global routes had no overflow. Its repair started at -447.1 ps (605
+  endpoints, worst into ``u_records.skid_data``) and ended at -147.7 ps
+  (116 endpoints, worst ``u_combiner/scan_in[1]``), and the hold repair
+  inserted 422 buffers to -4.2 ps. The incremental global route after the
+  hold repair then ran for 65 minutes in FastRoute's maze routing of
+  congestion nets, single-threaded, without an end, and the run was
+  stopped. Its placement had put about 200 cells into each 10 x 4 um of the
+  column channel at the combiner's group pins, where the record slice had
+  been moved as a block of five columns 1.2 um apart, against about 35
+  cells elsewhere in the channel.
+- Run 5b4da55 (exp E, the committed flow): the slice's flops in four
+  columns 1.6 um apart and rows 0.81 um apart, about half density (100 to
+  145 cells each 10 x 4 um). Placement (ideal clocks): port slices of
+  lanes 0 to 3 at +192.2/+200.8/+158.9/+99.8 ps, the record slice at
+  +147.4 ps, the parser at +17.3 ps and ``u_lane3``'s queue write stage at
+  +5.4 ps; 506 gates moved with the slice's 150 flops. Tree stage: -12.5 /
+  +3.5 ps, 80 gate copies, 451 delay buffers, latency 577 ps. Global route:
+  no overflow in either pass; the repair started at -409.4 ps (608
+  endpoints, worst into ``u_records.skid_data``) and ended at -42.2 ps
+  (138 endpoints, worst into ``u_records.out_data``), with 421 hold
+  buffers to +2.9 ps; the incremental routes after the repairs took 67 s
+  and 35 s.
+
+Run 5b4da55's detailed route ended with no violation (the router's count
+fell from 17,292 to 0 in seven iterations). Its base final reads -87.2 ps
+of setup (TNS -8,559 ps, 229 endpoints) and -6.3 ps of hold (4 endpoints)
+in the flow's own report, against -186.7 ps (TNS -9,367 ps) for section
+7.3's base and -98.8 ps (TNS -2,843 ps) for release 1.1's. Its failing
+setup endpoints fall into the groups of the following table (an OpenROAD
+session on the base final with the flow's SDC and SPEF at SS).
+
+======================================================  =========  ======
+Path group                                              Worst      Ends
+======================================================  =========  ======
+record slice's ``skid_valid`` into its own data         -87.2 ps   147
+(``u_records.skid_data``, ``u_records.out_data``)
+``ingress_tdata`` into the ingress register             -70.0 ps   22
+``u_parser.stage_entry``/``stage_lane`` into a queue's  -38.0 ps   3
+write stage
+record slice's ``skid_valid`` into the parser           -34.2 ps   38
+(``group_end``, ``next_row``, ``group_lanes``)
+a queue's ``used`` into ``u_ingress.u_out_gate``        -30.0 ps   1
+head select into the port slices                        -22.7 ps   6
+others                                                  -9.3 ps    12
+======================================================  =========  ======
+
+The base final's layout, drawn with ``flow/top_scripts/layout_png.py``
+(cell outlines, M3 and M4), is ``runs/img/cpe_top_r12_5b4da55_base.png``:
+``u_lane3``'s queue stands in the egress area north of the row channel, and
+the record slice in the column channel west of the combiner.
+
+The queues' read path, the first base's cause, is down to 6 endpoints at
+-22.7 ps. The worst group is new: ``skid_valid`` drives the slice's enables
+beside the combiner and, as ``record_ready``, the parser in the strip, and
+the repair's buffers follow the net's Steiner tree from the slice into the
+strip and back (about 150 um each way), so the slice's own enables hang
+behind the parser's branch.
+
+The ECO rounds of the committed flow (``flow/eco.sh``, the round settings of
+release 1.1 unchanged) ran on that base final. Round 1 (clock balance,
+slew, setup and hold repairs; its detailed route went on in a session of
+its own after DRT-1231 on ``g_path[1].u_queue.g_entry[4].stored[57]/D``)
+ended at -11.9 ps of setup (TNS -68.8 ps, 10 endpoints) and -16.7 ps of
+hold (1 endpoint) in the flow's report, against release 1.1's round 1 at
+-10.5 / -0.9 ps. Round 2 (useful skew on 14 sinks, the port-hold step, and the repeater
+into ``u_combiner/scan_in[1]``, whose wire was 77.7 um) ended at +0.4 ps of
+setup (TNS 0) and -10.1 ps of hold (1 endpoint), and round 3 (the
+partitions' final views, their clock pins, hold repair) at +0.4 / -10.6 ps
+(1 endpoint), both in the flow's report.
+
+A sign-off run of round 3's final (``signoff run signoff/cpe_top.toml
+--only`` with every check but ``coverage``, ``mutants``, ``drc``,
+``record``, ``rebuilt`` and ``faults``, -j 8, on the checkout at 5b4da55
+with the trial's build moved into it; the stage keys are the same) gave
+SIGNOFF FAIL, not signed off, with 23 checks passing:
+
+- ``slack`` open (on the pending list): setup in ``func`` at SS -8.9 ps on
+  4 of 21,615 endpoints (TNS -16.4 ps), all from ``ingress_tdata`` into the
+  ingress register (worst ``ingress_tdata[219]`` into
+  ``u_ingress.skid_data[219]``); hold +2.0 ps at FF (``egress_tready`` into
+  ``u_combiner``, as in release 1.1). The other 29 items pass.
+- ``structure`` failed: one undriven pin, ``wire9546.A``. Placement's
+  repair had put ``wire9546`` and ``wire9545`` on the scan link into
+  ``u_station3.skid_valid/SI``; the tree stage's restitch of the chains by
+  clock leaf (``flow/top_scripts/cts_scan.tcl``) took that link's ends away
+  and left the two buffers, the first with no driver and the second with
+  no load. They carry no signal.
+- ``levels`` failed: the partitions' sign-off reports in the build predate
+  the top's RTL commits, which their design check reads as changed inputs;
+  the partitions' own sources are unchanged, and their sign-off was not run
+  again.
+- Passed: placement, size, grid, design, equiv, crossings, parasitics,
+  electrical, corners, macros, routing, power (196.5 mW), gatesim, clocks,
+  constrained, exceptions, sdc, rtl, ir, lvs, goals, bench and lock.
+- ``drc`` ran in a sign-off run of its own (``--only drc``, -j 4), which had
+  not ended when this record was written.
+
+
 7.6 Against release 1.1
 -----------------------
 
 The figures that the re-closure has reached so far are given against
-release 1.1 in the following table. The top's figures are the flow's own
-on its routed base final; no ECO round or sign-off run of the new top was
-completed, so its sign-off figures (setup, hold, slew, IR drop, power,
-clock-pin spread, hold buffers after the ECO rounds) are not yet known.
+release 1.1 in the following table. The top's rows up to the routed base
+are the flow's own figures (the first run's, 7a12b17, unless named); the
+last rows are the partial sign-off of section 7.5 on run 5b4da55's third
+ECO round. The own checks (clock-pin spread, flat timing) and the hold
+buffer counts after the ECO rounds were not read.
 
 ==================================  =====================  =====================
 Figure                              Release 1.1            Release 1.2 so far
@@ -571,13 +680,15 @@ Lane setup / hold (sign-off)        +77.0 / +12.8 ps       +62.8 / +13.5 ps
 Lane hold buffers (final)           1,015                  1,049
 Lane SLVT share                     18.6%                  9.6%
 Combiner setup / hold (sign-off)    +23.8 / +7.1 ps        same database
-Top, tree stage, setup / hold       -6.9 / +12.6 ps        -17.6 / +1.4 ps
+Top, tree stage, setup / hold       -6.9 / +12.6 ps        -17.6 / +1.4 ps; 5b4da55: -12.5 / +3.5 ps
 Top hold buffers, tree stage        3,012                  3,812
-Top, global route, setup / hold     -98.4 / +2.7 ps        -165.5 / -3.2 ps
+Top, global route, setup / hold     -98.4 / +2.7 ps        -165.5 / -3.2 ps; 5b4da55: -42.2 / +2.9 ps
 Top cells at placement              29,737                 34,908
 Top cell area at placement          4,459 um2              5,622 um2
-Top, routed base, setup             -98.8 ps (sign-off)    -186.7 ps (flow)
-Top setup / hold (final sign-off)   +13.3 / +4.2 ps        not reached
+Top, routed base, setup             -98.8 ps (sign-off)    -87.2 ps (flow, 5b4da55)
+Top, after its third ECO round      +13.3 / +4.2 ps        -8.9 / +2.0 ps (sign-off
+(sign-off setup / hold)                                    ``slack``, not signed off)
+Top power (TT, bench workload)      192.7 mW               196.5 mW (sign-off ``power``)
 ==================================  =====================  =====================
 
 8 Release build
@@ -585,7 +696,9 @@ Top setup / hold (final sign-off)   +13.3 / +4.2 ps        not reached
 
 No release build was made. The clean checkout's ``make signoff`` of the
 release commit needs a top that closes with the committed flow and ECO
-rounds, and the top's queue read path (section 7.3) does not yet. The
+rounds, and the top does not yet: after its third ECO round it misses
+setup by 8.9 ps on four ingress port paths and fails ``structure`` on the
+tree stage's dangling scan-link buffers (section 7.5). The
 release 1.2 build, the ``--release`` runs, the hand-off with both
 comparisons and the TT SDC comparison, and the SHA-256 comparison against
 release 1.1 remain to be done.
@@ -599,17 +712,24 @@ reason.
 ===================================  ==============================================================
 Item                                 State and reason
 ===================================  ==============================================================
-Top closure at six queue entries     open, listed in ``tb/pending`` (``cpe_top:slack``). The routed
-                                     base reads -186.7 ps of setup (flow), with 82
-                                     endpoints on the lane queues' read path into the port slices
-                                     and 63 on ``u_combiner/grp_ready`` into the record slice
-                                     (section 7.3). A compact placement of each lane's queue, or a
-                                     read select that drives fewer loads a line, is to be evaluated
-                                     at placement and global route before the next full run. A
-                                     first try, each lane queue's flops held in one region (halves
-                                     of the strip, the south channel's west and middle), stopped
-                                     global placement at its first iteration (GPL-0304); it was
-                                     not pursued and is not committed
+Top closure at six queue entries     open, listed in ``tb/pending`` (``cpe_top:slack``). Run 5b4da55
+                                     after its three ECO rounds misses setup in ``func`` at SS by
+                                     8.9 ps on 4 endpoints, all from ``ingress_tdata`` into the
+                                     ingress register; hold passes at +2.0 ps (section 7.5). The
+                                     record slice's ``skid_valid`` net, whose buffers run through
+                                     the strip and back, set the routed base's worst group
+                                     (section 7.5). Not yet worked on: the ingress port paths,
+                                     the own checks, the full sign-off with ``drc``
+Top structure                        fails, listed in ``tb/pending`` (``cpe_top:structure``): the
+                                     tree stage's restitch of the scan chains leaves repair
+                                     buffers of a removed link (``wire9546``, ``wire9545``) without
+                                     driver or load (section 7.5); ``cts_scan.tcl`` is to remove
+                                     them
+Partitions' sign-off reports         ``levels`` fails, listed in ``tb/pending``
+                                     (``cpe_top:levels``): the lane's and combiner's sign-off
+                                     reports predate the top's RTL commits, which their design
+                                     check reads; their own sources are unchanged, and they were
+                                     not signed off again
 Release 1.2 build and hand-off       not made (section 8)
 Shortest pages                       four lanes miss 0.95 run headers at one payload beat (0.9091,
                                      0.8889 at width 10) and at two beats at width 10 (0.9412), and

@@ -48,7 +48,16 @@ databases equal those of rows 42, 67 and 68. From row 72 on the rows are
 release 1.2's functional ECO in the working build (``release_1_2.rst``):
 the partitions' sign-off, and the top's tree stage at six queue entries
 before and after the two fixes of section 7.2 (the stage's own figures
-after its repair).
+after its repair). Rows 77 to 82 are the top at six entries in the flow's
+own figures: row 77 the routed base of section 7.3, rows 78 and 79 the
+run on commit 99a05a2 (its global-route row gives the repair's end; the
+stage's last incremental route did not end and the run was stopped), and
+rows 80 to 82 the run on the committed flow, 5b4da55 (``release_1_2.rst``
+7.3 to 7.5). Rows 83 to 85 are that run's
+three ECO rounds (the flow's own figures), and row 86 a sign-off run of
+round 3's final with every check but ``coverage``, ``mutants``, ``drc``,
+``record``, ``rebuilt`` and ``faults`` (SIGNOFF FAIL: ``slack`` open,
+``structure`` and ``levels`` failed).
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -129,4 +138,14 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 74   71d615d     cpe_top         cts          -239.2     n/a     -15.2     n/a       n/a    n/a              ``release_1_2.rst`` 7.2
 75   45dd14c     cpe_top         cts          -71.7      n/a     -19.8     n/a       n/a    n/a              ``release_1_2.rst`` 7.2
 76   7a12b17     cpe_top         cts          -17.6      n/a     +1.4      n/a       n/a    n/a              ``release_1_2.rst`` 7.2
+77   7a12b17     cpe_top         finish       -186.7     -9367   -2.8      0         0      n/a              ``release_1_2.rst`` 7.3
+78   99a05a2     cpe_top         cts          -11.6      n/a     +4.0      n/a       n/a    n/a              ``release_1_2.rst`` 7.5
+79   99a05a2     cpe_top         global rte   -147.7     n/a     -4.2      0         n/a    n/a              ``release_1_2.rst`` 7.5
+80   5b4da55     cpe_top         cts          -12.5      n/a     +3.5      n/a       n/a    n/a              ``release_1_2.rst`` 7.5
+81   5b4da55     cpe_top         global rte   -42.2      n/a     +2.9      0         n/a    n/a              ``release_1_2.rst`` 7.5
+82   5b4da55     cpe_top         finish       -87.2      -8559   -6.3      0         0      n/a              ``release_1_2.rst`` 7.5
+83   5b4da55     cpe_top         ECO 1        -11.9      -69     -16.7     0         n/a    n/a              ``release_1_2.rst`` 7.5
+84   5b4da55     cpe_top         ECO 2        +0.4       0       -10.1     0         n/a    n/a              ``release_1_2.rst`` 7.5
+85   5b4da55     cpe_top         ECO 3        +0.4       0       -10.6     0         n/a    n/a              ``release_1_2.rst`` 7.5
+86   5b4da55     cpe_top         sign-off     -8.9       -16     +2.0      0         n/a    n/a              ``release_1_2.rst`` 7.5
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

@@ -30,10 +30,19 @@ parser takes a chunk in P + 1 cycles through a payload stage (6225725,
 of the Interface Specification, section 7.2 (pages in rotation, at most 8
 payload beats), in the sweep at widths 1, 4 and 10 (`make rates-full`).
 Both partitions are re-closed and sign off (the lane at +62.8 / +13.5 ps,
-the combiner's databases equal release 1.1's). The top does not yet close
-at six entries: its routed base reads -186.7 ps of setup, mostly on the
-lane queues' read path. No release 1.2 build has been made, so the block
-as released is still release 1.1.
+the combiner's databases equal release 1.1's). The top's first routed base
+at six entries read -186.7 ps of setup on the lane queues' read path; its
+causes (merged write stages, the read pointer's fanout, the record slice's
+place) are fixed by a966483, 86c7137, 92b583d, a2566aa, 99a05a2 and
+5b4da55 (`runs/release_1_2.rst` 7.4, 7.5). On the committed flow the top
+routes with no violation, its base final reads -87.2 ps (flow), and after
+its three ECO rounds a sign-off run without `drc`, `coverage` and
+`mutants` reads setup -8.9 ps at SS on 4 endpoints (ingress port paths)
+and hold +2.0 ps at FF. That run fails `structure` on two dangling buffers
+that the tree stage's scan restitch leaves, and `levels` on the
+partitions' reports, which predate the top's RTL commits. The top is not
+signed off; each miss is listed in `tb/pending`. No release 1.2 build
+has been made, so the block as released is still release 1.1.
 
 Release 1.1 is commit b5e37f1 (`runs/release_1_1.rst`). From a clean
 checkout (cloned at 1e31414 and moved to b5e37f1 before any file that the
@@ -69,15 +78,17 @@ rebuilt the top on the combiner's new views (run 17), which did not close;
 its flow commits were reverted.
 
 Open items, each with its reason, stand in `runs/release_1_2.rst` 9 and
-`runs/release_1_1.rst` 9: release 1.2's top does not yet close, no
-release 1.2 build has been made, four lanes miss the rates on pages
+`runs/release_1_1.rst` 9: release 1.2's top is not yet signed off (setup
+-8.9 ps on four ingress port paths, `structure`, `levels`), no release 1.2
+build has been made, four lanes miss the rates on pages
 shorter than the contract, the top's tree stage inserts 3,812 hold buffers
 against "hundreds", the margins into the combiner are thin, ten mutants
 survive in the partitions' mutation runs, and the block Liberty's arcs are
 scalar. The RTL is frozen at commit 0343c03; the changes since then each
 name their reason (fa1dce8, the ingress skid register's enable; dcafdf2,
 the combiner's read rate; c79221d, 6225725, 03f192a, 71d615d and 7a12b17,
-release 1.2's four-lane rates and the top's tree stage).
+release 1.2's four-lane rates and the top's tree stage; a966483, 86c7137
+and 92b583d, the top's queue read path at six entries).
 
 The outline is the one fixed at RTL freeze. The die is the L-shaped polygon
 (0, 0), (366, 0), (366, 122), (244, 122), (244, 244), (0, 244) um, in a
@@ -94,14 +105,14 @@ in the same build and of `runs/signoff.csv`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Lane codes a cycle (one lane) | at least 3.9 | 5.97 (5.96 in release 1.1) | 7a12b17, sign-off `bench` (`runs/release_1_2.rst` 6) |
-| Lane run headers a cycle (one lane) | at least 0.95 | 1.00 (0.99 in release 1.1) | 7a12b17, sign-off `bench` |
-| Codes a cycle a lane, four lanes | 4 | 4.80 (4.00 in release 1.1) | 7a12b17, sign-off `bench` |
-| Run headers a cycle a lane, four lanes, 64-row runs on 2,048-row pages | 0.95 | 0.98 in the bench's FIGURE line, 0.9697 steady (0.9486 in release 1.1) | 7a12b17, sign-off `bench`; `make rates-full` (`runs/release_1_2.rst` 3) |
-| Four lanes inside the ingress contract (Interface Specification 7.2), widths 1, 4 and 10 | 0.95 run headers, 3.9 codes | at least 0.9545 run headers and 4.00 codes a cycle a lane (39 points); shortest pages outside it miss (open) | 7a12b17, `make rates-full` (`runs/release_1_2.rst` 3, 4) |
+| Lane codes a cycle (one lane) | at least 3.9 | 5.97 (5.96 in release 1.1) | 92b583d, sign-off `bench` (`runs/release_1_2.rst` 6) |
+| Lane run headers a cycle (one lane) | at least 0.95 | 1.00 (0.99 in release 1.1) | 92b583d, sign-off `bench` |
+| Codes a cycle a lane, four lanes | 4 | 4.80 (4.00 in release 1.1) | 92b583d, sign-off `bench` |
+| Run headers a cycle a lane, four lanes, 64-row runs on 2,048-row pages | 0.95 | 0.98 in the bench's FIGURE line, 0.9697 steady (0.9486 in release 1.1) | 92b583d, sign-off `bench`; `make rates-full` (`runs/release_1_2.rst` 3, 6) |
+| Four lanes inside the ingress contract (Interface Specification 7.2), widths 1, 4 and 10 | 0.95 run headers, 3.9 codes | at least 0.9545 run headers and 4.00 codes a cycle a lane (39 points); shortest pages outside it miss (open) | 7a12b17 and 99a05a2 (RTL of 92b583d, the same at every point), `make rates-full` (`runs/release_1_2.rst` 3, 4, 6) |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2 working build, +62.8 / +13.5 ps); release 1.1: SIGNOFF PASS, `--release` PASS | 03f192a, working build (`runs/release_1_2.rst` 7.1); b5e37f1, release 1.1 build |
 | Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS | b5e37f1, release 1.1 build |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS. Release 1.2's top at six queue entries is not closed: routed base -186.7 ps setup (flow), open | b5e37f1, release 1.1 build; 7a12b17, working build (`runs/release_1_2.rst` 7.3) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS. Release 1.2's top at six queue entries is not signed off: after its third ECO round, setup -8.9 ps (4 endpoints) and hold +2.0 ps, `structure` and `levels` fail, `drc` not run (open) | b5e37f1, release 1.1 build; 5b4da55, working build, `signoff run --only` (`runs/release_1_2.rst` 7.5) |
 | Lane setup / hold WNS, SS / FF | 0 ps or more | +77.0 / +12.8 ps | b5e37f1, release 1.1 build, sign-off `slack` |
 | Combiner setup / hold WNS, SS / FF | 0 ps or more | +23.8 / +7.1 ps | b5e37f1, release 1.1 build, sign-off `slack` |
 | Top setup WNS / TNS, func, SS | 0 ps or more | +13.3 ps / 0 | b5e37f1, release 1.1 build, sign-off `slack` |
