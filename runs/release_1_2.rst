@@ -659,8 +659,9 @@ SIGNOFF FAIL, not signed off, with 23 checks passing:
 - Passed: placement, size, grid, design, equiv, crossings, parasitics,
   electrical, corners, macros, routing, power (196.5 mW), gatesim, clocks,
   constrained, exceptions, sdc, rtl, ir, lvs, goals, bench and lock.
-- ``drc`` ran in a sign-off run of its own (``--only drc``, -j 4), which had
-  not ended when this record was written.
+- ``drc`` was started in a sign-off run of its own (``--only drc``, -j 4)
+  and stopped after 26 minutes, with 84 of its 185 windows run, so that the
+  session could end between runs; it gave no verdict, and it is not run.
 
 
 7.6 Against release 1.1
