@@ -1,7 +1,7 @@
 # ============================================================================
 # eco3_pre_repair.tcl
-# The partitions' clock pins set on the partitions' final views, ahead of
-# the third round's hold repair
+# The partitions' clock pins set on the partitions' final views, and two
+# netlist edits, ahead of the third round's hold repair
 # ============================================================================
 
 # Sourced by flow/scripts/eco.tcl in the top's third ECO round, after it has
@@ -24,6 +24,23 @@
 #    pin behind eight of them stands 34.6 ps before one behind a long
 #    spine at FF while they meet at SS; BUFx4 LVT keeps the pin at SS and
 #    brings it 17.1 ps later at FF (runs/ninth_pass.rst, section 2).
+#
+# Two edits of the netlist follow (runs/release_1_2.rst, section 7.7):
+#  - Buffers whose input has no driver go, with the buffers behind them.
+#    The tree stage's restitch of the scan chains
+#    (flow/top_scripts/cts_scan.tcl) removes the old link buffers with
+#    their output nets, and leaves the repair buffers that placement put on
+#    those nets: wire9546 and wire9545 in run 5b4da55, which failed the
+#    sign-off's structure check.
+#  - Hold buffers beyond the need: on each path under ECO_TRIM_SETUP_TARGET
+#    of setup slack, the resizer's hold buffers (hold*) are taken out one at
+#    a time from the path's start, each while the worst hold slack through
+#    it, less its early delay, stays at HOLD_SLACK_MARGIN plus
+#    ECO_TRIM_HOLD_ALLOWANCE or more, until the path reaches the target.
+#    The tree stage's hold repair gave the ingress ports' paths seven or
+#    eight buffers each; on the second round's final they kept 100 to 130
+#    ps of hold slack at the fast corner and missed setup at SS by up to
+#    8.9 ps in sign-off.
 # The netlist is edited through the timing engine's own commands, so that
 # the estimator's parasitics stay in step; the changed nets are legalized
 # and routed again with the repair's.
@@ -173,6 +190,80 @@ utl::info FLW 808 "eco3: $removed delay cells taken out, $swapped given another 
 eco3_pins::report "after the edits, placement estimates on the changed nets"
 
 # ----------------------------------------------------------------------------
+# Buffers left without a driver
+# ----------------------------------------------------------------------------
+
+namespace eval eco3_loose {
+  proc driven {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # Buffers and inverters whose input has no driver, taken out until none
+  # is left, so that the buffers behind them go as well; nets left without
+  # a pin go with them
+  proc remove_all {} {
+    set block [ord::get_db_block]
+    set removed {}
+    while {1} {
+      set found {}
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^(BUF|INV|HB)} [$master getName]] || [$master getType] ne "CORE"} {
+          continue
+        }
+        set in_net NULL
+        set out_net NULL
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            set in_net [$iterm getNet]
+          } elseif {[$iterm isOutputSignal]} {
+            set out_net [$iterm getNet]
+          }
+        }
+        if {$in_net eq "NULL" || ![driven $in_net]} {
+          lappend found [list $inst $in_net $out_net]
+        }
+      }
+      if {![llength $found]} {
+        break
+      }
+      foreach item $found {
+        lassign $item inst in_net out_net
+        set name [$inst getName]
+        set nets {}
+        foreach net [list $in_net $out_net] {
+          if {$net ne "NULL"} {
+            lappend nets [$net getName]
+          }
+        }
+        delete_instance [get_cells $name]
+        foreach net_name $nets {
+          set net [$block findNet $net_name]
+          if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            delete_net [get_nets $net_name]
+          }
+        }
+        lappend removed $name
+      }
+    }
+    return $removed
+  }
+}
+
+set loose [eco3_loose::remove_all]
+utl::info FLW 809 "eco3: [llength $loose] buffers without a driver taken out: $loose"
+
+# ----------------------------------------------------------------------------
 # Parasitics again
 # ----------------------------------------------------------------------------
 
@@ -184,7 +275,7 @@ eco3_pins::report "after the edits, placement estimates on the changed nets"
 # cell taken out, and names the net that now drives the load with its
 # pins from before; those nets are a few um long, and the round routes
 # them again.
-if {$removed + $swapped > 0} {
+if {$removed + $swapped + [llength $loose] > 0} {
   if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
     estimate_parasitics -placement
   } else {
@@ -194,4 +285,141 @@ if {$removed + $swapped > 0} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
   }
   eco3_pins::report "after the edits, the routed SPEF read again"
+}
+
+# ----------------------------------------------------------------------------
+# Hold buffers beyond the need, on paths short of setup
+# ----------------------------------------------------------------------------
+
+namespace eval eco3_trim {
+  # The worst path to a pin or an output port
+  proc worst {side pin} {
+    set to [get_pins -quiet $pin]
+    if {$to eq ""} {
+      set to [get_ports $pin]
+    }
+    return [lindex [find_timing_paths -path_delay $side -to $to] 0]
+  }
+
+  # Worst hold slack, in ps, of the paths through a pin
+  proc hold_through {pin} {
+    set paths [find_timing_paths -path_delay min -through [get_pins $pin]]
+    if {![llength $paths]} {
+      return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+  }
+
+  # Hold buffers (the resizer's hold* cells) on a path, from its start
+  proc hold_buffers {path} {
+    set found {}
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {[regexp {^(hold[0-9]+)/A$} $name -> inst]} {
+        lappend found $inst
+      }
+    }
+    return $found
+  }
+
+  # Early arrival at a pin, in ps
+  proc early {pin} {
+    set pin [get_pins $pin]
+    return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+  }
+
+  # Takes a buffer out: its loads move to the net that drives it, which is
+  # estimated again from placement
+  proc remove {name} {
+    set in_net [get_nets -of_objects [get_pins $name/A]]
+    set out_net [get_nets -of_objects [get_pins $name/Y]]
+    set loads {}
+    foreach pin [get_pins -of_objects $out_net] {
+      if {[get_full_name $pin] ne "$name/Y"} {
+        lappend loads $pin
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $out_net] {
+      utl::error FLW 814 "eco3: $name drives the port [get_full_name $port]"
+    }
+    foreach load $loads {
+      disconnect_pin $out_net $load
+    }
+    disconnect_pin $in_net [get_pins $name/A]
+    disconnect_pin $out_net [get_pins $name/Y]
+    delete_instance [get_cells $name]
+    delete_net $out_net
+    foreach load $loads {
+      if {![connect_pin $in_net $load]} {
+        utl::error FLW 821 "eco3: [get_full_name $load] could not be connected after $name was taken out"
+      }
+    }
+    est::estimate_parasitic_net $in_net
+    return [get_full_name $in_net]
+  }
+}
+
+set trim_target $::env(ECO_TRIM_SETUP_TARGET)
+set trim_keep   [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_TRIM_HOLD_ALLOWANCE)}]
+set trimmed {}
+set trim_nets {}
+set trim_ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                -slack_max $trim_target] {
+  lappend trim_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+utl::info FLW 810 "eco3: [llength $trim_ends] endpoints under $trim_target ps of setup slack"
+foreach item $trim_ends {
+  lassign $item end before
+  set path [eco3_trim::worst max $end]
+  set buffers [eco3_trim::hold_buffers $path]
+  if {![llength $buffers]} {
+    continue
+  }
+  foreach buffer $buffers {
+    if {$buffer in $trimmed} {
+      continue
+    }
+    if {[get_property [eco3_trim::worst max $end] slack] >= $trim_target} {
+      break
+    }
+    set hold [eco3_trim::hold_through $buffer/A]
+    set delay [expr {[eco3_trim::early $buffer/Y] - [eco3_trim::early $buffer/A]}]
+    if {$hold - $delay < $trim_keep} {
+      continue
+    }
+    lappend trim_nets [eco3_trim::remove $buffer]
+    lappend trimmed $buffer
+    utl::info FLW 811 [format "eco3: %s taken out on the path to %s (hold %.1f ps through it, %.1f ps early delay)" \
+      $buffer $end $hold $delay]
+  }
+  utl::info FLW 812 [format "eco3: %s setup %.1f -> %.1f ps, hold %.1f ps, %d hold buffers on the path before" \
+    $end $before [get_property [eco3_trim::worst max $end] slack] \
+    [get_property [eco3_trim::worst min $end] slack] [llength $buffers]]
+}
+utl::info FLW 813 "eco3: [llength $trimmed] hold buffers taken out"
+
+# The estimate is made again and the routed SPEF read over it, as above;
+# the nets that took a removed buffer's loads keep the placement estimate
+if {[llength $trimmed]} {
+  if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
+  }
+  foreach name [lsort -unique $trim_nets] {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      utl::error FLW 822 "eco3: net $name, which took a removed buffer's loads, is not in the netlist"
+    }
+    est::estimate_parasitic_net $net
+  }
+  foreach item $trim_ends {
+    lassign $item end before
+    utl::info FLW 815 [format "eco3: %s setup %.1f -> %.1f ps, hold %.1f ps, the routed SPEF read again" \
+      $end $before [get_property [eco3_trim::worst max $end] slack] [get_property [eco3_trim::worst min $end] slack]]
+  }
 }
