@@ -24,6 +24,12 @@
 #    pin behind eight of them stands 34.6 ps before one behind a long
 #    spine at FF while they meet at SS; BUFx4 LVT keeps the pin at SS and
 #    brings it 17.1 ps later at FF (runs/ninth_pass.rst, section 2).
+# A third edit sets the masters of the buffers behind named input ports
+# (ECO_PORT_CELL_MAP): LVT in place of RVT takes less of a path's delay at
+# SS for what it keeps at FF (BUFx4 LVT in place of a BUFx2 RVT hold buffer
+# keeps its delay at SS and adds about 1 ps at FF), which widens the
+# port's window between setup at SS and hold at FF (runs/release_1_2.rst,
+# section 7.8).
 #
 # Two edits of the netlist follow (runs/release_1_2.rst, section 7.7):
 #  - Buffers whose input has no driver go, with the buffers behind them.
@@ -190,6 +196,66 @@ utl::info FLW 808 "eco3: $removed delay cells taken out, $swapped given another 
 eco3_pins::report "after the edits, placement estimates on the changed nets"
 
 # ----------------------------------------------------------------------------
+# Buffers behind an input port of another master
+# ----------------------------------------------------------------------------
+
+# ECO_PORT_CELL_MAP, an input port followed by pairs FROM:TO of masters:
+# each buffer on the buffer chain from the port whose master is FROM takes
+# TO. Several ports each start a group of their own.
+set port_swapped 0
+if {[env_var_exists_and_non_empty ECO_PORT_CELL_MAP]} {
+  set groups {}
+  foreach word $::env(ECO_PORT_CELL_MAP) {
+    if {[string first : $word] < 0} {
+      lappend groups [list $word {}]
+    } elseif {![llength $groups]} {
+      utl::error FLW 823 "eco3: ECO_PORT_CELL_MAP starts with $word, not with a port"
+    } else {
+      lassign [split $word :] from to
+      if {[lindex [get_lib_cells -quiet */$to] 0] eq ""} {
+        utl::error FLW 824 "eco3: no library cell $to"
+      }
+      lset groups end 1 [concat [lindex $groups end 1] [list $from $to]]
+    }
+  }
+  foreach group $groups {
+    lassign $group port map
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      utl::error FLW 826 "eco3: no port $port with a net"
+    }
+    set nets [list [get_nets [[$bterm getNet] getName]]]
+    set found 0
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set inst [$pin instance]
+        set master [get_property $inst ref_name]
+        if {![regexp {^BUF} $master]} {
+          continue
+        }
+        set name [get_full_name $inst]
+        incr found
+        if {[dict exists $map $master]} {
+          set to [dict get $map $master]
+          replace_cell $inst [lindex [get_lib_cells */$to] 0]
+          incr port_swapped
+          utl::info FLW 825 "eco3: $name after $port, $master, takes $to"
+        }
+        lappend nets [get_nets -of_objects [get_pins $name/Y]]
+      }
+    }
+    if {!$found} {
+      utl::error FLW 827 "eco3: no buffer after the port $port"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Buffers left without a driver
 # ----------------------------------------------------------------------------
 
@@ -275,7 +341,7 @@ utl::info FLW 809 "eco3: [llength $loose] buffers without a driver taken out: $l
 # cell taken out, and names the net that now drives the load with its
 # pins from before; those nets are a few um long, and the round routes
 # them again.
-if {$removed + $swapped + [llength $loose] > 0} {
+if {$removed + $swapped + $port_swapped + [llength $loose] > 0} {
   if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
     estimate_parasitics -placement
   } else {
