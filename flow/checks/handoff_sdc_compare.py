@@ -10,7 +10,7 @@ from pathlib import Path
 
 LEVELS    = ("cpe_lane", "cpe_combiner", "cpe_top")
 MODES     = ("func", "shift")
-CORNERS   = ("SS", "FF")
+CORNERS   = ("SS", "TT", "FF")
 SIDES     = ("project", "handoff")
 KINDS     = {"in_reg": "port to register", "reg_out": "register to port"}
 CHECKS    = ("setup", "hold")

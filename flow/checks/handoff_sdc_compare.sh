@@ -10,7 +10,7 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 checks=$root/flow/checks
 levels="cpe_lane cpe_combiner cpe_top"
 modes="func shift"
-corners="SS FF"
+corners="SS TT FF"
 
 handoff=$root/build/handoff
 sdcs=""
@@ -169,6 +169,7 @@ libs() {
   local side=$1 level=$2 corner=$3 role
   case $corner in
     SS) role=slow ;;
+    TT) role=typical ;;
     FF) role=fast ;;
   esac
   echo -n "${kit_libs[$corner]}"
