@@ -144,8 +144,7 @@ def main():
         "Hand-off: sta on the hand-off's netlist, SPEF and generated SDC. Both read",
         "the same SPEF and the kit's Liberty with the clock gate condition removed,",
         "as sign-off does; the top reads the partitions' views. Difference is",
-        f"hand-off minus project; a pair fails beyond {TOLERANCE:.0f} ps. The TT SDCs are",
-        "not compared here.",
+        f"hand-off minus project; a pair fails beyond {TOLERANCE:.0f} ps, at SS, TT and FF.",
         "",
     ]
     lines += table(("Level", "Mode", "Corner", "Path", "Check", "Project", "Hand-off", "Difference"), worst_rows)
