@@ -456,8 +456,9 @@ The block reaches its stated rates with four lanes only when the source of
 its ingress, the storage fabric's DMA, keeps the ingress contract of the
 Interface Specification, section 7.2. The contract is that of release 1.2's
 RTL (six queue entries a lane, commit 92b583d, whose rates equal those of
-7a12b17 at every point of the sweep), whose top is not yet closed (section
-11). The hard block of release 1.1 keeps its earlier rule, pages
+7a12b17 at every point of the sweep). Its top signs off in the working
+build, and no release 1.2 build has been made yet (section 11). The hard
+block of release 1.1 keeps its earlier rule, pages
 in rotation of at most 4 payload beats, at which it reads 0.9412 run headers
 and 4.00 codes a cycle a lane at width 10 (Release 1.2 Record, section 3).
 The source sends the pages of the enabled lanes in rotation, one page a
@@ -503,9 +504,11 @@ Kit clock gate in ``shift`` mode   the chip's timing must remove the condition o
                                    falling arc, as sign-off does (section 9)
 Four-lane rates (release 1.1)      0.9486 on the bench's 2,048-row pages against 0.95 in
                                    release 1.1. Release 1.2's RTL meets the rates inside the
-                                   ingress contract (section 10), and its top is not yet closed:
-                                   after its third ECO round it misses setup by 8.9 ps on four
-                                   ingress port paths and is not signed off (Release 1.2 Record,
-                                   sections 7.5 and 9)
+                                   ingress contract (section 10). Its top gives SIGNOFF PASS in
+                                   the working build (run b3497b6, setup +5.6 ps at SS, hold
+                                   +3.7 ps at FF) and every own check passes there, flat timing
+                                   included (+5.6 / +3.4 ps); the release 1.2 build from a clean
+                                   checkout is not yet made (Release 1.2 Record, sections 7.8, 8
+                                   and 9)
 Figures from a named run           sections 2, 3.1, 4.1, 4.2, 4.3, 5, 7 and this table
 =================================  =============================================================

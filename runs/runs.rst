@@ -57,7 +57,16 @@ rows 80 to 82 the run on the committed flow, 5b4da55 (``release_1_2.rst``
 three ECO rounds (the flow's own figures), and row 86 a sign-off run of
 round 3's final with every check but ``coverage``, ``mutants``, ``drc``,
 ``record``, ``rebuilt`` and ``faults`` (SIGNOFF FAIL: ``slack`` open,
-``structure`` and ``levels`` failed).
+``structure`` and ``levels`` failed). Rows 87 and 88 are the partitions'
+sign-off again on the checkout at e0400d4 (their databases are section
+7.1's). Rows 89 to 92 are the top's third ECO round with its new own step
+(``release_1_2.rst`` 7.7, 7.8): row 89 the trial copy of b9e631e's round
+(``signoff run --only`` of structure, slack, electrical and corners), row
+90 the trial with the detour edit (the round's own routed figures; left
+out), row 91 b9e631e's round in the checkout's build with the full
+sign-off (SIGNOFF FAIL on ``record`` only, then two own checks failed),
+and row 92 b3497b6's round with the full sign-off (SIGNOFF PASS) and
+every own check passing; it is the working build's final.
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -148,4 +157,10 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 84   5b4da55     cpe_top         ECO 2        +0.4       0       -10.1     0         n/a    n/a              ``release_1_2.rst`` 7.5
 85   5b4da55     cpe_top         ECO 3        +0.4       0       -10.6     0         n/a    n/a              ``release_1_2.rst`` 7.5
 86   5b4da55     cpe_top         sign-off     -8.9       -16     +2.0      0         n/a    n/a              ``release_1_2.rst`` 7.5
+87   e0400d4     cpe_lane        sign-off     +62.8      0       +13.5     0         0      54.9%            ``release_1_2.rst`` 7.8
+88   e0400d4     cpe_combiner    sign-off     +23.8      0       +7.1      0         0      53.9%            ``release_1_2.rst`` 7.8
+89   b9e631e     cpe_top         ECO 3        +5.6       0       +3.7      0         n/a    n/a              ``release_1_2.rst`` 7.7
+90   b9e631e     cpe_top         ECO 3 trial  -473.5     n/a     -4.7      0         n/a    n/a              ``release_1_2.rst`` 7.7
+91   b9e631e     cpe_top         sign-off     +5.6       0       +3.7      0         0      79.7%            ``release_1_2.rst`` 7.7
+92   b3497b6     cpe_top         sign-off     +5.6       0       +3.7      0         0      79.7%            ``release_1_2.rst`` 7.8
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

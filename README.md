@@ -29,20 +29,20 @@ parser takes a chunk in P + 1 cycles through a payload stage (6225725,
 0.95 run headers and 3.9 codes a cycle a lane inside the ingress contract
 of the Interface Specification, section 7.2 (pages in rotation, at most 8
 payload beats), in the sweep at widths 1, 4 and 10 (`make rates-full`).
-Both partitions are re-closed and sign off (the lane at +62.8 / +13.5 ps,
-the combiner's databases equal release 1.1's). The top's first routed base
-at six entries read -186.7 ps of setup on the lane queues' read path; its
-causes (merged write stages, the read pointer's fanout, the record slice's
-place) are fixed by a966483, 86c7137, 92b583d, a2566aa, 99a05a2 and
-5b4da55 (`runs/release_1_2.rst` 7.4, 7.5). On the committed flow the top
-routes with no violation, its base final reads -87.2 ps (flow), and after
-its three ECO rounds a sign-off run without `drc`, `coverage` and
-`mutants` reads setup -8.9 ps at SS on 4 endpoints (ingress port paths)
-and hold +2.0 ps at FF. That run fails `structure` on two dangling buffers
-that the tree stage's scan restitch leaves, and `levels` on the
-partitions' reports, which predate the top's RTL commits. The top is not
-signed off; each miss is listed in `tb/pending`. No release 1.2 build
-has been made, so the block as released is still release 1.1.
+Both partitions sign off again on this checkout (the lane at +62.8 /
++13.5 ps, the combiner's databases equal release 1.1's). The top's first
+routed base at six entries read -186.7 ps on the lane queues' read path;
+its causes are fixed by a966483, 86c7137, 92b583d, a2566aa, 99a05a2 and
+5b4da55 (`runs/release_1_2.rst` 7.4, 7.5). The third ECO round's own step
+now takes out the buffers that the tree stage's scan restitch leaves
+undriven and the tree stage's surplus hold buffers on the ingress ports'
+paths (b9e631e), and sets the lanes' clock pins and the buffers after
+`egress_tready` for six entries (b3497b6; `runs/release_1_2.rst` 7.7,
+7.8). In the working build the top gives SIGNOFF PASS (run b3497b6,
+every check: setup +5.6 ps at SS, hold +3.7 ps at FF, against +13.3 /
++4.2 ps in release 1.1) and every own check passes, flat timing included
+(setup +5.6 ps, hold +3.4 ps). No release 1.2 build from a clean checkout
+has been made yet, so the block as released is still release 1.1.
 
 Release 1.1 is commit b5e37f1 (`runs/release_1_1.rst`). From a clean
 checkout (cloned at 1e31414 and moved to b5e37f1 before any file that the
@@ -78,9 +78,8 @@ rebuilt the top on the combiner's new views (run 17), which did not close;
 its flow commits were reverted.
 
 Open items, each with its reason, stand in `runs/release_1_2.rst` 9 and
-`runs/release_1_1.rst` 9: release 1.2's top is not yet signed off (setup
--8.9 ps on four ingress port paths, `structure`, `levels`), no release 1.2
-build has been made, four lanes miss the rates on pages
+`runs/release_1_1.rst` 9: no release 1.2 build has been made, the top's
+setup margin is +5.6 ps against release 1.1's +13.3 ps, four lanes miss the rates on pages
 shorter than the contract, the top's tree stage inserts 3,812 hold buffers
 against "hundreds", the margins into the combiner are thin, ten mutants
 survive in the partitions' mutation runs, and the block Liberty's arcs are
@@ -110,19 +109,19 @@ in the same build and of `runs/signoff.csv`.
 | Codes a cycle a lane, four lanes | 4 | 4.80 (4.00 in release 1.1) | 92b583d, sign-off `bench` |
 | Run headers a cycle a lane, four lanes, 64-row runs on 2,048-row pages | 0.95 | 0.98 in the bench's FIGURE line, 0.9697 steady (0.9486 in release 1.1) | 92b583d, sign-off `bench`; `make rates-full` (`runs/release_1_2.rst` 3, 6) |
 | Four lanes inside the ingress contract (Interface Specification 7.2), widths 1, 4 and 10 | 0.95 run headers, 3.9 codes | at least 0.9545 run headers and 4.00 codes a cycle a lane (39 points); shortest pages outside it miss (open) | 7a12b17 and 99a05a2 (RTL of 92b583d, the same at every point), `make rates-full` (`runs/release_1_2.rst` 3, 4, 6) |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2 working build, +62.8 / +13.5 ps); release 1.1: SIGNOFF PASS, `--release` PASS | 03f192a, working build (`runs/release_1_2.rst` 7.1); b5e37f1, release 1.1 build |
-| Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS | b5e37f1, release 1.1 build |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS. Release 1.2's top at six queue entries is not signed off: after its third ECO round, setup -8.9 ps (4 endpoints) and hold +2.0 ps, `structure` and `levels` fail, `drc` not run (open) | b5e37f1, release 1.1 build; 5b4da55, working build, `signoff run --only` (`runs/release_1_2.rst` 7.5) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2 working build, +62.8 / +13.5 ps, run again on the checkout at e0400d4); release 1.1: SIGNOFF PASS, `--release` PASS | 03f192a databases, working build, sign-off at e0400d4 (`runs/release_1_2.rst` 7.1, 7.8); b5e37f1, release 1.1 build |
+| Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS; release 1.2 working build (same databases): SIGNOFF PASS | b5e37f1, release 1.1 build; e0400d4, working build (`runs/release_1_2.rst` 7.8) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS. Release 1.2's top at six queue entries: SIGNOFF PASS in the working build, every check (30 passed); no release 1.2 build from a clean checkout yet (open) | b5e37f1, release 1.1 build; b3497b6, working build, `signoff run` (`runs/release_1_2.rst` 7.8) |
 | Lane setup / hold WNS, SS / FF | 0 ps or more | +77.0 / +12.8 ps | b5e37f1, release 1.1 build, sign-off `slack` |
 | Combiner setup / hold WNS, SS / FF | 0 ps or more | +23.8 / +7.1 ps | b5e37f1, release 1.1 build, sign-off `slack` |
-| Top setup WNS / TNS, func, SS | 0 ps or more | +13.3 ps / 0 | b5e37f1, release 1.1 build, sign-off `slack` |
-| Top hold WNS, func / shift, FF | 0 ps or more | +4.2 / +4.2 ps (`egress_tready` into `u_combiner`) | b5e37f1, release 1.1 build, sign-off `slack` |
-| Top slew and min pulse width | 320 ps; met | 289.9 ps at SS; met | b5e37f1, release 1.1 build, sign-off `electrical`, `slack` |
-| Top port skew, SS / TT / FF | at most 47.2 ps | 19.6 / 25.0 / 27.8 ps; clock slew 36.6 ps at TT (60 ps) | b5e37f1, release 1.1 build, sign-off `clocks` |
+| Top setup WNS / TNS, func, SS | 0 ps or more | +13.3 ps / 0; release 1.2 working build +5.6 ps / 0 | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `slack` |
+| Top hold WNS, func / shift, FF | 0 ps or more | +4.2 / +4.2 ps (`egress_tready` into `u_combiner`); release 1.2 working build +3.7 / +3.7 ps, same port | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `slack` |
+| Top slew and min pulse width | 320 ps; met | 289.9 ps at SS; met; release 1.2 working build 316.0 ps at FF, met | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `electrical`, `slack` |
+| Top port skew, SS / TT / FF | at most 47.2 ps | 19.6 / 25.0 / 27.8 ps; clock slew 36.6 ps at TT (60 ps); release 1.2 working build 34.0 / 26.9 / 30.0 ps, clock slew 55.8 ps | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `clocks` |
 | Top detailed route violations | 0 | 0 | b5e37f1, release 1.1 build, sign-off `routing` |
-| Static IR drop, top, VDD / VSS | at most 2.2% | 1.679% / 1.951% | b5e37f1, release 1.1 build, sign-off `ir` |
+| Static IR drop, top, VDD / VSS | at most 2.2% | 1.679% / 1.951%; release 1.2 working build 1.683% / 1.952% | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `ir` |
 | Top DRC (sign-off deck) | 0 | 0 | b5e37f1, release 1.1 build, sign-off `drc` |
-| Top power (TT, bench workload) | none given | 192.7 mW | b5e37f1, release 1.1 build, sign-off `power` |
+| Top power (TT, bench workload) | none given | 192.7 mW; release 1.2 working build 196.5 mW | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `power` |
 | Static IR drop, lane / combiner | at most 0.8% | 0.44% / 0.33% | b5e37f1, release 1.1 build, sign-off `ir` |
 | Placed cells over every copy (4 lanes, 1 combiner, top) | about 115,000, corrected to the build's count | 93,674 standard cells (lane 10,387 each, combiner 21,540, top 30,586), of which 9,226 hold buffers; 14,841 tap and end-cap and 180,943 fill cells apart | b5e37f1, release 1.1 build, `flow/checks/usage.py` |
 | SRAM macros | 20, corrected to 28 | 28: 24 `fakeram_256x64`, 4 `fakeregfile_128x64` (`CODES_PER_CYCLE` = 6, the upper end) | b5e37f1, release 1.1 build, `flow/checks/usage.py` |
@@ -134,10 +133,10 @@ in the same build and of `runs/signoff.csv`.
 | Channels between partitions | at most 12 um | 9.98 to 10.56 um | b5e37f1, release 1.1 build, `flow/scripts/check_channels.py` |
 | Scan chains flushed | every chain | 12 of 12, 15,654 flops (final netlists) | b5e37f1, release 1.1 build, `tests/scan/run_scan_flush.sh` |
 | Credit round trip | at most 8 cycles | 5 | b5e37f1, release 1.1 build, `tests/run_credit_loop.sh` |
-| Partition clock pins, spread | at most 30 ps | 21.9 ps SS, 18.2 ps FF | b5e37f1, release 1.1 build, `flow/checks/run_clock_ports.sh` |
-| Flat timing, whole block | met | setup +1.2 ps (func SS, into `u_combiner`); hold +8.5 ps (func and shift FF) | b5e37f1, release 1.1 build, `flow/checks/run_flat_timing.sh` |
-| Hand-off SDCs against the project's constraints, worst port slack | within 1 ps | within 0.001 ps, every level, mode, SS and FF | b5e37f1, release 1.1 build, `flow/checks/handoff_sdc_compare.sh` |
-| Block Liberty against flat timing, ports at the partitions | never more optimistic | at most 0.00 ps (was up to +114.2 ps setup at `scan_in[8]`, +44.4 ps at `egress_tready`) | b5e37f1, release 1.1 build, `flow/checks/block_lib_compare.sh` |
+| Partition clock pins, spread | at most 30 ps | 21.9 ps SS, 18.2 ps FF; release 1.2 working build 26.0 ps SS, 24.6 ps FF | b5e37f1, release 1.1 build; b3497b6, working build; `flow/checks/run_clock_ports.sh` |
+| Flat timing, whole block | met | setup +1.2 ps (func SS, into `u_combiner`); hold +8.5 ps (func and shift FF); release 1.2 working build +5.6 / +3.4 ps | b5e37f1, release 1.1 build; b3497b6, working build; `flow/checks/run_flat_timing.sh` |
+| Hand-off SDCs against the project's constraints, worst port slack | within 1 ps | within 0.001 ps, every level, mode, SS and FF; release 1.2 working build the same at SS, TT and FF | b5e37f1, release 1.1 build; b3497b6 and 1889de1, working build; `flow/checks/handoff_sdc_compare.sh` |
+| Block Liberty against flat timing, ports at the partitions | never more optimistic | at most 0.00 ps (was up to +114.2 ps setup at `scan_in[8]`, +44.4 ps at `egress_tready`); release 1.2 working build met (no figure over 0.05 ps) | b5e37f1, release 1.1 build; b3497b6, working build; `flow/checks/block_lib_compare.sh` |
 | Boundary slack, view-based against flat, worst difference | none given | +96.4 ps setup into `u_combiner` (shift; func +90.8 ps into `u_lane0`), +7.0 ps hold | 257e411 run 16 ECO 3, `flow/checks/run_boundary_timing.sh` |
 | RTL line and branch coverage | at least 90% | sign-off `coverage` passes | b5e37f1, release 1.1 build |
 | Mutants caught, top, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20); lane 90.0% and 85.0%, combiner 86.7% and 100%; survivors listed as open | b5e37f1, release 1.1 build, sign-off `mutants` |
