@@ -217,6 +217,7 @@ own-negative:
 	tests/check_handoff_sdc_negative.sh
 	tests/check_block_lib_negative.sh
 	tests/check_chunk_rates_negative.sh
+	tests/check_compare_builds_negative.sh
 	$(PYTHON) flow/scripts/check_channels.py --self-test
 	tests/check_floorplan_negative.sh $(call results,cpe_lane)/3_place.odb
 

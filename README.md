@@ -173,8 +173,13 @@ configuration.
 manifest (GDS, netlist, SPEF at SS, TT and FF and SDC per mode and corner
 of each level, the partitions' and the block's LEF and Liberty views), then
 compares the hand-off SDCs' port slacks with the project's constraints and
-the block's Liberty with flat timing. `make pin-orders` writes the
-pin-order tables of `doc/pins` from the final layouts.
+the block's Liberty with flat timing, both at SS, TT and FF for the SDCs.
+`make pin-orders` writes the pin-order tables of `doc/pins` from the final
+layouts. `flow/checks/compare_builds.py BUILD_A BUILD_B` compares two
+builds' databases and views by SHA-256 (SPEF without its `*DATE` line, GDS
+without its record dates), for a release build against the working one;
+`make own-negative` runs it, with the other own checks, on inputs that
+must fail.
 `tests/run_rate_sweep.sh` gives the bench's four-lane run-header rate at
 other page lengths, and `make rates-full` the four-lane rates of both kinds
 against page length at widths 1, 4 and 10, judged against the ingress
