@@ -66,7 +66,10 @@ sign-off again on the checkout at e0400d4 (their databases are section
 out), row 91 b9e631e's round in the checkout's build with the full
 sign-off (SIGNOFF FAIL on ``record`` only, then two own checks failed),
 and row 92 b3497b6's round with the full sign-off (SIGNOFF PASS) and
-every own check passing; it is the working build's final.
+every own check passing; it is the working build's final. Row 93 is a
+trial of b3497b6's round with the detour edit and the shift-mode step's
+buffers at the partition pins (``signoff run --only`` of structure, slack,
+electrical and corners); it was not taken.
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -163,4 +166,5 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 90   b9e631e     cpe_top         ECO 3 trial  -473.5     n/a     -4.7      0         n/a    n/a              ``release_1_2.rst`` 7.7
 91   b9e631e     cpe_top         sign-off     +5.6       0       +3.7      0         0      79.7%            ``release_1_2.rst`` 7.7
 92   b3497b6     cpe_top         sign-off     +5.6       0       +3.7      0         0      79.7%            ``release_1_2.rst`` 7.8
+93   b3497b6     cpe_top         ECO 3 trial  +6.3       0       +3.0      0         n/a    n/a              ``release_1_2.rst`` 7.7
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
