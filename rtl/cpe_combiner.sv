@@ -161,9 +161,7 @@ module cpe_combiner (
     .header_ready     (header_ready),
     .header_data      (header_data),
     .header_keep      (header_keep),
-    .header_last      (header_last),
-    .stat_packet_done (stat_packet_done),
-    .stat_lane_error  (stat_lane_error)
+    .header_last      (header_last)
   );
 
   // ==========================================================================
@@ -262,8 +260,10 @@ module cpe_combiner (
     .egress_tdata  (egress_tdata),
     .egress_tkeep  (egress_tkeep),
     .egress_tlast  (egress_tlast),
-    .egress_tvalid (egress_tvalid),
-    .egress_tready (egress_tready)
+    .egress_tvalid    (egress_tvalid),
+    .egress_tready    (egress_tready),
+    .stat_packet_done (stat_packet_done),
+    .stat_lane_error  (stat_lane_error)
   );
 
 endmodule

@@ -1,6 +1,6 @@
 // ============================================================================
 // cpe_combiner_egress.sv
-// Egress skid register stage with port reset
+// Egress skid register stage with port reset, and the packet events
 // ============================================================================
 
 module cpe_combiner_egress (
@@ -15,7 +15,9 @@ module cpe_combiner_egress (
   output logic [31:0]  egress_tkeep,
   output logic         egress_tlast,
   output logic         egress_tvalid,
-  input  logic         egress_tready
+  input  logic         egress_tready,
+  output logic         stat_packet_done,
+  output logic         stat_lane_error
 );
 
   // --------------------------------------------------------------------------
@@ -71,6 +73,27 @@ module cpe_combiner_egress (
       skid_data <= in_data;
       skid_keep <= in_keep;
       skid_last <= in_last;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Event pulses
+  // --------------------------------------------------------------------------
+
+  // A packet is complete when its trailer is transferred at the port: the
+  // only beat with tlast and a non-zero tkeep (the abort marker has tlast
+  // and no valid byte). The trailer's lane_error field is bits 55:52.
+  logic trailer_sent;
+
+  assign trailer_sent = egress_tvalid & egress_tready & egress_tlast & (|egress_tkeep);
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      stat_packet_done <= 1'b0;
+      stat_lane_error  <= 1'b0;
+    end else begin
+      stat_packet_done <= trailer_sent;
+      stat_lane_error  <= trailer_sent & (|egress_tdata[55:52]);
     end
   end
 

@@ -31,9 +31,7 @@ module cpe_combiner_sequencer (
   input  logic         header_ready,
   output logic [255:0] header_data,
   output logic [31:0]  header_keep,
-  output logic         header_last,
-  output logic         stat_packet_done,
-  output logic         stat_lane_error
+  output logic         header_last
 );
 
   localparam logic [2:0] STATE_ABORT      = 3'd0;
@@ -218,20 +216,6 @@ module cpe_combiner_sequencer (
         header_keep = 32'd0;
       end
     endcase
-  end
-
-  // --------------------------------------------------------------------------
-  // Event pulses
-  // --------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stat_packet_done <= 1'b0;
-      stat_lane_error  <= 1'b0;
-    end else begin
-      stat_packet_done <= (state == STATE_CLOSE) & header_fire;
-      stat_lane_error  <= (state == STATE_CLOSE) & header_fire & (lane_error != 4'd0);
-    end
   end
 
 endmodule

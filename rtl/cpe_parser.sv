@@ -479,7 +479,10 @@ module cpe_parser (
                       | (chunk_end & head_bitmap & bitmap_ok);
   assign event_reject = ((state == S_DECIDE) & ~accept & ~hunting)
                       | (chunk_end & head_bitmap & ~bitmap_ok);
-  assign reject_code  = ((state == S_DECIDE) & ~payload_end) ? decide_code : 4'd11;
+  // A chunk that fails its checks in the decide cycle takes the decide
+  // code; every other reject is a bitmap length reject at the chunk's end,
+  // which can also fall in the decide cycle (a header with tlast).
+  assign reject_code  = ((state == S_DECIDE) & ~accept) ? decide_code : 4'd11;
 
   // ==========================================================================
   // Group records

@@ -100,19 +100,18 @@ module cpe_reg_core (
   end
 
   // Held reply
+  // The reply carries no reset. The register port samples it on clk_reg
+  // once it has seen ack, and learns of a core reset only two clk_reg edges
+  // after it acts, so a reply cleared by rst could end an access with data
+  // that the core never read. After a core reset no access starts until the
+  // request has dropped (ARM), so the reply holds until the port is done.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
-      ack_irq   <= 1'b0;
-    end else begin
-      if (access) begin
-        ack_rdata <= access_rdata;
-        ack_error <= access_error;
-      end
-      if (state == WAIT2) begin
-        ack_irq <= irq_level;
-      end
+    if (access) begin
+      ack_rdata <= access_rdata;
+      ack_error <= access_error;
+    end
+    if (state == WAIT2) begin
+      ack_irq <= irq_level;
     end
   end
 
