@@ -58,6 +58,9 @@ Port                          Dir    Clock     Function
 ``scan_out[11:0]``            out              scan chain outputs
 ============================  =====  ========  ==========================================
 
+``clk_core`` may run at any frequency from 500 MHz to 1.06 GHz and ``clk_reg``
+at any frequency up to 200 MHz, at any phase to each other.
+
 In functional mode ``scan_en`` and ``test_mode`` are 0. A beat is transferred
 on a rising ``clk_core`` edge at which both ``tvalid`` and ``tready`` are 1.
 The ingress source may withdraw nothing once offered, and ``tkeep`` must be
@@ -187,7 +190,10 @@ Ingress accepts one beat a cycle, so a chunk of any length is always drained.
 
 Every chunk that is not discarded while hunting (section 6.1) counts exactly
 once, in ``CHUNK_COUNT`` or in ``REJECT_COUNT``. A bitmap chunk is counted at
-its end. A page for a lane without a valid bitmap counts as passed.
+its end. A page for a lane without a valid bitmap counts as passed. A register
+read that starts after the ingress has accepted the third beat after a
+chunk's last beat shows that chunk in the counters, ``LAST_REJECT``,
+``BITMAP_VALID`` and ``IRQ_STATUS.rejected``.
 
 3.4 Bitmap validity
 -------------------
@@ -222,10 +228,14 @@ group in order.
   row ``E - 4096``.
 
 A zero-filled row is 0 in the result, and the group's trailer gets the
-``filled`` flag. Filling never blocks the ingress for longer than one cycle
-for each 4,096 rows filled on each lane. A rejected page is therefore lost
-only for its own rows, and a lane that sends nothing for a group returns
-zeros for the group.
+``filled`` flag. A rejected page is therefore lost only for its own rows, and
+a lane that sends nothing for a group returns zeros for the group.
+
+Filling takes the parser one cycle for each zero page of up to 4,096 rows,
+with the lanes filled side by side. A lane works through its fill at one
+64-row word a cycle at most, and fewer in row-ID mode, and a fill longer than
+its queue holds (about 40,000 rows) holds the ingress until the lane is
+within that many rows of the fill's end.
 
 The source must send each group's pages in row order for each lane. Pages for
 different lanes may be interleaved in any order that keeps the page rule.
@@ -272,7 +282,7 @@ Bits       Field          Meaning
 [31:0]     sync           ``0x3CA5_5AC3``
 [47:32]    sequence       same as the descriptor's
 [51:48]    kind           2
-[55:52]    lane_error     lane ``i`` had a decoding error or a break in row order
+[55:52]    lane_error     lane ``i`` had a page decoding error (section 3.2)
 [56]       rejected       a chunk was rejected while the group was open
 [57]       filled         rows of the group were zero-filled
 [58]       no_bitmap      a page was not decoded because its lane had no valid bitmap
@@ -316,7 +326,8 @@ for a write or a failed access. If ``reg_req`` is 1 in the cycle after
 ``reg_ack``, a new access starts with the values then present.
 
 The register file lives in the ``clk_core`` domain, and each access crosses by
-a four-phase handshake, so an access takes about ten ``clk_reg`` cycles.
+a four-phase handshake, so an access takes at most eight ``clk_reg`` cycles at
+1.06 GHz and 200 MHz, and at most ten at any clocks that section 2 allows.
 Accesses are performed in order, one at a time.
 
 ``reg_irq`` is 1 when ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It follows the
@@ -328,8 +339,9 @@ bit, ``reg_irq`` is 0 in the cycle of ``reg_ack``.
 ----------------
 
 The registers are given in the following table. ``reg_addr`` is a word
-address. An access to an address not listed, and a write to a read-only
-register, ends with ``reg_error`` 1 and changes nothing.
+address. Bits that no field names read 0, and writes to them are ignored. An
+access to an address not listed, and a write to a read-only register, ends
+with ``reg_error`` 1 and changes nothing.
 
 =======  ================  ======  ============  ==================================================
 Addr     Name              Access  Reset         Contents
@@ -385,9 +397,10 @@ length is 16 ``clk_core`` cycles and 4 ``clk_reg`` cycles.
   to 10. Bitmap-valid bits are 0, and the first egress beat is the abort
   marker.
 - Registers return to their reset values. An access in progress, or one that
-  starts while the core is in reset, ends with ``reg_error`` 1, from the third
-  rising ``clk_reg`` edge after ``rst_core_n`` falls until at most the third
-  after it rises. An access is never performed twice.
+  starts while the core is in reset, ends with ``reg_error`` 1, and is not
+  performed after the reset, from the third rising ``clk_reg`` edge after
+  ``rst_core_n`` falls until at most the third after it rises. An access is
+  never performed twice.
 
 6.2 Register port reset
 -----------------------
@@ -399,6 +412,13 @@ after ``rst_reg_n`` falls until the reset is released, so no access completes
 in between. An access in progress is abandoned and may or may not have been
 performed. Core traffic and registers are not affected. An access may start
 in the first cycle after the reset is released.
+
+``clk_reg`` may stop at any time without effect on the core. An access in
+progress completes once ``clk_reg`` runs again, and ``reg_irq`` keeps its
+level meanwhile. ``rst_reg_n`` takes effect only while ``clk_reg`` runs. The
+4 ``clk_reg`` cycles of a core reset (section 6.1) must be running cycles,
+because an access in progress during a core reset that the register port
+does not see never ends until ``rst_reg_n`` abandons it.
 
 6.3 Both resets
 ---------------
@@ -412,21 +432,26 @@ of the two above.
 7.1 Lane rates
 --------------
 
-A lane decodes six codes a cycle on bit-packed data and one run header a
-cycle on repeated runs of up to 64 rows. A page boundary costs the lane one
-cycle, whether one lane is enabled or four, and the header of a bit-packed
-run costs one more. A page of ``R`` repeated runs therefore takes ``R + 1``
-lane cycles.
+A lane decodes ``CODES_PER_CYCLE`` codes a cycle (six as delivered) on
+bit-packed data and one run header a cycle on repeated runs of up to 64 rows.
+A page boundary costs the lane one cycle, whether one lane is enabled or four,
+and the header of a bit-packed run costs one more. A page of ``R`` repeated
+runs therefore takes ``R + 1`` lane cycles. The figures of sections 7.2 and
+7.3 are for six codes a cycle.
 
 7.2 Ingress contract
 --------------------
 
 With four lanes enabled the lanes share the ingress, which carries one beat a
-cycle. The parser takes a chunk of ``P`` payload beats in ``P + 1`` cycles.
-A turn is the page that one lane's column sends before the next lane's page,
-with the pages of the enabled lanes sent in rotation. Four lanes keep at
-least 0.95 run headers and 3.9 codes a cycle a lane when every turn keeps
-the limits in the following table.
+cycle. The parser takes a page chunk that passes its checks, with ``P``
+payload beats, in ``P + 1`` cycles, unless it fills rows, closes its group or
+finds its lane's queue full. The times of other chunks are not part of the
+contract. A bitmap chunk, for example, takes about four cycles a payload
+beat, because the lane port carries 64 bits a cycle. A turn is the page that
+one lane's column sends before the next lane's page, with the pages of the
+enabled lanes sent in rotation. Four lanes keep at least 0.95 run headers and
+3.9 codes a cycle a lane when every turn keeps the limits in the following
+table.
 
 ====================================  =========  ==============================
 Turn                                  Payload    Reason
@@ -435,19 +460,24 @@ Turn                                  Payload    Reason
 Any page, longest                     8          the lane's queue
 Repeated runs at widths 1 to 8        2 or more  the page boundary (21 runs)
 Repeated runs at widths 9 and 10      3 or more  the page boundary (24 runs)
-Bit-packed codes at widths 9 and 10   2 or more  the ingress's 256 bits a cycle
+Bit-packed codes at widths 8 to 10    2 or more  the ingress's 256 bits a cycle
 ====================================  =========  ==============================
 
 A page of 4,096 rows of 64-row runs takes 6 payload beats at widths 1 to 8
 and 8 at widths 9 and 10, so every such page keeps the upper limit. The
 lower limits follow from arithmetic. A page of ``R`` runs reads ``R / (R + 1)``
 run headers a cycle, which is 0.95 from 19 runs. A turn of ``P`` beats of
-10-bit codes carries at most ``25.6 P`` codes in the ``4 (P + 1)`` cycles of a
-round of four turns, which is 3.2 codes a cycle a lane at one beat.
+``w``-bit codes carries at most ``8 floor((32 P - 1) / w)`` codes, in whole
+groups after a one-byte run header, in the ``4 (P + 1)`` cycles of a round of
+four turns. At one beat this is 24 codes, or 3.0 codes a cycle a lane, at
+widths 8 to 10, and at two beats it is at least 4.0.
 
 The rates at the ends of the contract are given in the following table, from
 the steady rates of the four-lane sweep at widths 1, 4 and 10 (Release 1.2
-Record, section 3). Widths between those were not swept.
+Record, section 3). Widths between those were not swept. The figures are
+the steady rates, in bitmap mode, of pages in rotation that fill their
+payload beats with 64-row runs or with one bit-packed run. Only 0.95 and 3.9
+are limits.
 
 ===================  ======  =========  =========  =========
 Kind                 Width   Shortest   Longest    Rate at both ends
