@@ -468,27 +468,53 @@ turn, and each page within the limits of the following table.
 Page                                  Payload beats (32 bytes)
 ====================================  ===========================
 Any page                              at most 8
-Repeated runs, widths 1 to 8          at least 2
-Repeated runs, widths 9 and 10        at least 3
-Bit-packed codes, widths 9 and 10     at least 2
+Repeated runs, widths 1 to 8          2 or more
+Repeated runs, widths 9 and 10        3 or more
+Bit-packed codes, widths 8 to 10      2 or more
 ====================================  ===========================
 
-Inside the contract, four lanes read at least 0.9545 run headers and 4.00
-codes a cycle a lane in the project's sweep at widths 1, 4 and 10. A longer
-page holds the ingress while its lane works through it, and the other lanes
-wait. A page of 16 payload beats of 10-bit codes then reads 2.23 codes a
-cycle a lane, and section 7.3 of the Interface Specification gives the rate
-at any length. A column whose pages are longer should be split into pages
-of at most 8 payload beats by the source. Shorter pages lose a cycle a page
-boundary on each lane, and the ingress header beat a page, and the sweep
-gives their rates (Release 1.2 Record, section 3).
+The lower limit on bit-packed codes comes from the ingress. A page of one
+payload beat takes two ingress cycles, so a round of four such turns takes
+8 cycles. One beat holds 3 groups of codes at widths 8 to 10 (24 codes),
+which gives 3.0 codes a cycle a lane. Two beats hold 7 groups at widths 8
+and 9 and 6 at width 10, which give 4.67 and 4.00. Inside the contract,
+four lanes read at least 0.9545 run headers and 4.00 codes a cycle a lane
+in the project's sweep at widths 1, 4 and 10.
+
+A longer page holds the ingress while its lane works through it, and the
+other lanes wait. A page of 16 payload beats of 10-bit codes reads 2.23
+codes a cycle a lane. Pages of 4,096 rows miss the stated four codes and
+one run header a cycle a lane by far. Their rates with four lanes enabled,
+pages in rotation and the egress always ready are given in the following
+table (Release 1.2 Record, section 10).
+
+================================  ======  =========  ====================
+Page of 4,096 rows                Width   Payload    Rate a lane
+                                          beats
+================================  ======  =========  ====================
+256 repeated runs of 16 rows      1, 4    16         0.4588 run headers
+256 repeated runs of 16 rows      10      24         0.3516 run headers
+One bit-packed run of 512 groups  1       17         2.58 codes
+One bit-packed run of 512 groups  4       65         1.65 codes
+One bit-packed run of 512 groups  10      161        1.54 codes
+================================  ======  =========  ====================
+
+The formula of the Interface Specification, section 7.3, has been checked
+only against the sweep from 9 to 16 payload beats at widths 1, 4 and 10
+and against the pages of this table, on which it reads up to 6.6% high
+(codes at width 1). A column whose pages are longer than the contract
+should be split into pages of at most 8 payload beats by the source.
+Shorter pages lose a cycle a page boundary on each lane, and the ingress
+header beat a page, and the sweep gives their rates (Release 1.2 Record,
+section 3).
 
 11 Open items
 =============
 
-The items still open in release 1.1 are given in the following table, from
-the Fellah-CPE Release 1.1 Record, section 9. The sign-off's pending list is
-empty, and every own check passes.
+The items still open are given in the following table, from the Fellah-CPE
+Release 1.1 Record, section 9, and the Release 1.2 Record, section 10. The
+sign-off's pending list holds the surviving mutants and the four-lane rates
+on long pages.
 
 =================================  =============================================================
 Item                               State
@@ -510,5 +536,9 @@ Four-lane rates (release 1.1)      0.9486 on the bench's 2,048-row pages against
                                    included (+5.6 / +3.4 ps); the release 1.2 build from a clean
                                    checkout is not yet made (Release 1.2 Record, sections 7.8, 8
                                    and 9)
+Four lanes on long pages           pages of 4,096 rows read at most 2.58 codes and 0.4588 run
+                                   headers a cycle a lane, against 4 and 1 (section 10). Such
+                                   pages lie outside the ingress contract, and the architecture
+                                   is not changed for them
 Figures from a named run           sections 2, 3.1, 4.1, 4.2, 4.3, 5, 7 and this table
 =================================  =============================================================

@@ -34,7 +34,7 @@ def shortest(kind, width):
     """Shortest page of the ingress contract, in payload beats."""
     if kind == "runs":
         return 2 if width <= 8 else 3
-    return 1 if width <= 8 else 2
+    return 1 if width <= 7 else 2
 
 
 def page_beats(width):

@@ -4,16 +4,20 @@
 # Four-lane vector sets of one turn length
 # ============================================================================
 #
-# Usage: tests/chunk_sweep_sets.py --vectors FOLDER [--sources ROOT] KIND WIDTH BEATS
+# Usage: tests/chunk_sweep_sets.py --vectors FOLDER [--sources ROOT] [--scale N]
+#                                  [--run-rows ROWS] KIND WIDTH BEATS
+#        tests/chunk_sweep_sets.py --page-beats [--run-rows ROWS] KIND WIDTH
 #
-# Writes the fourlane_runs set (KIND runs, repeated 64-row runs) or the
-# fourlane set (KIND codes, one bit-packed run a page) into FOLDER, each
-# lane's turn taking BEATS payload beats. --scale multiplies the rounds, so
-# that the sweep can take the steady rate between two lengths of one set.
-# The generator, model, bench and package are read from ROOT, the
+# Writes the fourlane_runs set (KIND runs, repeated runs of ROWS rows, 64 by
+# default) or the fourlane set (KIND codes, one bit-packed run a page) into
+# FOLDER, each lane's turn taking BEATS payload beats. --scale multiplies the
+# rounds, so that the sweep can take the steady rate between two lengths of
+# one set. The generator, model, bench and package are read from ROOT, the
 # repository by default. The last line printed starts with "point" and gives
 # the figures that the sweep reads. Exit status 3 for a run-header turn that
 # needs more than one page, which the page rule does not allow.
+# --page-beats prints the payload beats of a full 4,096-row page of KIND at
+# WIDTH and writes nothing.
 
 import argparse
 import importlib
@@ -96,12 +100,13 @@ def payload_beats(cpe, size):
 class Turn:
     """One lane's turn: the rows of each page and what the turn decodes."""
 
-    def __init__(self, kind, width, beats, pages, count):
+    def __init__(self, kind, width, beats, pages, count, run_rows=RUN_ROWS):
         self.kind = kind
         self.width = width
         self.beats = beats
         self.pages = pages
         self.count = count
+        self.run_rows = run_rows
 
     @property
     def rows(self):
@@ -109,16 +114,22 @@ class Turn:
 
     def describe(self):
         if self.kind == "runs":
-            sizes = "+".join(str(rows // RUN_ROWS) for rows in self.pages)
-            return "%d runs a turn, pages of %s runs" % (self.count, sizes)
+            sizes = "+".join(str(rows // self.run_rows) for rows in self.pages)
+            return "%d runs of %d rows a turn, pages of %s runs" % (self.count, self.run_rows, sizes)
         return "%d codes a turn, one page of %d groups" % (self.count, self.count // 8)
 
 
-def runs_turn(cpe, width, beats):
-    run_bytes = len(cpe.encode_runs(width, [cpe.rle_run(RUN_ROWS, 0)]))
-    if run_bytes != 2 + cpe.value_bytes(width):
-        raise SweepError("a 64-row run at width %d takes %d bytes, not %d" % (width, run_bytes, 2 + cpe.value_bytes(width)))
-    page_runs = cpe.PAGE_ROWS_MAX // RUN_ROWS
+def run_bytes_of(cpe, width, run_rows):
+    size = len(cpe.encode_runs(width, [cpe.rle_run(run_rows, 0)]))
+    expected = len(cpe.uleb128(run_rows << 1)) + cpe.value_bytes(width)
+    if size != expected:
+        raise SweepError("a %d-row run at width %d takes %d bytes, not %d" % (run_rows, width, size, expected))
+    return size
+
+
+def runs_turn(cpe, width, beats, run_rows=RUN_ROWS):
+    run_bytes = run_bytes_of(cpe, width, run_rows)
+    page_runs = cpe.PAGE_ROWS_MAX // run_rows
 
     # A lane's second page in one turn lies more than 4,096 rows ahead of
     # the lanes still to send, so the page rule fills them and rejects their
@@ -138,7 +149,7 @@ def runs_turn(cpe, width, beats):
         runs -= 1
     if runs == 0 or used != beats:
         raise SweepError("runs at width %d fill %d payload beats of a %d-beat turn" % (width, used if runs else 0, beats))
-    return Turn("runs", width, beats, [RUN_ROWS * count for count in pages], runs)
+    return Turn("runs", width, beats, [run_rows * count for count in pages], runs, run_rows)
 
 
 def codes_turn(cpe, width, beats):
@@ -154,6 +165,16 @@ def codes_turn(cpe, width, beats):
         raise SweepError("%d groups at width %d take %d payload beats, not %d" % (
             groups, width, payload_beats(cpe, size), beats))
     return Turn("codes", width, beats, [8 * groups], 8 * groups)
+
+
+def full_page_beats(cpe, kind, width, run_rows):
+    """Payload beats of a 4,096-row page of one kind."""
+    if kind == "runs":
+        size = cpe.PAGE_ROWS_MAX // run_rows * run_bytes_of(cpe, width, run_rows)
+    else:
+        groups = cpe.PAGE_ROWS_MAX // 8
+        size = len(cpe.uleb128(groups << 1 | 1)) + groups * width
+    return payload_beats(cpe, size)
 
 
 # ============================================================================
@@ -198,7 +219,7 @@ def build(vectors, cpe, turn, rounds):
             used = 0
             for rows in turn.pages:
                 if turn.kind == "runs":
-                    runs = vectors.rle_page(generator, turn.width, [RUN_ROWS] * (rows // RUN_ROWS))
+                    runs = vectors.rle_page(generator, turn.width, [turn.run_rows] * (rows // turn.run_rows))
                 else:
                     runs = [cpe.bp_run([generator.getrandbits(turn.width) for _ in range(rows)])]
                 used += payload_beats(cpe, len(cpe.encode_runs(turn.width, runs)))
@@ -255,15 +276,37 @@ def estimate(vectors, cpe, stream, limits):
 # Main
 # ============================================================================
 
+def check_options(cpe, args):
+    if not 1 <= args.width <= cpe.WIDTH_MAX:
+        raise SweepError("width %d is outside 1 to %d" % (args.width, cpe.WIDTH_MAX))
+    if not 1 <= args.run_rows <= cpe.PAGE_ROWS_MAX:
+        raise SweepError("runs of %d rows are outside 1 to %d" % (args.run_rows, cpe.PAGE_ROWS_MAX))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-lane vector set of one turn length")
     parser.add_argument("kind", choices=sorted(SET_NAMES))
     parser.add_argument("width", type=int)
-    parser.add_argument("beats", type=int)
-    parser.add_argument("--vectors", required=True, help="folder that receives the set")
+    parser.add_argument("beats", type=int, nargs="?")
+    parser.add_argument("--vectors", help="folder that receives the set")
     parser.add_argument("--sources", default=REPOSITORY, help="copy of the repository to import from")
     parser.add_argument("--scale", type=int, default=1, help="multiplies the rounds")
+    parser.add_argument("--run-rows", type=int, default=RUN_ROWS, help="rows of each repeated run")
+    parser.add_argument("--page-beats", action="store_true", help="print the payload beats of a full page")
     args = parser.parse_args()
+
+    if args.page_beats:
+        if args.beats is not None or args.vectors is not None:
+            sys.exit("chunk_sweep_sets: --page-beats takes no BEATS or --vectors")
+        try:
+            _, cpe = load_sources(os.path.realpath(args.sources))
+            check_options(cpe, args)
+            print(full_page_beats(cpe, args.kind, args.width, args.run_rows))
+        except (SweepError, ValueError) as error:
+            sys.exit("chunk_sweep_sets: %s at width %d: %s" % (args.kind, args.width, error))
+        return 0
+    if args.beats is None or args.vectors is None:
+        sys.exit("chunk_sweep_sets: give BEATS and --vectors, or --page-beats")
 
     folder = os.path.realpath(args.vectors)
     sources = os.path.realpath(args.sources)
@@ -278,12 +321,13 @@ def main():
     try:
         vectors, cpe = load_sources(sources)
         limits = Limits(sources, cpe)
-        if not 1 <= args.width <= cpe.WIDTH_MAX:
-            raise SweepError("width %d is outside 1 to %d" % (args.width, cpe.WIDTH_MAX))
+        check_options(cpe, args)
         if args.beats < 1:
             raise SweepError("a turn takes at least one payload beat")
-        plan = runs_turn if args.kind == "runs" else codes_turn
-        turn = plan(cpe, args.width, args.beats)
+        if args.kind == "runs":
+            turn = runs_turn(cpe, args.width, args.beats, args.run_rows)
+        else:
+            turn = codes_turn(cpe, args.width, args.beats)
 
         # Rounds, cut back where the estimate passes the generator's budget
         if args.scale < 1:

@@ -4,8 +4,8 @@
 # Four-lane throughput against chunk length
 # ============================================================================
 #
-# Usage: tests/run_chunk_sweep.sh [--reduced] [--widths LIST] [--beats LIST]
-#                                 [--csv FILE] [--rtl DIR] [--check]
+# Usage: tests/run_chunk_sweep.sh [--reduced | --long-pages] [--widths LIST]
+#                                 [--beats LIST] [--csv FILE] [--rtl DIR] [--check]
 #
 # Runs the top bench's workload test on copies of the sources in which the
 # fourlane_runs and fourlane sets give each lane turns of BEATS payload
@@ -15,6 +15,9 @@
 # comma-separated; the default is widths 1,4,10 at beats 1 to 16. --reduced
 # sweeps width 10 at beats 2, 3 and 8, run headers at width 4 and 2 beats,
 # and codes at width 1 and 8 beats, the ends of the ingress contract.
+# --long-pages runs every turn as one full 4,096-row page, of 256 repeated
+# 16-row runs or of one bit-packed run of 512 groups, at each width of
+# --widths, far past the contract. Its rates are listed and not judged.
 # --check judges the steady rates inside the contract's 8 beats against
 # 0.95 run headers and 3.9 codes (tests/check_chunk_rates.py). BUILD_DIR is
 # taken from the repository root. Exit status 1 when any point cannot be
@@ -43,7 +46,10 @@ widths=1,4,10
 beats=$(seq -s, 1 16)
 extra_points=()
 reduced=0
+long_pages=0
+run_rows=64
 lists_given=0
+beats_given=0
 csv=
 rtl=$root/rtl
 check=0
@@ -51,8 +57,9 @@ check=0
 while [ $# -gt 0 ]; do
   case $1 in
     --reduced) reduced=1 ;;
+    --long-pages) long_pages=1 ;;
     --widths)  [ $# -ge 2 ] || fail "--widths needs a list"; widths=$2; lists_given=1; shift ;;
-    --beats)   [ $# -ge 2 ] || fail "--beats needs a list"; beats=$2; lists_given=1; shift ;;
+    --beats)   [ $# -ge 2 ] || fail "--beats needs a list"; beats=$2; lists_given=1; beats_given=1; shift ;;
     --csv)     [ $# -ge 2 ] || fail "--csv needs a file"; csv=$(cd "$caller" && realpath -m -- "$2"); shift ;;
     --rtl)     [ $# -ge 2 ] || fail "--rtl needs a folder"; rtl=$(cd "$caller" && cd -- "$2" 2>/dev/null && pwd) || fail "no folder $2"; shift ;;
     --check)   check=1 ;;
@@ -66,6 +73,14 @@ if [ $reduced = 1 ]; then
   widths=10
   beats=2,3,8
   extra_points=(runs:4:2 codes:1:8)
+fi
+
+# Turn lengths come from the full pages, so only the widths can be given
+if [ $long_pages = 1 ]; then
+  [ $reduced = 0 ] || fail "--long-pages takes no --reduced"
+  [ $check = 0 ] || fail "--long-pages takes no --check, its rates are not judged"
+  [ $beats_given = 0 ] || fail "--long-pages takes no --beats"
+  run_rows=16
 fi
 
 [[ $threads =~ ^[1-9][0-9]*$ ]] || fail "NUM_CORES must be a whole number, not $threads"
@@ -90,6 +105,13 @@ done
 points=()
 for kind in runs codes; do
   for width in "${width_list[@]}"; do
+    if [ $long_pages = 1 ]; then
+      count=$(python3 tests/chunk_sweep_sets.py --page-beats --run-rows "$run_rows" "$kind" "$width") \
+        || fail "no page length for $kind at width $width"
+      [[ $count =~ ^[1-9][0-9]*$ ]] || fail "the page length of $kind at width $width reads '$count'"
+      points+=("$kind:$width:$count")
+      continue
+    fi
     for count in "${beat_list[@]}"; do
       points+=("$kind:$width:$count")
     done
@@ -176,7 +198,7 @@ run_job() {
     IFS=: read -r kind width count <<< "$point"
     status=0
     timeout 600 python3 "$root/tests/chunk_sweep_sets.py" --sources "$work" --vectors "$dir/tb/vectors" \
-      --scale "$scale" "$kind" "$width" "$count" > "$dir/generate_$kind.log" 2>&1 || status=$?
+      --scale "$scale" --run-rows "$run_rows" "$kind" "$width" "$count" > "$dir/generate_$kind.log" 2>&1 || status=$?
     last=$(tail -1 "$dir/generate_$kind.log")
     if [ $status = 0 ]; then
       generated+=("$point")
@@ -229,7 +251,10 @@ for point in "${points[@]}"; do
   IFS=: read -r kind width count <<< "$point"
   short=$work/points/w${width}_b${count}_s1
   long=$work/points/w${width}_b${count}_s2
-  if [ -f "$short/$kind.rule" ] && [ -f "$long/$kind.rule" ]; then
+  if [ $long_pages = 1 ] && { [ -f "$short/$kind.rule" ] || [ -f "$long/$kind.rule" ]; }; then
+    failures+=("$kind at width $width, $count beats breaks the page rule: $(cat "$short/$kind.rule" "$long/$kind.rule" 2>/dev/null | head -1)")
+    printf '%-6s %-6s %-6s %s\n' "$kind" "$width" "$count" "failed"
+  elif [ -f "$short/$kind.rule" ] && [ -f "$long/$kind.rule" ]; then
     printf '%-6s %-6s %-6s %s\n' "$kind" "$width" "$count" "beyond the page rule: $(cat "$long/$kind.rule")"
   elif [ -f "$short/$kind.figures" ] && [ -f "$long/$kind.figures" ]; then
     read -r pages rows rounds_short cycles_short count_short < "$short/$kind.figures"

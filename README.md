@@ -80,7 +80,8 @@ its flow commits were reverted.
 Open items, each with its reason, stand in `runs/release_1_2.rst` 9 and
 `runs/release_1_1.rst` 9: no release 1.2 build has been made, the top's
 setup margin is +5.6 ps against release 1.1's +13.3 ps, four lanes miss the rates on pages
-shorter than the contract, the top's tree stage inserts 3,812 hold buffers
+shorter than the contract, four lanes fall far short of the rates on 4,096-row pages
+(at most 2.58 codes and 0.4588 run headers a cycle a lane, `runs/release_1_2.rst` 10), the top's tree stage inserts 3,812 hold buffers
 against "hundreds", the margins into the combiner are thin, ten mutants
 survive in the partitions' mutation runs, and the block Liberty's arcs are
 scalar. The RTL is frozen at commit 0343c03; the changes since then each
@@ -106,9 +107,10 @@ in the same build and of `runs/signoff.csv`.
 |---|---|---|---|
 | Lane codes a cycle (one lane) | at least 3.9 | 5.97 (5.96 in release 1.1) | 92b583d, sign-off `bench` (`runs/release_1_2.rst` 6) |
 | Lane run headers a cycle (one lane) | at least 0.95 | 1.00 (0.99 in release 1.1) | 92b583d, sign-off `bench` |
-| Codes a cycle a lane, four lanes | 4 | 4.80 (4.00 in release 1.1) | 92b583d, sign-off `bench` |
+| Codes a cycle a lane, four lanes (inside the ingress contract, Interface Specification 7.2) | 4 | 4.80 (4.00 in release 1.1) | 92b583d, sign-off `bench` |
 | Run headers a cycle a lane, four lanes, 64-row runs on 2,048-row pages | 0.95 | 0.98 in the bench's FIGURE line, 0.9697 steady (0.9486 in release 1.1) | 92b583d, sign-off `bench`; `make rates-full` (`runs/release_1_2.rst` 3, 6) |
 | Four lanes inside the ingress contract (Interface Specification 7.2), widths 1, 4 and 10 | 0.95 run headers, 3.9 codes | at least 0.9545 run headers and 4.00 codes a cycle a lane (39 points); shortest pages outside it miss (open) | 7a12b17 and 99a05a2 (RTL of 92b583d, the same at every point), `make rates-full` (`runs/release_1_2.rst` 3, 4, 6) |
+| Four lanes on 4,096-row pages (256 repeated 16-row runs, or one bit-packed run), widths 1, 4 and 10 | 4 codes, 1 run header | 2.58 / 1.65 / 1.54 codes and 0.4588 / 0.4588 / 0.3516 run headers a cycle a lane, steady; miss (open) | RTL of 33d5065, `tests/run_chunk_sweep.sh --long-pages` (`runs/release_1_2.rst` 10) |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2 working build, +62.8 / +13.5 ps, run again on the checkout at e0400d4); release 1.1: SIGNOFF PASS, `--release` PASS | 03f192a databases, working build, sign-off at e0400d4 (`runs/release_1_2.rst` 7.1, 7.8); b5e37f1, release 1.1 build |
 | Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS; release 1.2 working build (same databases): SIGNOFF PASS | b5e37f1, release 1.1 build; e0400d4, working build (`runs/release_1_2.rst` 7.8) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS. Release 1.2's top at six queue entries: SIGNOFF PASS in the working build, every check (30 passed); no release 1.2 build from a clean checkout yet (open) | b5e37f1, release 1.1 build; b3497b6, working build, `signoff run` (`runs/release_1_2.rst` 7.8) |
