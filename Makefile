@@ -17,7 +17,7 @@ results = build/$(1)/results/asap7/$(1)/base
 # final_variant file
 final = build/$(1)/results/asap7/$(1)/$(or $(file <flow/$(1)/final_variant),base)
 
-.PHONY: all ci check model vectors vectors-check bench early xcheck credit-loop rates rates-full top-views \
+.PHONY: all ci check model vectors vectors-check bench early xcheck credit-loop fault-tests rates rates-full top-views \
         floorplan-check synth place finish signoff own-checks own-negative bump-sources handoff clean
 
 all: place
@@ -56,6 +56,9 @@ xcheck:
 
 credit-loop:
 	tests/run_credit_loop.sh
+
+fault-tests:
+	tests/run_fault_tests.sh
 
 # Four-lane rates at the ends of the ingress contract, judged, and the
 # judge seen to reject bad tables; rates-full sweeps 1 to 16 beats
@@ -124,7 +127,7 @@ place: $(addprefix place-,$(LEVELS))
 CI_OUT := build/signoff/ci
 
 # Checks that need only the sources, run beside the flow
-ci-function: model vectors-check xcheck credit-loop rates
+ci-function: model vectors-check xcheck credit-loop fault-tests rates
 	signoff run signoff/cpe_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/cpe_top
 	signoff run signoff/cpe_lane.toml --only lock,design,bench -j 6 --out $(CI_OUT)/cpe_lane
 	signoff run signoff/cpe_combiner.toml --only lock,design,bench -j 6 --out $(CI_OUT)/cpe_combiner
