@@ -141,6 +141,40 @@ set blockage [odb::dbBlockage_create $block [$combiner xMax] [$lane3 yMax] \
   [[$block getCoreArea] xMax] [$combiner yMin]]
 $blockage setMaxDensity 50
 
+# Under the combiner, from u_lane2's link pins east, the row channel carries
+# u_lane2's links and u_lane3's, which run west to the combiner. With the
+# band above full, u_lane3's queue settled there instead (run 95c90d4), and
+# both global routes overflowed in 67 to 70 gcells between x = 220 and 240
+# um. That part of the channel is held to a fifth.
+set lane2 [$block findInst u_lane2]
+set lane2_box [$lane2 getBBox]
+set link_east [$lane2_box xMax]
+foreach iterm [$lane2 getITerms] {
+  if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {$found && $y > [$lane2_box yMax] - $units} {
+    set link_east [expr {min($link_east, $x)}]
+  }
+}
+set split 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage getMaxDensity] == 50 && [$box yMin] == [$lane2_box yMax] &&
+      [$box yMax] == [$combiner yMin] && [$box xMin] < $link_east} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    odb::dbBlockage_destroy $blockage
+    [odb::dbBlockage_create $block $x0 $y0 $link_east $y1] setMaxDensity 50
+    [odb::dbBlockage_create $block $link_east $y0 $x1 $y1] setMaxDensity 20
+    set split 1
+    break
+  }
+}
+if {!$split} {
+  utl::error FLW 733 "floorplan: no row channel under u_combiner from x = [expr {$link_east / double($units)}] um"
+}
+
 # The first full run's global route overflowed in 36 gcells at the row
 # channel's mouth on the strip, where lane queue flops that had spread into
 # the channel met the strip's cells. West of the lanes' link pins the row
