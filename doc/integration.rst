@@ -540,5 +540,10 @@ Four lanes on long pages           pages of 4,096 rows read at most 2.58 codes a
                                    headers a cycle a lane, against 4 and 1 (section 10). Such
                                    pages lie outside the ingress contract, and the architecture
                                    is not changed for them
+Top of the repaired RTL            the three RTL repairs (Fellah-CPE RTL Repair Record, section
+                                   1) reach the top and the combiner. The combiner of the
+                                   repaired RTL signs off; the top is not yet routed or signed
+                                   off, so the figures of this document are of the levels
+                                   built before the repairs
 Figures from a named run           sections 2, 3.1, 4.1, 4.2, 4.3, 5, 7 and this table
 =================================  =============================================================

@@ -69,7 +69,12 @@ and row 92 b3497b6's round with the full sign-off (SIGNOFF PASS) and
 every own check passing; it is the working build's final. Row 93 is a
 trial of b3497b6's round with the detour edit and the shift-mode step's
 buffers at the partition pins (``signoff run --only`` of structure, slack,
-electrical and corners); it was not taken.
+electrical and corners); it was not taken. Rows 94 to 97 are the RTL
+repairs of 33d5065 (``eleventh_pass.rst``), built on a new machine from an
+empty build folder: rows 94 and 95 the partitions with the full sign-off,
+row 96 the top's first global route in the flow's own figures (the run
+was stopped in the repair after it), and row 97 the trial of the row
+channel held to a fifth under the combiner.
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -167,4 +172,8 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 91   b9e631e     cpe_top         sign-off     +5.6       0       +3.7      0         0      79.7%            ``release_1_2.rst`` 7.7
 92   b3497b6     cpe_top         sign-off     +5.6       0       +3.7      0         0      79.7%            ``release_1_2.rst`` 7.8
 93   b3497b6     cpe_top         ECO 3 trial  +6.3       0       +3.0      0         n/a    n/a              ``release_1_2.rst`` 7.7
+94   95c90d4     cpe_lane        sign-off     +62.8      0       +13.5     0         0      54.9%            ``eleventh_pass.rst`` 3.1
+95   95c90d4     cpe_combiner    sign-off     +32.8      0       +7.6      0         0      53.5%            ``eleventh_pass.rst`` 3.2
+96   95c90d4     cpe_top         global rte   n/a        n/a     n/a       70        n/a    n/a              ``eleventh_pass.rst`` 3.3
+97   e9649d9     cpe_top         global rte   n/a        n/a     n/a       0         n/a    n/a              ``eleventh_pass.rst`` 3.4
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

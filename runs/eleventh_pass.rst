@@ -1,0 +1,232 @@
+..
+   ===========================================================================
+   eleventh_pass.rst
+   Run record: three RTL repairs, one layout run of the combiner and top
+   ===========================================================================
+
+===============================
+Fellah-CPE RTL Repair Record
+===============================
+
+Three faults of the RTL were found against the Interface Specification, at
+the register crossing (``cpe_top``), in the combiner's packet events
+(``cpe_combiner``) and in the parser's reason code (``cpe_top``). Each is
+mended at its cause in commit 33d5065, and the combiner and the top are
+laid out again from it in one run of the committed flow and ECO rounds. The
+lane's RTL is unchanged, and its databases were rebuilt on this machine
+from the same inputs.
+
+1 Faults and repairs
+====================
+
+The faults, their causes and the repairs are given in the following table.
+
+======================  ==============================  ==============================
+Fault                   Cause                           Repair
+======================  ==============================  ==============================
+A core reset during a   ``cpe_reg_core`` cleared the    The held reply carries no
+register access could   held reply (``ack_rdata``,      reset. After a core reset no
+end it with             ``ack_error``, ``ack_irq``) at  access starts until the
+``reg_rdata`` 0 and     the third ``clk_core`` edge;    request has dropped, so the
+``reg_error`` 0         the port learns of the reset    reply holds until the port
+(Interface              two ``clk_reg`` edges later     has finished
+Specification 5.1,      and could finish from the
+6.1)                    acknowledge in its
+                        synchronizer
+PACKET_COUNT,           ``cpe_combiner_sequencer``      The pulses are raised in
+``packet_done`` and     pulsed when the trailer was     ``cpe_combiner_egress`` when
+``lane_error`` changed  handed to the packing stage,    a beat with ``tlast`` and a
+before the trailer was  ahead of the egress register    non-zero ``tkeep`` is
+sent (5.2)              and its skid entry              transferred, with
+                                                        ``lane_error`` from that beat
+A bitmap chunk with no  ``cpe_parser`` took the decide  The decide code only for a
+payload beat recorded   code in the decide cycle        chunk that fails its checks
+LAST_REJECT 10 (3.3)    unless a payload beat ended     in the decide cycle, and 11
+                        the chunk; a header with        for every bitmap length
+                        ``tlast`` is rejected there     reject
+======================  ==============================  ==============================
+
+The crossing waiver of ``signoff/cpe_top.toml`` (scheme ``qualified``)
+gives the read data as held while the handshake levels cross, which is now
+true. The request fields on the ``clk_reg`` side already carried no reset,
+and no other data qualified by the handshake is cleared by one side's reset
+alone.
+
+2 Tests
+=======
+
+Each fault has a directed test in ``tests/run_fault_tests.sh`` (bench
+``tests/fault_tests_tb.sv``, ``cpe_top`` in Verilator), which ``make ci``
+runs. The tests were written from the Interface Specification and the
+faults' descriptions, not from the repaired RTL, and were run on the RTL of
+93ed905 (before the repairs) and of 33d5065. Their verdict lines are given
+in the following table.
+
+=====================  ===============================  ==========================
+Test                   RTL of 93ed905                   RTL of 33d5065
+=====================  ===============================  ==========================
+reg_reset_reply        FAIL, 23 of 108 accesses ended   PASS, 108 accesses, 36
+                       wrongly (reg_rdata 0,            fall positions each
+                       reg_error 0)
+trailer_events         FAIL, PACKET_COUNT 1 and         PASS
+                       IRQ_STATUS 0x6 with the
+                       descriptor on offer
+bitmap_length_reject   FAIL, 4 of 5 cases read 10       PASS, 5 cases
+=====================  ===============================  ==========================
+
+``reg_reset_reply`` sweeps the fall of ``rst_core_n`` (20 ns low) across
+each of three accesses (read ID, write ID, read 0x3FF) in sixths of a
+``clk_reg`` cycle. On the old RTL 8, 8 and 7 of the 36 positions failed,
+at falls 2.10 to 3.27 ``clk_reg`` cycles after the request. The fault's
+description gives a header straight behind a group chunk as recording 11
+on the old RTL; the bench found 10 there too, and 11 only behind a group
+chunk that closes a long group, whose zero fill keeps lane 1 busy, so that
+the header is written a cycle after its decide cycle.
+
+What the tests leave out: accesses that start during the core reset or
+near its rise, ``rst_reg_n``, four-state logic and other clock ratios
+(``reg_reset_reply``); row-ID mode and a packet without a data beat
+(``trailer_events``). On the old RTL ``trailer_events`` fails at its first
+hold point, so its later checks (data beat and trailer on offer) were not
+seen to fail. CI does not repeat the run on the old RTL.
+
+The model needed no change: it raises the packet events and the
+reject code at transaction level, as the repaired RTL does. Before any
+layout, on 33d5065: the locked bench (``signoff run --only
+lock,design,bench``) passed on all three levels, ``coverage`` and
+``mutants`` on the top passed (the survivor is 25, as before, listed in
+``tb/pending``), and ``make xcheck`` passed.
+
+3 Layout run
+============
+
+The levels were built with the committed flow and ECO rounds (``make
+views-cpe_lane``, ``make views-cpe_combiner``, then ``make final-cpe_top``)
+on a machine whose build folder was empty, so the lane was rebuilt as well.
+Every stage ran at six threads, as ``flow/stage.sh`` and ``flow/eco.sh``
+pin them.
+
+3.1 Lane
+--------
+
+The lane's RTL is unchanged. Rebuilt from synthesis through its ECO round,
+it gives SIGNOFF PASS (``signoff run``, every check, 29 passed) with
+figures equal to those that ``runs/signoff.csv`` holds for it: setup
++62.8 ps at SS, hold +13.5 ps at FF, 9,630 cells after synthesis, a cell
+area of 1,361.35 um2, 65,768 um of wire and 35.575 mW. The databases of the
+earlier build were not on this machine, so they were not compared by
+SHA-256.
+
+3.2 Combiner
+------------
+
+The combiner was built from synthesis through its ECO round (SLVT swaps on
+the ``egress_tready`` enable path and the BUFx12 at its tree's root, with
+the committed settings), and gives SIGNOFF PASS (every check, 29 passed).
+Its figures against the combiner of release 1.1 and 1.2 are given in the
+following table (``signoff run``, SS for setup, FF for hold).
+
+=========================  ==============  ==============
+Figure                     Release 1.2     This run
+=========================  ==============  ==============
+Setup WNS, func, SS        +23.8 ps        +32.8 ps
+Hold WNS, func, FF         +7.1 ps         +7.6 ps
+Cells after synthesis      19,329          19,231
+Cell area                  2,947.3 um2     2,922.5 um2
+Utilization                53.9%           53.5%
+Wire length                138,966 um      137,421 um
+Power (TT, bench)          35.99 mW        35.97 mW
+=========================  ==============  ==============
+
+Its detailed route ended with 0 violations after the sixth optimization
+iteration of the base run (7,153 after the first) and after the sixth
+stubborn-tile iteration of the ECO round.
+
+3.3 Top
+-------
+
+The top was synthesized from 33d5065's RTL on the partitions' new views and
+taken through the committed stages (run 95c90d4). Its tree stage put the
+registers' clock at 581 ps, with 400 delay buffers, and the partitions'
+pins at 409 to 424 ps (572 to 587 ps with their own latency). The stage's
+setup repair started at -168.3 ps on 197 endpoints (worst into
+``u_ingress.u_out_gate``), and its hold repair inserted 3,882 buffers
+(3,812 in release 1.2's run) and ended at +5.0 ps of hold in the flow's
+own estimate.
+
+Both global routes of the route stage ended with overflow, 70 and 67
+gcells (release 1.2's run 5b4da55 had none in either). The overflow lies in
+the row channel under the combiner's south-east corner, between x = 220
+and 240 um and y = 108 and 125 um, and its nets are ``u_lane3``'s and
+``u_lane2``'s links, ``u_lane3``'s queue entries and their entry clocks.
+The placed cells of the tree stage's database, counted in 6 um squares,
+fill that part of the channel to 34 to 61% of its area, and the cells
+there are mostly ``g_path[3]``'s (``u_lane3``'s queue). In run 5b4da55 that
+queue stood in the egress area north of the channel; the band east of the
+combiner is held to half density for the same reason, and with it full the
+queue took the next free area along its links. The repair after global
+route then worked through 11,000 of 37,324 nets in 15 minutes, inserting
+512 buffers, and the run was stopped there: a detailed route on this
+placement would start with the overflow, and the stage would not have
+ended in the session.
+
+The fix holds the row channel under the combiner, from ``u_lane2``'s
+link pins (x = 184.6 um) east, to a fifth of its area during global
+placement (``flow/top_scripts/floorplan.tcl``, commit e9649d9), the rest
+of the channel staying at half. Its trial from the floorplan stage is
+given in section 3.4.
+
+3.4 Top, trial of the row channel at a fifth
+--------------------------------------------
+
+The top was taken again from its floorplan stage with the fix (synthesis
+unchanged). The placed cells in the same 6 um squares of the row channel
+under the combiner's east part fill 30 to 39% of their area, and the cells
+there are mostly ``g_path[2]``'s, with ``u_lane3``'s queue gone from it.
+The figures of both runs are given in the following table (the flow's own
+figures; the failing endpoints in parentheses).
+
+===================================  ==================  ==================
+Figure                               Run 95c90d4         Trial
+===================================  ==================  ==================
+Tree stage: setup repair start       -168.3 ps (197)     -148.5 ps (123)
+Tree stage: setup after repair       not read            +0.2 ps
+Tree stage: hold buffers             3,882               3,535
+Tree stage: hold after repair        +5.0 ps             +1.1 ps
+Tree stage: delay buffers            400                 342
+First global route overflow          70 gcells           0
+First global route wire length       670,145 um          595,400 um
+First global route run time          14 min              5.4 min
+===================================  ==================  ==================
+
+The placement of the tree stage is drawn in
+``runs/img/cpe_top_repair_trial_cts.png`` (cell outlines, drawn with
+``flow/top_scripts/layout_png.py``). The trial's route stage went on beyond
+its first global route; what it reached is in section 4.
+
+4 Open
+======
+
+The items left open by this pass are given in the following table.
+
+================================  ============================================================
+Item                              State
+================================  ============================================================
+Top of the repaired RTL           not routed and not signed off. The partitions sign off, and
+                                  the trial's first global route has no overflow; its route
+                                  stage was still running when the session's work was
+                                  committed. The rest of the top's flow, its three ECO rounds,
+                                  ``signoff run``, ``make own-checks`` (flat timing in every
+                                  lane context among them) and ``make handoff`` have still to
+                                  run on it. Every top figure of the README and the
+                                  integration notes is of a top built before the repairs
+ECO round settings                ``flow/cpe_top/eco3_args`` names delay cells ahead of
+                                  ``u_lane1``, ``u_lane3`` and ``u_combiner`` and the buffers
+                                  after ``egress_tready``, which were read from run b3497b6's
+                                  tree. A new placement can need other settings
+Fault tests                       they cover the rated clocks, one reset length and bitmap
+                                  mode only (section 2), and CI does not rerun them on the RTL
+                                  before the repairs
+Release 1.2 build                 not made; the items of the Release 1.2 Record, section 9,
+                                  stand
+================================  ============================================================

@@ -20,6 +20,18 @@ The block has three levels: `cpe_top`, four copies of the hardened
 
 ## Status
 
+The RTL carries three repairs of faults found against the Interface
+Specification (33d5065, `runs/eleventh_pass.rst`): a core reset during a
+register access no longer ends it with a cleared reply, the packet events
+(PACKET_COUNT, `packet_done`, `lane_error`) are raised when the trailer is
+transferred at the egress, and a bitmap chunk with no payload beat records
+reject code 11. Each has a directed test in `make ci` that fails on the RTL
+before the repairs. On this RTL the lane and the combiner give SIGNOFF PASS
+(lane +62.8 / +13.5 ps, combiner +32.8 / +7.6 ps). The top's layout run on
+it has not finished, so no top of the current RTL is signed off, and the
+own checks and the hand-off have not run on it. Every top figure below
+is of a top built from the RTL before the repairs.
+
 Release 1.2, a functional ECO on the ingress path, is in progress
 (`runs/release_1_2.rst`). A per-cycle trace named three causes of lost
 cycles with four lanes, and each is fixed in the RTL: the lane decoder now
@@ -77,8 +89,9 @@ ps), and the tenth pass mends both. The ninth pass (`runs/ninth_pass.rst`)
 rebuilt the top on the combiner's new views (run 17), which did not close;
 its flow commits were reverted.
 
-Open items, each with its reason, stand in `runs/release_1_2.rst` 9 and
-`runs/release_1_1.rst` 9: no release 1.2 build has been made, the top's
+Open items, each with its reason, stand in `runs/eleventh_pass.rst` 4,
+`runs/release_1_2.rst` 9 and `runs/release_1_1.rst` 9: the top of the
+repaired RTL is not yet routed or signed off, no release 1.2 build has been made, the top's
 setup margin is +5.6 ps against release 1.1's +13.3 ps, four lanes miss the rates on pages
 shorter than the contract, four lanes fall far short of the rates on 4,096-row pages
 (at most 2.58 codes and 0.4588 run headers a cycle a lane, `runs/release_1_2.rst` 10), the top's tree stage inserts 3,812 hold buffers
@@ -111,11 +124,11 @@ in the same build and of `runs/signoff.csv`.
 | Run headers a cycle a lane, four lanes, 64-row runs on 2,048-row pages | 0.95 | 0.98 in the bench's FIGURE line, 0.9697 steady (0.9486 in release 1.1) | 92b583d, sign-off `bench`; `make rates-full` (`runs/release_1_2.rst` 3, 6) |
 | Four lanes inside the ingress contract (Interface Specification 7.2), widths 1, 4 and 10 | 0.95 run headers, 3.9 codes | at least 0.9545 run headers and 4.00 codes a cycle a lane (39 points); shortest pages outside it miss (open) | 7a12b17 and 99a05a2 (RTL of 92b583d, the same at every point), `make rates-full` (`runs/release_1_2.rst` 3, 4, 6) |
 | Four lanes on 4,096-row pages (256 repeated 16-row runs, or one bit-packed run), widths 1, 4 and 10 | 4 codes, 1 run header | 2.58 / 1.65 / 1.54 codes and 0.4588 / 0.4588 / 0.3516 run headers a cycle a lane, steady; miss (open) | RTL of 33d5065, `tests/run_chunk_sweep.sh --long-pages` (`runs/release_1_2.rst` 10) |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2 working build, +62.8 / +13.5 ps, run again on the checkout at e0400d4); release 1.1: SIGNOFF PASS, `--release` PASS | 03f192a databases, working build, sign-off at e0400d4 (`runs/release_1_2.rst` 7.1, 7.8); b5e37f1, release 1.1 build |
-| Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS; release 1.2 working build (same databases): SIGNOFF PASS | b5e37f1, release 1.1 build; e0400d4, working build (`runs/release_1_2.rst` 7.8) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS. Release 1.2's top at six queue entries: SIGNOFF PASS in the working build, every check (30 passed); no release 1.2 build from a clean checkout yet (open) | b5e37f1, release 1.1 build; b3497b6, working build, `signoff run` (`runs/release_1_2.rst` 7.8) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS on the repaired RTL, rebuilt, figures equal to the recorded ones (+62.8 / +13.5 ps); SIGNOFF PASS (release 1.2 working build, +62.8 / +13.5 ps, run again on the checkout at e0400d4); release 1.1: SIGNOFF PASS, `--release` PASS | 95c90d4, `signoff run` (`runs/eleventh_pass.rst` 3.1); 03f192a databases, working build, sign-off at e0400d4 (`runs/release_1_2.rst` 7.1, 7.8); b5e37f1, release 1.1 build |
+| Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS on the repaired RTL; release 1.1: SIGNOFF PASS, `--release` PASS | 95c90d4, `signoff run` (`runs/eleventh_pass.rst` 3.2); b5e37f1, release 1.1 build |
+| Top sign-off | SIGNOFF PASS | Repaired RTL: layout run not finished, not signed off (open). Release 1.1: SIGNOFF PASS; `--release` PASS. Release 1.2's top at six queue entries: SIGNOFF PASS in the working build, every check (30 passed); no release 1.2 build from a clean checkout yet (open) | b5e37f1, release 1.1 build; b3497b6, working build, `signoff run` (`runs/release_1_2.rst` 7.8); 95c90d4, `make final-cpe_top` (`runs/eleventh_pass.rst` 3.3) |
 | Lane setup / hold WNS, SS / FF | 0 ps or more | +77.0 / +12.8 ps | b5e37f1, release 1.1 build, sign-off `slack` |
-| Combiner setup / hold WNS, SS / FF | 0 ps or more | +23.8 / +7.1 ps | b5e37f1, release 1.1 build, sign-off `slack` |
+| Combiner setup / hold WNS, SS / FF | 0 ps or more | +32.8 / +7.6 ps on the repaired RTL; +23.8 / +7.1 ps in release 1.1 | 95c90d4 (`runs/eleventh_pass.rst` 3.2); b5e37f1, release 1.1 build; sign-off `slack` |
 | Top setup WNS / TNS, func, SS | 0 ps or more | +13.3 ps / 0; release 1.2 working build +5.6 ps / 0 | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `slack` |
 | Top hold WNS, func / shift, FF | 0 ps or more | +4.2 / +4.2 ps (`egress_tready` into `u_combiner`); release 1.2 working build +3.7 / +3.7 ps, same port | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `slack` |
 | Top slew and min pulse width | 320 ps; met | 289.9 ps at SS; met; release 1.2 working build 316.0 ps at FF, met | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `electrical`, `slack` |
@@ -147,7 +160,8 @@ in the same build and of `runs/signoff.csv`.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 own tests, checks that the committed vectors equal the generator's output,
-the four-state reset check, the credit loop check, the four-lane rates at
+the four-state reset check, the credit loop check, the directed tests of
+the three repaired faults (`make fault-tests`), the four-lane rates at
 the ends of the ingress contract with their judge and its negative test
 (`make rates`), `signoff run --only
 lock,design,bench,coverage,mutants` on the top and `lock,design,bench` on
