@@ -199,10 +199,18 @@ First global route wire length       670,145 um          595,400 um
 First global route run time          14 min              5.4 min
 ===================================  ==================  ==================
 
+The stage's second global route also had no overflow (4.3 minutes). The
+repair after it resized 354 cells and inserted 1,329 buffers in 759 s, and
+its setup repair started at -185.3 ps on 298 endpoints (worst into
+``u_records.out_data[44]``), against -409.4 ps on 608 endpoints in
+release 1.2's run 5b4da55 (Release 1.2 Record, section 7.5). At 20:10 UTC
+it stood at -128.8 ps, worst at ``u_combiner/scan_in[1]``, the long wire
+that the second ECO round gives a repeater. The stage's detailed route had
+not started when this record was written.
+
 The placement of the tree stage is drawn in
 ``runs/img/cpe_top_repair_trial_cts.png`` (cell outlines, drawn with
-``flow/top_scripts/layout_png.py``). The trial's route stage went on beyond
-its first global route; what it reached is in section 4.
+``flow/top_scripts/layout_png.py``).
 
 4 Open
 ======
