@@ -668,6 +668,17 @@ utl::info FLW 752 [format "eco_skew: %d clock buffers on %d sinks, %d scan-input
 # partition pin, with no wire left to route but the new cells' own.
 # Only a round that sets ECO_PORT_HOLD=1 in its arguments takes this step.
 namespace eval eco_port {
+  # The round's parasitics again: the estimate, then the routed SPEF over it
+  proc parasitics {} {
+    if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
+      estimate_parasitics -placement
+    } else {
+      estimate_parasitics -global_routing
+    }
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
+    }
+  }
   proc hold {pin} {
     set worst ""
     foreach path [find_timing_paths -to $pin -path_delay min -group_path_count 1 \
@@ -719,6 +730,7 @@ if {[info exists ::env(ECO_PORT_HOLD)] && $::env(ECO_PORT_HOLD)} {
       lappend chain [$driver getInst]
       set net [[[$driver getInst] findITerm A] getNet]
     }
+    set swapped_here 0
     foreach buffer $chain {
       if {[eco_port::hold $pin] >= $port_hold_target} {
         break
@@ -729,11 +741,22 @@ if {[info exists ::env(ECO_PORT_HOLD)] && $::env(ECO_PORT_HOLD)} {
       }
       set name [string map {\\ ""} [$buffer getName]]
       replace_cell $name ${stem}R
+      incr swapped_here
       if {[get_property $pin slack_max] < $port_setup_floor} {
         replace_cell $name $master
         break
       }
       incr port_swaps
+    }
+    # replace_cell leaves the parasitics of the swapped cells' nets marked
+    # invalid, and the resizer's next command (insert_buffer here or in the
+    # repeater step below) then stops with EST-0104 (inconsistent
+    # parasitics state), as the second round on the repaired RTL's first
+    # top did after two swaps. The estimate is made again and the routed
+    # SPEF read over it, as at the round's start (flow/scripts/eco.tcl);
+    # a swap changes no wire, so every net keeps its routed parasitics.
+    if {$swapped_here} {
+      eco_port::parasitics
     }
     set driver_xy [expr {[llength $chain] ? [[lindex $chain 0] getLocation] : {}}]
     while {$driver_xy ne {} && [eco_port::hold $pin] < $port_hold_target
