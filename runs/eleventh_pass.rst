@@ -203,14 +203,68 @@ The stage's second global route also had no overflow (4.3 minutes). The
 repair after it resized 354 cells and inserted 1,329 buffers in 759 s, and
 its setup repair started at -185.3 ps on 298 endpoints (worst into
 ``u_records.out_data[44]``), against -409.4 ps on 608 endpoints in
-release 1.2's run 5b4da55 (Release 1.2 Record, section 7.5). At 20:10 UTC
-it stood at -128.8 ps, worst at ``u_combiner/scan_in[1]``, the long wire
-that the second ECO round gives a repeater. The stage's detailed route had
-not started when this record was written.
+release 1.2's run 5b4da55 (Release 1.2 Record, section 7.5). It ended at
+-128.8 ps on 2 endpoints (202 cells resized, 102 buffers inserted, 583 s
+with the hold repair), the worst at ``u_combiner/scan_in[1]``, the long
+wire that the second ECO round gives a repeater. The hold repair inserted
+450 buffers and left ``egress_tready`` into ``u_combiner`` at -13.8 ps in
+the flow's estimate (RSZ-0064). The route is given in section 3.5.
 
 The placement of the tree stage is drawn in
 ``runs/img/cpe_top_repair_trial_cts.png`` (cell outlines, drawn with
 ``flow/top_scripts/layout_png.py``).
+
+3.5 Top, routed base and ECO rounds
+-----------------------------------
+
+The trial of section 3.4 is the committed flow (e9649d9), and its route
+stage went on to the end. The global route stage took 44 minutes. The
+detailed route took 67 minutes: 16,138 violations after the first pass,
+2,296, 2,004 and 78 after the next three, and 0 after the sixth
+(stubborn tiles), with 525,171 um of wire and 470,000 vias or so. The
+base final's figures are given in the following table (the flow's own
+report, ``6_finish.rpt``, of the base and of the first ECO round).
+
+================================  ==================  ==================
+Figure                            Base final          ECO round 1
+================================  ==================  ==================
+Setup WNS / TNS (flow SDC, SS)    -96.5 ps / -300 ps  -143.9 ps / -279 ps
+Worst setup path                  ``scan_in[9]`` into ``u_combiner/scan_in[1]`` (both)
+Next setup path                   -36.9 ps, into      not read
+                                  ``g_path[2]``'s
+                                  queue ``staged``
+Hold WNS (FF)                     +0.9 ps             -2.4 ps
+Worst hold path                   ``egress_tready`` into ``u_combiner`` (both)
+Cells (with taps, no fill)        44,034              not read
+Cell area / utilization           58,114 um2, 66%     not read
+IR drop, VDD / VSS (flow, SS)     not read            1.37% / 1.33%
+================================  ==================  ==================
+
+The base final misses setup at 20 endpoints (an OpenROAD session with the
+flow's SDC and the final's SPEF at SS): after the scan link, ``g_path[2]``'s
+queue ``staged`` from ``u_parser``'s head registers (-36.9 ps), the
+ingress clock gates' enables (-26.5 and -13.3 ps), ``g_path[3]``'s port
+slice (-21.7 to -8.4 ps), ``scan_out[0]`` (-12.4 ps), and the record
+slice, ``u_parser.next_row`` and one ingress register at -8.5 ps or
+better. The first
+round (clock balance with 22 delay buffers, useful skew on 115 sinks,
+225 slew buffers, setup and hold repairs with 59 and 390 buffers) left
+the scan link worse, since its repair moved cells along that wire. Its
+detailed route stopped on DRT-1231 (no access point on
+``g_path[2].u_queue.staged_entry[228]/SE``) and went on in a session of
+its own, as the round's script does, to 0 violations. The layout of the
+base final is drawn in ``runs/img/cpe_top_repair_base_final.png``
+(cell outlines, M3 and M4).
+
+The second round stopped in its own step with EST-0104 (inconsistent
+parasitics state) at the repeater into ``u_combiner/scan_in[1]``. Its
+port-hold step had swapped the two buffers after ``egress_tready`` to RVT
+(hold 2.8 to 8.1 ps, setup 32.8 to 13.2 ps in the round's timing) with
+``replace_cell``, which leaves their nets' parasitics marked invalid, and
+the resizer refuses that state. Commit 0d90fee makes the estimate again
+and reads the routed SPEF over it after any swap at a pin, as the third
+round's own step already does after its edits. The first round, whose key
+holds that file, was run again from the base final.
 
 4 Open
 ======

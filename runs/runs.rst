@@ -74,7 +74,9 @@ repairs of 33d5065 (``eleventh_pass.rst``), built on a new machine from an
 empty build folder: rows 94 and 95 the partitions with the full sign-off,
 row 96 the top's first global route in the flow's own figures (the run
 was stopped in the repair after it), and row 97 the trial of the row
-channel held to a fifth under the combiner.
+channel held to a fifth under the combiner. Rows 98 and 99 are that
+trial's routed base and first ECO round, in the flow's own figures
+(``6_finish.rpt``).
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -176,4 +178,6 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 95   95c90d4     cpe_combiner    sign-off     +32.8      0       +7.6      0         0      53.5%            ``eleventh_pass.rst`` 3.2
 96   95c90d4     cpe_top         global rte   n/a        n/a     n/a       70        n/a    n/a              ``eleventh_pass.rst`` 3.3
 97   e9649d9     cpe_top         global rte   n/a        n/a     n/a       0         n/a    n/a              ``eleventh_pass.rst`` 3.4
+98   e9649d9     cpe_top         finish       -96.5      -300    +0.9      0         0      66.0%            ``eleventh_pass.rst`` 3.5
+99   e9649d9     cpe_top         ECO 1        -143.9     -279    -2.4      0         0      n/a              ``eleventh_pass.rst`` 3.5
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
