@@ -221,7 +221,7 @@ The trial of section 3.4 is the committed flow (e9649d9), and its route
 stage went on to the end. The global route stage took 44 minutes. The
 detailed route took 67 minutes: 16,138 violations after the first pass,
 2,296, 2,004 and 78 after the next three, and 0 after the sixth
-(stubborn tiles), with 525,171 um of wire and 470,000 vias or so. The
+(stubborn tiles), with 525,171 um of wire and 469,943 vias. The
 base final's figures are given in the following table (the flow's own
 report, ``6_finish.rpt``, of the base and of the first ECO round).
 
