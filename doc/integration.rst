@@ -542,8 +542,8 @@ Four lanes on long pages           pages of 4,096 rows read at most 2.58 codes a
                                    is not changed for them
 Top of the repaired RTL            the three RTL repairs (Fellah-CPE RTL Repair Record, section
                                    1) reach the top and the combiner. The combiner of the
-                                   repaired RTL signs off; the top is not yet routed or signed
-                                   off, so the figures of this document are of the levels
-                                   built before the repairs
+                                   repaired RTL signs off; the top is routed but not yet
+                                   through its ECO rounds or signed off, so the figures of
+                                   this document are of the levels built before the repairs
 Figures from a named run           sections 2, 3.1, 4.1, 4.2, 4.3, 5, 7 and this table
 =================================  =============================================================

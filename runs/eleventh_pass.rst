@@ -225,20 +225,19 @@ detailed route took 67 minutes: 16,138 violations after the first pass,
 base final's figures are given in the following table (the flow's own
 report, ``6_finish.rpt``, of the base and of the first ECO round).
 
-================================  ==================  ==================
-Figure                            Base final          ECO round 1
-================================  ==================  ==================
-Setup WNS / TNS (flow SDC, SS)    -96.5 ps / -300 ps  -143.9 ps / -279 ps
-Worst setup path                  ``scan_in[9]`` into ``u_combiner/scan_in[1]`` (both)
-Next setup path                   -36.9 ps, into      not read
-                                  ``g_path[2]``'s
-                                  queue ``staged``
-Hold WNS (FF)                     +0.9 ps             -2.4 ps
-Worst hold path                   ``egress_tready`` into ``u_combiner`` (both)
-Cells (with taps, no fill)        44,034              not read
-Cell area / utilization           58,114 um2, 66%     not read
-IR drop, VDD / VSS (flow, SS)     not read            1.37% / 1.33%
-================================  ==================  ==================
+================================  ==============================  ==============================
+Figure                            Base final                      ECO round 1
+================================  ==============================  ==============================
+Setup WNS / TNS (flow SDC, SS)    -96.5 ps / -300 ps              -143.9 ps / -279 ps
+Worst setup endpoint              ``u_combiner/scan_in[1]``       ``u_combiner/scan_in[1]``
+Next setup endpoint               ``g_path[2]``'s queue           not read
+                                  ``staged``, -36.9 ps
+Hold WNS (FF)                     +0.9 ps                         -2.4 ps
+Worst hold endpoint               ``u_combiner/egress_tready``    ``u_combiner/egress_tready``
+Cells (with taps, no fill)        44,034                          not read
+Cell area / utilization           58,114 um2, 66%                 not read
+IR drop, VDD / VSS (flow, SS)     not read                        1.37% / 1.33%
+================================  ==============================  ==============================
 
 The base final misses setup at 20 endpoints (an OpenROAD session with the
 flow's SDC and the final's SPEF at SS): after the scan link, ``g_path[2]``'s
@@ -274,13 +273,11 @@ The items left open by this pass are given in the following table.
 ================================  ============================================================
 Item                              State
 ================================  ============================================================
-Top of the repaired RTL           not routed and not signed off. The partitions sign off, and
-                                  the trial's first global route has no overflow; its route
-                                  stage was still running when the session's work was
-                                  committed. The rest of the top's flow, its three ECO rounds,
-                                  ``signoff run``, ``make own-checks`` (flat timing in every
-                                  lane context among them) and ``make handoff`` have still to
-                                  run on it. Every top figure of the README and the
+Top of the repaired RTL           routed (section 3.5) and not signed off. The partitions
+                                  sign off. The ECO rounds from the second on, ``signoff
+                                  run``, ``make own-checks`` (flat timing in every lane
+                                  context among them) and ``make handoff`` have still to run
+                                  on it. Every top sign-off figure of the README and the
                                   integration notes is of a top built before the repairs
 ECO round settings                ``flow/cpe_top/eco3_args`` names delay cells ahead of
                                   ``u_lane1``, ``u_lane3`` and ``u_combiner`` and the buffers

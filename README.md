@@ -27,10 +27,13 @@ register access no longer ends it with a cleared reply, the packet events
 transferred at the egress, and a bitmap chunk with no payload beat records
 reject code 11. Each has a directed test in `make ci` that fails on the RTL
 before the repairs. On this RTL the lane and the combiner give SIGNOFF PASS
-(lane +62.8 / +13.5 ps, combiner +32.8 / +7.6 ps). The top's layout run on
-it has not finished, so no top of the current RTL is signed off, and the
-own checks and the hand-off have not run on it. Every top figure below
-is of a top built from the RTL before the repairs.
+(lane +62.8 / +13.5 ps, combiner +32.8 / +7.6 ps). The top of this RTL is
+routed with 0 violations (run e9649d9, base final -96.5 ps of setup on the
+scan link into `u_combiner/scan_in[1]` and +0.9 ps of hold in the flow's
+report), but its ECO rounds have not all run, so no top of the current RTL
+is signed off, and the own checks and the hand-off have not run on it
+(`runs/eleventh_pass.rst` 3.5). Every top sign-off figure below is of a top
+built from the RTL before the repairs.
 
 Release 1.2, a functional ECO on the ingress path, is in progress
 (`runs/release_1_2.rst`). A per-cycle trace named three causes of lost
@@ -91,7 +94,7 @@ its flow commits were reverted.
 
 Open items, each with its reason, stand in `runs/eleventh_pass.rst` 4,
 `runs/release_1_2.rst` 9 and `runs/release_1_1.rst` 9: the top of the
-repaired RTL is not yet routed or signed off, no release 1.2 build has been made, the top's
+repaired RTL is routed but not yet through its ECO rounds or signed off, no release 1.2 build has been made, the top's
 setup margin is +5.6 ps against release 1.1's +13.3 ps, four lanes miss the rates on pages
 shorter than the contract, four lanes fall far short of the rates on 4,096-row pages
 (at most 2.58 codes and 0.4588 run headers a cycle a lane, `runs/release_1_2.rst` 10), the top's tree stage inserts 3,812 hold buffers
@@ -126,7 +129,7 @@ in the same build and of `runs/signoff.csv`.
 | Four lanes on 4,096-row pages (256 repeated 16-row runs, or one bit-packed run), widths 1, 4 and 10 | 4 codes, 1 run header | 2.58 / 1.65 / 1.54 codes and 0.4588 / 0.4588 / 0.3516 run headers a cycle a lane, steady; miss (open) | RTL of 33d5065, `tests/run_chunk_sweep.sh --long-pages` (`runs/release_1_2.rst` 10) |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS on the repaired RTL, rebuilt, figures equal to the recorded ones (+62.8 / +13.5 ps); SIGNOFF PASS (release 1.2 working build, +62.8 / +13.5 ps, run again on the checkout at e0400d4); release 1.1: SIGNOFF PASS, `--release` PASS | 95c90d4, `signoff run` (`runs/eleventh_pass.rst` 3.1); 03f192a databases, working build, sign-off at e0400d4 (`runs/release_1_2.rst` 7.1, 7.8); b5e37f1, release 1.1 build |
 | Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS on the repaired RTL; release 1.1: SIGNOFF PASS, `--release` PASS | 95c90d4, `signoff run` (`runs/eleventh_pass.rst` 3.2); b5e37f1, release 1.1 build |
-| Top sign-off | SIGNOFF PASS | Repaired RTL: layout run not finished, not signed off (open). Release 1.1: SIGNOFF PASS; `--release` PASS. Release 1.2's top at six queue entries: SIGNOFF PASS in the working build, every check (30 passed); no release 1.2 build from a clean checkout yet (open) | b5e37f1, release 1.1 build; b3497b6, working build, `signoff run` (`runs/release_1_2.rst` 7.8); 95c90d4, `make final-cpe_top` (`runs/eleventh_pass.rst` 3.3) |
+| Top sign-off | SIGNOFF PASS | Repaired RTL: routed, ECO rounds not finished, not signed off (open). Release 1.1: SIGNOFF PASS; `--release` PASS. Release 1.2's top at six queue entries: SIGNOFF PASS in the working build, every check (30 passed); no release 1.2 build from a clean checkout yet (open) | b5e37f1, release 1.1 build; b3497b6, working build, `signoff run` (`runs/release_1_2.rst` 7.8); 95c90d4 and e9649d9, `make final-cpe_top` (`runs/eleventh_pass.rst` 3.3 to 3.5) |
 | Lane setup / hold WNS, SS / FF | 0 ps or more | +77.0 / +12.8 ps | b5e37f1, release 1.1 build, sign-off `slack` |
 | Combiner setup / hold WNS, SS / FF | 0 ps or more | +32.8 / +7.6 ps on the repaired RTL; +23.8 / +7.1 ps in release 1.1 | 95c90d4 (`runs/eleventh_pass.rst` 3.2); b5e37f1, release 1.1 build; sign-off `slack` |
 | Top setup WNS / TNS, func, SS | 0 ps or more | +13.3 ps / 0; release 1.2 working build +5.6 ps / 0 | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `slack` |
