@@ -263,7 +263,41 @@ port-hold step had swapped the two buffers after ``egress_tready`` to RVT
 the resizer refuses that state. Commit 0d90fee makes the estimate again
 and reads the routed SPEF over it after any swap at a pin, as the third
 round's own step already does after its edits. The first round, whose key
-holds that file, was run again from the base final.
+holds that file, was run again from the base final in the checkout's
+build. The step is not taken in the first round (``ECO_PORT_HOLD`` is
+unset there), so its result cannot change.
+
+So that the later rounds need not wait for that run, the second and third
+rounds were run ahead in a copy of the build (``flow/eco.sh cpe_top
+WORK`` on a copy of ``build/cpe_top``), in which the first round's stamp
+was written by hand with the key of its new inputs, over its database of
+before. In that copy the second round put a BUFx4 halfway along the
+99.3 um wire from ``wire3502`` into ``u_combiner/scan_in[1]`` (setup
+-143.9 to +130.6 ps in the round's own timing), swapped the two buffers
+after ``egress_tready`` to RVT, and found no sink for the useful skew: the
+misses left after the first round all start at ``ingress_tdata``, which
+the step leaves alone. Its final reads -40.6 ps of setup (TNS -135.3 ps)
+on 8 endpoints, all ingress registers (``u_ingress.skid_data`` and
+``u_ingress.held``, worst ``skid_data[239]``), and +3.0 ps of hold on
+``egress_tready`` into ``u_combiner``, in the flow's report. The worst
+path runs from the port through 7 hold buffers of the tree stage into a
+register whose clock arrives 70 ps before the ports' reference.
+
+The third round's own step, with release 1.2's settings, put the
+partitions' clock pins 48.1 ps apart at SS (from 26.0 ps) in its own
+timing, against the own check's 30 ps, and it was stopped there. Its
+hold-buffer trim, before it was stopped, took 25 hold buffers off the
+ingress paths, which brought the 7 missing ingress registers to +56.1 ps
+of setup or more in its own timing (``skid_data[239]`` -40.6 to +91.7 ps,
+with 71.6 ps of hold). The eighth miss, ``u_ingress.u_out_gate.u_icg/ENA``
+at -11.8 ps, has no hold buffer on its path and was left: it runs from
+``g_path[3].u_queue.staged`` (clock at 638.6 ps) through about 150 ps of
+buffered wire (``place7477``, ``rebuffer10003``, ``place7475``) into the
+ingress clock gate (clock at 381.0 ps), the same group that release 1.2's
+base missed by 30.0 ps (Release 1.2 Record, section 7.5). The third round
+repairs no setup, so unless the final views move it, that miss reaches
+sign-off. Commit c0c12bd leaves the pins' delay cells as the tree left
+them, and the round was started again with it.
 
 4 Open
 ======
