@@ -297,7 +297,20 @@ ingress clock gate (clock at 381.0 ps), the same group that release 1.2's
 base missed by 30.0 ps (Release 1.2 Record, section 7.5). The third round
 repairs no setup, so unless the final views move it, that miss reaches
 sign-off. Commit c0c12bd leaves the pins' delay cells as the tree left
-them, and the round was started again with it.
+them, and the round was started again with it in the copy of the build:
+the pins then stay 26.0 ps apart at SS, the ``egress_tready`` buffers take
+BUFx4 LVT, and the trim again takes 25 hold buffers out. Its detailed
+route had not ended when this record was written.
+
+The rerun of the first round in the checkout's build was stopped with the
+first trial of the third round, as both had been started in one process
+group and the group was ended; that rerun had not finished its detailed
+route. So the checkout's build holds the base final and no finished ECO
+round. What is left: the first round there (``make final-cpe_top``), a
+check that its ``6_final.odb`` equals the copy's first round by SHA-256
+(the copy's later rounds are then taken over with their stamps, whose
+keys are equal), the third round's end, ``signoff run``, ``make
+own-checks`` and ``make handoff``.
 
 4 Open
 ======
@@ -308,15 +321,20 @@ The items left open by this pass are given in the following table.
 Item                              State
 ================================  ============================================================
 Top of the repaired RTL           routed (section 3.5) and not signed off. The partitions
-                                  sign off. The ECO rounds from the second on, ``signoff
-                                  run``, ``make own-checks`` (flat timing in every lane
-                                  context among them) and ``make handoff`` have still to run
-                                  on it. Every top sign-off figure of the README and the
-                                  integration notes is of a top built before the repairs
-ECO round settings                ``flow/cpe_top/eco3_args`` names delay cells ahead of
-                                  ``u_lane1``, ``u_lane3`` and ``u_combiner`` and the buffers
-                                  after ``egress_tready``, which were read from run b3497b6's
-                                  tree. A new placement can need other settings
+                                  sign off. The ECO rounds in the checkout's build (the
+                                  second ran ahead in a copy, the third was running there),
+                                  ``signoff run``,
+                                  ``make own-checks`` (flat timing in every lane context
+                                  among them) and ``make handoff`` have still to run on it.
+                                  Every top sign-off figure of the README and the integration
+                                  notes is of a top built before the repairs
+Ingress clock gate                ``u_ingress.u_out_gate.u_icg/ENA`` misses setup by 11.8 ps
+                                  after the second round (flow's report, base views), from
+                                  ``g_path[3]``'s queue; the third round repairs no setup
+ECO round settings                ``flow/cpe_top/eco3_args`` no longer edits the pins' delay
+                                  cells (c0c12bd); it still maps the buffers after
+                                  ``egress_tready`` to BUFx4 LVT, as read from run b3497b6,
+                                  which this run's sign-off has to confirm
 Fault tests                       they cover the rated clocks, one reset length and bitmap
                                   mode only (section 2), and CI does not rerun them on the RTL
                                   before the repairs

@@ -76,7 +76,8 @@ row 96 the top's first global route in the flow's own figures (the run
 was stopped in the repair after it), and row 97 the trial of the row
 channel held to a fifth under the combiner. Rows 98 and 99 are that
 trial's routed base and first ECO round, in the flow's own figures
-(``6_finish.rpt``).
+(``6_finish.rpt``), and row 100 its second round, run ahead in a copy of
+the build on the first round's database (same figures).
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -180,4 +181,5 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 97   e9649d9     cpe_top         global rte   n/a        n/a     n/a       0         n/a    n/a              ``eleventh_pass.rst`` 3.4
 98   e9649d9     cpe_top         finish       -96.5      -300    +0.9      0         0      66.0%            ``eleventh_pass.rst`` 3.5
 99   e9649d9     cpe_top         ECO 1        -143.9     -279    -2.4      0         0      n/a              ``eleventh_pass.rst`` 3.5
+100  0d90fee     cpe_top         ECO 2 copy   -40.6      -135    +3.0      0         0      n/a              ``eleventh_pass.rst`` 3.5
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
