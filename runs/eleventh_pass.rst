@@ -293,8 +293,8 @@ with 71.6 ps of hold). The eighth miss, ``u_ingress.u_out_gate.u_icg/ENA``
 at -11.8 ps, has no hold buffer on its path and was left: it runs from
 ``g_path[3].u_queue.staged`` (clock at 638.6 ps) through about 150 ps of
 buffered wire (``place7477``, ``rebuffer10003``, ``place7475``) into the
-ingress clock gate (clock at 381.0 ps): from x = 259 um at the
-XX
+ingress clock gate (clock at 381.0 ps): from (259, 116) um in the row
+channel through repeaters at x = 210, 106 and 14 um
 into the west strip, up to y = 186 um and back down 66 um to the gate at
 (7, 119) um. It is the same group that release 1.2's base missed by
 30.0 ps (Release 1.2 Record, section 7.5). The third round
