@@ -303,7 +303,9 @@ sign-off. Commit c0c12bd leaves the pins' delay cells as the tree left
 them, and the round was started again with it in the copy of the build:
 the pins then stay 26.0 ps apart at SS, the ``egress_tready`` buffers take
 BUFx4 LVT, and the trim again takes 25 hold buffers out. Its detailed
-route had not ended when this record was written.
+route stopped on DRT-1231 (``g_path[2].u_queue.g_entry[2].stored[201]/SE``)
+and went on in a session of its own, which had not ended when the
+session's work was committed; the run ends with the session.
 
 The rerun of the first round in the checkout's build was stopped with the
 first trial of the third round, as both had been started in one process

@@ -30,8 +30,10 @@ before the repairs. On this RTL the lane and the combiner give SIGNOFF PASS
 (lane +62.8 / +13.5 ps, combiner +32.8 / +7.6 ps). The top of this RTL is
 routed with 0 violations (run e9649d9, base final -96.5 ps of setup on the
 scan link into `u_combiner/scan_in[1]` and +0.9 ps of hold in the flow's
-report), but its ECO rounds have not all run, so no top of the current RTL
-is signed off, and the own checks and the hand-off have not run on it
+report), but its ECO rounds have not all run (the second, run ahead in a
+copy of the build, leaves -40.6 ps on ingress registers, which the third
+round's hold-buffer trim addresses, and -11.8 ps at the ingress clock gate,
+which no round repairs yet), so no top of the current RTL is signed off, and the own checks and the hand-off have not run on it
 (`runs/eleventh_pass.rst` 3.5). Every top sign-off figure below is of a top
 built from the RTL before the repairs.
 
