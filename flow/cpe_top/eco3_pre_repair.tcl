@@ -31,6 +31,10 @@
 # port's window between setup at SS and hold at FF (runs/release_1_2.rst,
 # section 7.8).
 #
+# A fourth sets the masters of named cells (ECO_CELL_MASTER), a threshold
+# voltage swap in place, for a path that the round's hold repair does not
+# touch and that no earlier round's setup repair closed.
+#
 # Two edits of the netlist follow (runs/release_1_2.rst, section 7.7):
 #  - Buffers whose input has no driver go, with the buffers behind them.
 #    The tree stage's restitch of the scan chains
@@ -256,6 +260,37 @@ if {[env_var_exists_and_non_empty ECO_PORT_CELL_MAP]} {
 }
 
 # ----------------------------------------------------------------------------
+# Named cells of another master
+# ----------------------------------------------------------------------------
+
+# ECO_CELL_MASTER, pairs of instance and master: each instance takes that
+# master, which must have the same footprint (a threshold voltage swap), so
+# that the placement and the routes stay as they are.
+set named_swapped 0
+if {[env_var_exists_and_non_empty ECO_CELL_MASTER]} {
+  foreach {name master} $::env(ECO_CELL_MASTER) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 828 "eco3: no instance $name"
+    }
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$lib_cell eq ""} {
+      utl::error FLW 829 "eco3: no library cell $master"
+    }
+    set old [$inst getMaster]
+    set new [[ord::get_db] findMaster $master]
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      utl::error FLW 830 "eco3: $master has not the footprint of [$old getName] ($name)"
+    }
+    if {[$old getName] ne $master} {
+      replace_cell [get_cells $name] $lib_cell
+      incr named_swapped
+      utl::info FLW 831 "eco3: $name, [$old getName], takes $master"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Buffers left without a driver
 # ----------------------------------------------------------------------------
 
@@ -341,7 +376,7 @@ utl::info FLW 809 "eco3: [llength $loose] buffers without a driver taken out: $l
 # cell taken out, and names the net that now drives the load with its
 # pins from before; those nets are a few um long, and the round routes
 # them again.
-if {$removed + $swapped + $port_swapped + [llength $loose] > 0} {
+if {$removed + $swapped + $port_swapped + $named_swapped + [llength $loose] > 0} {
   if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
     estimate_parasitics -placement
   } else {
