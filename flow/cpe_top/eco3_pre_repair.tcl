@@ -269,7 +269,11 @@ if {[env_var_exists_and_non_empty ECO_PORT_CELL_MAP]} {
 set named_swapped 0
 if {[env_var_exists_and_non_empty ECO_CELL_MASTER]} {
   foreach {name master} $::env(ECO_CELL_MASTER) {
+    # The database escapes the brackets of names that are not bus bits
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL"} {
       utl::error FLW 828 "eco3: no instance $name"
     }
@@ -280,10 +284,13 @@ if {[env_var_exists_and_non_empty ECO_CELL_MASTER]} {
     set old [$inst getMaster]
     set new [[ord::get_db] findMaster $master]
     if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-      utl::error FLW 830 "eco3: $master has not the footprint of [$old getName] ($name)"
+      utl::error FLW 830 "eco3: $master does not have the footprint of [$old getName] ($name)"
     }
     if {[$old getName] ne $master} {
-      replace_cell [get_cells $name] $lib_cell
+      replace_cell [get_cells [$inst getName]] $lib_cell
+      if {[[$inst getMaster] getName] ne $master} {
+        utl::error FLW 832 "eco3: $name did not take $master"
+      }
       incr named_swapped
       utl::info FLW 831 "eco3: $name, [$old getName], takes $master"
     }
