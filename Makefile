@@ -17,7 +17,7 @@ results = build/$(1)/results/asap7/$(1)/base
 # final_variant file
 final = build/$(1)/results/asap7/$(1)/$(or $(file <flow/$(1)/final_variant),base)
 
-.PHONY: all ci check model vectors vectors-check bench early xcheck credit-loop fault-tests rates rates-full top-views \
+.PHONY: all ci check model vectors vectors-check bench early xcheck credit-loop fault-tests fault-mutants rates rates-full top-views \
         floorplan-check synth place finish signoff own-checks own-negative bump-sources handoff clean
 
 all: place
@@ -59,6 +59,11 @@ credit-loop:
 
 fault-tests:
 	tests/run_fault_tests.sh
+
+# The fault tests on RTL copies with each repair undone or the packet
+# events moved (tests/cases/fault_mutants), each expected to fail
+fault-mutants:
+	tests/run_fault_mutants.sh
 
 # Four-lane rates at the ends of the ingress contract, judged, and the
 # judge seen to reject bad tables; rates-full sweeps 1 to 16 beats

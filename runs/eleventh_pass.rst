@@ -86,9 +86,43 @@ the header is written a cycle after its decide cycle.
 What the tests leave out: accesses that start during the core reset or
 near its rise, ``rst_reg_n``, four-state logic and other clock ratios
 (``reg_reset_reply``); row-ID mode and a packet without a data beat
-(``trailer_events``). On the old RTL ``trailer_events`` fails at its first
-hold point, so its later checks (data beat and trailer on offer) were not
-seen to fail. CI does not repeat the run on the old RTL.
+(``trailer_events``).
+
+``make fault-mutants`` (``tests/run_fault_mutants.sh``) runs the tests on
+copies of the RTL, each patched by one case of ``tests/cases/fault_mutants``,
+and requires the case's test to fail with the named check. Three cases undo
+one repair each (each patch is ``git diff 33d5065 93ed905`` over that
+repair's files), and six move or drop the combiner's packet events. On
+b25e81f's RTL every case failed as named (``FAULT MUTANTS PASS``, 5 minutes
+at four threads), and the runner was seen to fail on a patch without
+effect, a patch that does not apply, a wrong check, a wrong detail and a
+missing header. The cases and the hold points or checks that they trip are
+given in the following table.
+
+=====================  =====================  ==========================================
+Case                   Test                   Failing check
+=====================  =====================  ==========================================
+revert_reg_reply       reg_reset_reply        23 of 108 accesses, neither the true reply
+                                              nor ``reg_error``
+revert_trailer_events  trailer_events         descriptor offered
+revert_bitmap_code     bitmap_length_reject   4 of 5 cases, LAST_REJECT 0xA
+event_abort_marker     trailer_events         abort marker taken
+event_any_beat         trailer_events         data beat 0 offered
+event_trailer_offered  trailer_events         trailer offered
+event_no_packet_done   trailer_events         PACKET_COUNT after the trailer
+event_no_lane_error    trailer_events         IRQ_STATUS after the trailer
+event_none             trailer_events         ``reg_irq`` after the trailer
+=====================  =====================  ==========================================
+
+What the cases leave out: the ``reg_irq`` check before the trailer's
+transfer cannot fail on its own (an early rise is caught at the trailer
+hold point), and no case trips ``trailer_events``' checks of the egress
+beats themselves (descriptor, beat count, the trailer's ``tlast``,
+``tkeep`` and lane_error field). Of ``reg_reset_reply``'s reasons, "reply
+not 0 with ``reg_error``" and "no ``reg_error`` from the third edge" were
+never seen to fail. The old RTL passes ``bitmap_length_reject``' case of a
+group chunk closing a long group. ``make ci`` does not run the cases
+(about 5 minutes).
 
 The model needed no change: it raises the packet events and the
 reject code at transaction level, as the repaired RTL does. Before any
@@ -341,8 +375,8 @@ ECO round settings                ``flow/cpe_top/eco3_args`` no longer edits the
                                   ``egress_tready`` to BUFx4 LVT, as read from run b3497b6,
                                   which this run's sign-off has to confirm
 Fault tests                       they cover the rated clocks, one reset length and bitmap
-                                  mode only (section 2), and CI does not rerun them on the RTL
-                                  before the repairs
+                                  mode only (section 2); ``make fault-mutants`` reruns them on
+                                  the RTL with each repair undone, and ``make ci`` does not
 Release 1.2 build                 not made; the items of the Release 1.2 Record, section 9,
                                   stand
 ================================  ============================================================

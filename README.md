@@ -173,6 +173,10 @@ lock,design,bench,coverage,mutants` on the top and `lock,design,bench` on
 the partitions, the flow through placement of both partitions with
 `signoff run --early` on their placed databases and on the top's netlist,
 and the floorplan checker with its negative test.
+`make fault-mutants` runs the fault tests on copies of the RTL with each
+repair undone or the packet events moved, and requires each case's test to
+fail at its named check (`runs/eleventh_pass.rst` 2). It takes about 5
+minutes and is not part of `make ci`.
 
 `make place` takes every level through placement and `make finish` to the
 routed database and GDS. The top's stages and its first two ECO rounds
