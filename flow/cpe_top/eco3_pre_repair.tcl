@@ -33,7 +33,9 @@
 #
 # A fourth sets the masters of named cells (ECO_CELL_MASTER), a threshold
 # voltage swap in place, for a path that the round's hold repair does not
-# touch and that no earlier round's setup repair closed.
+# touch and that no earlier round's setup repair closed. A clock gate whose
+# clock pin is on no net takes the clock of the nearest gate, and the step
+# ends by requiring a net on every clock pin of a gate or flop.
 #
 # Two edits of the netlist follow (runs/release_1_2.rst, section 7.7):
 #  - Buffers whose input has no driver go, with the buffers behind them.
@@ -298,6 +300,51 @@ if {[env_var_exists_and_non_empty ECO_CELL_MASTER]} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates without a clock
+# ----------------------------------------------------------------------------
+
+# The tree stage of run e9649d9 left g_path[2]'s entry 1 gate with its CLK
+# pin on no net, and its 106 flops unclocked through every later stage: the
+# tree builder dropped it from region south_c's gate tree, where it sat
+# 0.54 um from entry 4's gate, and built five branches for six gates. Such a
+# gate takes the clock of the nearest gate that has one, on the same pin
+# net, so that its flops meet the region's balanced arrival; the round's
+# hold repair then times the paths through them.
+set unclocked {}
+set clocked {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+    lappend unclocked $inst
+  } else {
+    lappend clocked $inst
+  }
+}
+foreach gate $unclocked {
+  lassign [$gate getLocation] x y
+  set nearest ""
+  set distance 0
+  foreach other $clocked {
+    lassign [$other getLocation] ox oy
+    set d [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest $other
+      set distance $d
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 833 "eco3: no clocked gate for [$gate getName]"
+  }
+  set clock_net [[$nearest findITerm CLK] getNet]
+  [$gate findITerm CLK] connect $clock_net
+  utl::info FLW 834 [format "eco3: %s had no clock, now on %s with %s (%.2f um)" \
+    [$gate getName] [$clock_net getName] [$nearest getName] \
+    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# ----------------------------------------------------------------------------
 # Buffers left without a driver
 # ----------------------------------------------------------------------------
 
@@ -383,7 +430,7 @@ utl::info FLW 809 "eco3: [llength $loose] buffers without a driver taken out: $l
 # cell taken out, and names the net that now drives the load with its
 # pins from before; those nets are a few um long, and the round routes
 # them again.
-if {$removed + $swapped + $port_swapped + $named_swapped + [llength $loose] > 0} {
+if {$removed + $swapped + $port_swapped + $named_swapped + [llength $unclocked] + [llength $loose] > 0} {
   if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
     estimate_parasitics -placement
   } else {
@@ -391,6 +438,10 @@ if {$removed + $swapped + $port_swapped + $named_swapped + [llength $loose] > 0}
   }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
+  }
+  # The routed SPEF has a gate's new clock net without the gate's pin
+  foreach gate $unclocked {
+    est::estimate_parasitic_net [get_nets [[[$gate findITerm CLK] getNet] getName]]
   }
   eco3_pins::report "after the edits, the routed SPEF read again"
 }
@@ -518,6 +569,9 @@ if {[llength $trimmed]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
   }
+  foreach gate $unclocked {
+    est::estimate_parasitic_net [get_nets [[[$gate findITerm CLK] getNet] getName]]
+  }
   foreach name [lsort -unique $trim_nets] {
     set net [get_nets -quiet $name]
     if {$net eq ""} {
@@ -530,4 +584,24 @@ if {[llength $trimmed]} {
     utl::info FLW 815 [format "eco3: %s setup %.1f -> %.1f ps, hold %.1f ps, the routed SPEF read again" \
       $end $before [get_property [eco3_trim::worst max $end] slack] [get_property [eco3_trim::worst min $end] slack]]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+
+# Every clock gate and flop must have its clock pin on a net
+set open_clocks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] && ![string match SDF* $master] && ![string match DFF* $master]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
+    lappend open_clocks [$inst getName]
+  }
+}
+if {[llength $open_clocks]} {
+  utl::error FLW 835 "eco3: [llength $open_clocks] clock pins on no net: [lrange $open_clocks 0 9]"
 }
