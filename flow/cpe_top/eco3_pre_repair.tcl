@@ -198,6 +198,28 @@ if {[env_var_exists_and_non_empty ECO_PIN_DELAY_CELL]} {
   }
 }
 
+# ECO_PIN_DELAY_CELLS, triples of partition, count and master: that many of
+# the delay cells ahead of the partition's clock buffer, the one nearest
+# that buffer first, take the master
+if {[env_var_exists_and_non_empty ECO_PIN_DELAY_CELLS]} {
+  foreach {partition count master} $::env(ECO_PIN_DELAY_CELLS) {
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$lib_cell eq ""} {
+      utl::error FLW 807 "eco3: no library cell $master"
+    }
+    set cells [eco3_pins::delay_cells $partition]
+    if {[llength $cells] < $count} {
+      utl::error FLW 806 "eco3: $partition has [llength $cells] delay cells, fewer than $count"
+    }
+    foreach cell [lrange $cells 0 [expr {$count - 1}]] {
+      if {[[$cell getMaster] getName] ne $master} {
+        replace_cell [get_cells [$cell getName]] $lib_cell
+        incr swapped
+      }
+    }
+  }
+}
+
 utl::info FLW 808 "eco3: $removed delay cells taken out, $swapped given another master"
 eco3_pins::report "after the edits, placement estimates on the changed nets"
 
@@ -300,6 +322,117 @@ if {[env_var_exists_and_non_empty ECO_CELL_MASTER]} {
 }
 
 # ----------------------------------------------------------------------------
+# Buffer detours ahead of partition inputs
+# ----------------------------------------------------------------------------
+
+# ECO_DETOUR_PINS, partition input pins: the buffers of one load each that
+# lead to the cell driving the pin are taken out, that cell takes the net
+# ahead of them, and it moves beside the pin (the round's legalization puts
+# it on a site). In run e9649d9, u_records.out_valid, 7 um west of
+# u_combiner's grp_valid pin, reached it through four repair buffers
+# 118 um west and back (wire9902, wire14090, wire14089, wire9901) and an
+# inverter at x = 20 um that drove 118 um of wire: 702 ps of slew at the
+# pin. Sign-off on the views read +79.6 ps of setup at SS there; flat
+# timing, where the combiner's input buffer sees that slew, read -25.2 ps.
+set detours 0
+set detour_nets {}
+if {[env_var_exists_and_non_empty ECO_DETOUR_PINS]} {
+  set units [$block getDbUnitsPerMicron]
+  foreach name $::env(ECO_DETOUR_PINS) {
+    lassign [split $name /] partition port
+    set part [$block findInst $partition]
+    if {$part eq "NULL" || [$part findITerm $port] eq "NULL" || [[$part findITerm $port] getNet] eq "NULL"} {
+      utl::error FLW 836 "eco3: no partition pin $name on a net"
+    }
+    set pin_net [[$part findITerm $port] getNet]
+    set driver NULL
+    set loads 0
+    foreach iterm [$pin_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || $loads != 1 || [llength [$pin_net getBTerms]]} {
+      utl::error FLW 837 "eco3: $name is not the one load of a cell's output"
+    }
+    # Buffers of one load each behind the driver, nearest first
+    set chain {}
+    set inst $driver
+    while {1} {
+      set inputs [lmap iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else { continue }
+      }]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set in_net [[lindex $inputs 0] getNet]
+      set source NULL
+      set count 0
+      foreach iterm [$in_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [$iterm getInst]
+        } else {
+          incr count
+        }
+      }
+      if {$source eq "NULL" || $count != 1 || [llength [$in_net getBTerms]]
+          || ![string match BUF* [[$source getMaster] getName]]} {
+        break
+      }
+      lappend chain $source
+      set inst $source
+    }
+    if {![llength $chain]} {
+      utl::error FLW 838 "eco3: no buffer of one load ahead of [$driver getName], which drives $name"
+    }
+    set head [get_full_name [get_nets -of_objects [get_pins [[lindex $chain end] getName]/A]]]
+    set driver_name [$driver getName]
+    set input_pin [lindex [lmap iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else { continue }
+    }] 0]
+    set input_name "$driver_name/[[$input_pin getMTerm] getName]"
+    set old_net [get_nets -of_objects [get_pins $input_name]]
+    disconnect_pin $old_net [get_pins $input_name]
+    set removed_names {}
+    foreach buffer $chain {
+      set buffer_name [$buffer getName]
+      set out_net [get_nets -of_objects [get_pins $buffer_name/Y]]
+      set in_net [get_nets -of_objects [get_pins $buffer_name/A]]
+      disconnect_pin $in_net [get_pins $buffer_name/A]
+      disconnect_pin $out_net [get_pins $buffer_name/Y]
+      delete_instance [get_cells $buffer_name]
+      if {![llength [get_pins -quiet -of_objects $out_net]]} {
+        delete_net $out_net
+      }
+      lappend removed_names $buffer_name
+    }
+    if {![connect_pin [get_nets $head] [get_pins $input_name]]} {
+      utl::error FLW 839 "eco3: $input_name could not be connected to $head"
+    }
+    # Beside the pin, 3 um outside the partition's edge that holds it
+    lassign [[$part findITerm $port] getAvgXY] found px py
+    set box [$part getBBox]
+    set gap [expr {3 * $units}]
+    set edges [list \
+      [list [expr {abs($px - [$box xMin])}] [expr {[$box xMin] - $gap - [[$driver getMaster] getWidth]}] $py] \
+      [list [expr {abs($px - [$box xMax])}] [expr {[$box xMax] + $gap}] $py] \
+      [list [expr {abs($py - [$box yMin])}] $px [expr {[$box yMin] - $gap - [[$driver getMaster] getHeight]}]] \
+      [list [expr {abs($py - [$box yMax])}] $px [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] -> x y
+    lassign [$driver getLocation] ox oy
+    $driver setLocation [expr {int($x)}] [expr {int($y)}]
+    lappend detour_nets $head [get_full_name [get_nets -of_objects [get_pins $input_name]]] \
+      [$pin_net getName]
+    incr detours
+    utl::info FLW 840 [format "eco3: %s: %s taken out, %s now on %s and moved from (%.1f, %.1f) to (%.1f, %.1f) um" \
+      $name [join $removed_names { }] $driver_name $head [expr {$ox / double($units)}] \
+      [expr {$oy / double($units)}] [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock gates without a clock
 # ----------------------------------------------------------------------------
 
@@ -343,6 +476,351 @@ foreach gate $unclocked {
     [$gate getName] [$clock_net getName] [$nearest getName] \
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains through the flops of gates without a clock
+# ----------------------------------------------------------------------------
+
+# The tree stage's restitch (flow/top_scripts/cts_scan.tcl) finds a flop's
+# chain by the clock port behind it. Behind a gate whose clock pin was on no
+# net it finds none, so it left those flops' scan inputs on the nets of the
+# chain order from placement, whose flops it had given new successors. In
+# run e9649d9 that was g_path[2]'s entry 1: chain 10 forked at the first of
+# its flops, and 2,248 flops were on no chain (the own scan flush check).
+# Those flops leave their old nets and join their clock port's chain in the
+# order of a nearest-neighbour walk, between the chain flop nearest to them
+# and the flop ahead of it on the chain, with a link buffer on a hop longer
+# than 25 um as in the restitch; buffers left without a load go. Every
+# chain is then traced from its scan input to its scan output.
+namespace eval eco3_scan {
+  variable link_um 25.0
+  variable link_master BUFx2_ASAP7_75t_L
+
+  proc is_scan_flop {inst} {
+    return [string match SDF* [[$inst getMaster] getName]]
+  }
+
+  # Flops clocked through a net, across the clock buffers below it
+  proc flops_below {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set out [$inst findITerm Y]
+          if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+    return $found
+  }
+
+  # The instance driving a net, across buffers and inverters
+  proc source_of {net} {
+    while {1} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        return $driver
+      }
+      set net [[$driver findITerm A] getNet]
+      if {$net eq "NULL"} {
+        return NULL
+      }
+    }
+  }
+
+  proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+  }
+
+  # The clock port behind a flop, across buffers and clock gates (as
+  # top_scan::domain in flow/top_scripts/scan.tcl)
+  proc domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set next NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          foreach pin {CLK A} {
+            set input [$driver findITerm $pin]
+            if {$input ne "NULL"} {
+              set next [$input getNet]
+              break
+            }
+          }
+        }
+      }
+      set net $next
+    }
+    return ""
+  }
+
+  # Buffers and inverters that the scan inputs' old nets leave without a
+  # load, back along each net while its driver is such a buffer; the tree's
+  # dummy loads, which drive nothing by design, are not on those nets
+  proc remove_unloaded {names} {
+    set block [ord::get_db_block]
+    set removed {}
+    set pending $names
+    while {[llength $pending]} {
+      set name [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set driver NULL
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads || $driver eq "NULL"} {
+        continue
+      }
+      set master [$driver getMaster]
+      if {![regexp {^(BUF|INV|HB)} [$master getName]] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set in_net [[$driver findITerm A] getNet]
+      set driver_name [$driver getName]
+      delete_instance [get_cells $driver_name]
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        delete_net [get_nets $name]
+      }
+      lappend removed $driver_name
+      if {$in_net ne "NULL"} {
+        lappend pending [$in_net getName]
+      }
+    }
+    return $removed
+  }
+
+  # Loads of a chain net across buffers and inverters: scan inputs of
+  # flops, scan inputs of partitions and scan output ports
+  proc chain_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master getType] eq "BLOCK"} {
+        if {[string match scan_in* $pin]} {
+          lappend loads [list partition $inst $pin]
+        }
+      } elseif {$pin eq "SI"} {
+        lappend loads [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend loads {*}[chain_loads [$out getNet]]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    return $loads
+  }
+
+  # Each chain from its scan input to its scan output: a fork, an end
+  # elsewhere, a loop or a scan flop of the top on no chain stops the round
+  proc trace {label} {
+    set block [ord::get_db_block]
+    set on_chain {}
+    set lengths {}
+    for {set index 0} {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
+      set net [$bterm getNet]
+      set count 0
+      while {1} {
+        if {$net eq "NULL"} {
+          utl::error FLW 845 "eco3: $label: chain $index breaks after $count flops"
+        }
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+          utl::error FLW 846 "eco3: $label: chain $index reaches [llength $loads] scan inputs or outputs after $count flops"
+        }
+        lassign [lindex $loads 0] kind target pin
+        if {$kind eq "port"} {
+          if {$target ne "scan_out\[$index\]"} {
+            utl::error FLW 847 "eco3: $label: chain $index ends at $target"
+          }
+          break
+        }
+        if {$kind eq "partition"} {
+          set net [[$target findITerm [string map {scan_in scan_out} $pin]] getNet]
+          continue
+        }
+        if {[dict exists $on_chain [$target getName]]} {
+          utl::error FLW 848 "eco3: $label: chain $index reaches [$target getName] a second time"
+        }
+        dict set on_chain [$target getName] $index
+        incr count
+        set net [[$target findITerm QN] getNet]
+      }
+      lappend lengths $count
+    }
+    set off {}
+    foreach inst [$block getInsts] {
+      if {[is_scan_flop $inst] && ![dict exists $on_chain [$inst getName]]} {
+        lappend off [$inst getName]
+      }
+    }
+    if {[llength $off]} {
+      utl::error FLW 849 "eco3: $label: [llength $off] scan flops on no chain: [lrange $off 0 4]"
+    }
+    utl::info FLW 850 "eco3: $label: [llength $lengths] chains of [join $lengths {, }] top flops, every scan flop on one"
+  }
+}
+
+set spliced {}
+set splice_nets {}
+set unloaded {}
+foreach gate $unclocked {
+  set flops [eco3_scan::flops_below [[$gate findITerm GCLK] getNet]]
+  if {![llength $flops]} {
+    continue
+  }
+  # Off the old nets
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      lappend splice_nets [[$si getNet] getName]
+      disconnect_pin [get_nets [[$si getNet] getName]] [get_pins [$flop getName]/SI]
+    }
+  }
+  # The chain flop nearest to them, of the same clock port
+  set domain [eco3_scan::domain [lindex $flops 0]]
+  set sx 0
+  set sy 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set cx [expr {$sx / [llength $flops]}]
+  set cy [expr {$sy / [llength $flops]}]
+  set gated {}
+  foreach flop $flops {
+    dict set gated [$flop getName] 1
+  }
+  set next ""
+  set best 0
+  foreach inst [$block getInsts] {
+    if {![eco3_scan::is_scan_flop $inst] || [dict exists $gated [$inst getName]]
+        || [[$inst findITerm SI] getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set d [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {($next eq "" || $d < $best) && [eco3_scan::domain $inst] eq $domain} {
+      set next $inst
+      set best $d
+    }
+  }
+  if {$next eq ""} {
+    utl::error FLW 841 "eco3: no chain flop of $domain for the flops of [$gate getName]"
+  }
+  set head_net [[$next findITerm SI] getNet]
+  set previous [eco3_scan::source_of $head_net]
+  set start [expr {$previous eq "NULL" ? $next : $previous}]
+  # Nearest-neighbour walk from the flop ahead
+  set order {}
+  set pending $flops
+  set here $start
+  while {[llength $pending]} {
+    set pick 0
+    set pick_distance -1
+    set position 0
+    foreach flop $pending {
+      set d [eco3_scan::distance $here $flop]
+      if {$pick_distance < 0 || $d < $pick_distance} {
+        set pick $position
+        set pick_distance $d
+      }
+      incr position
+    }
+    set here [lindex $pending $pick]
+    set pending [lreplace $pending $pick $pick]
+    lappend order $here
+  }
+  lappend splice_nets [$head_net getName]
+  disconnect_pin [get_nets [$head_net getName]] [get_pins [$next getName]/SI]
+  set net [$head_net getName]
+  set last $start
+  set links 0
+  set units [$block getDbUnitsPerMicron]
+  foreach flop [concat $order [list $next]] {
+    if {[eco3_scan::distance $last $flop] > $eco3_scan::link_um * $units} {
+      set buffer "eco3_scan_link_[llength $spliced]_$links"
+      make_instance $buffer [lindex [get_lib_cells */$eco3_scan::link_master] 0]
+      make_net ${buffer}_net
+      connect_pin [get_nets $net] [get_pins $buffer/A]
+      connect_pin [get_nets ${buffer}_net] [get_pins $buffer/Y]
+      [$block findInst $buffer] setLocation {*}[$last getLocation]
+      [$block findInst $buffer] setPlacementStatus PLACED
+      set net ${buffer}_net
+      lappend splice_nets $net
+      incr links
+    }
+    if {![connect_pin [get_nets $net] [get_pins [$flop getName]/SI]]} {
+      utl::error FLW 842 "eco3: [$flop getName]/SI could not be connected to $net"
+    }
+    set qn [$flop findITerm QN]
+    if {$flop ne $next} {
+      if {[$qn getNet] eq "NULL"} {
+        set net "[$flop getName]_scan_qn"
+        make_net $net
+        connect_pin [get_nets $net] [get_pins [$flop getName]/QN]
+      } else {
+        set net [[$qn getNet] getName]
+      }
+      lappend splice_nets $net
+    }
+    set last $flop
+  }
+  lappend spliced [list [$gate getName] [llength $flops] [$next getName] $links]
+  utl::info FLW 843 [format "eco3: %d flops of %s stitched into the %s chain ahead of %s, from %s, %d link buffers" \
+    [llength $flops] [$gate getName] $domain [$next getName] [$start getName] $links]
+}
+if {[llength $spliced]} {
+  set unloaded [eco3_scan::remove_unloaded $splice_nets]
+  utl::info FLW 844 "eco3: [llength $unloaded] buffers without a load taken out: $unloaded"
+  set splice_nets [lsort -unique [lmap name $splice_nets {
+    if {[$block findNet $name] eq "NULL"} { continue } else { set name }
+  }]]
+}
+eco3_scan::trace "own step"
 
 # ----------------------------------------------------------------------------
 # Buffers left without a driver
@@ -430,7 +908,22 @@ utl::info FLW 809 "eco3: [llength $loose] buffers without a driver taken out: $l
 # cell taken out, and names the net that now drives the load with its
 # pins from before; those nets are a few um long, and the round routes
 # them again.
-if {$removed + $swapped + $port_swapped + $named_swapped + [llength $unclocked] + [llength $loose] > 0} {
+# The nets that the detours and the scan splice changed are estimated
+# from placement over the SPEF, as the gates' new clock nets
+proc eco3_estimate_changed {gates names} {
+  foreach gate $gates {
+    est::estimate_parasitic_net [get_nets [[[$gate findITerm CLK] getNet] getName]]
+  }
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+
+if {$removed + $swapped + $port_swapped + $named_swapped + [llength $unclocked] + [llength $loose]
+    + $detours + [llength $spliced] > 0} {
   if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
     estimate_parasitics -placement
   } else {
@@ -439,10 +932,9 @@ if {$removed + $swapped + $port_swapped + $named_swapped + [llength $unclocked] 
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
   }
-  # The routed SPEF has a gate's new clock net without the gate's pin
-  foreach gate $unclocked {
-    est::estimate_parasitic_net [get_nets [[[$gate findITerm CLK] getNet] getName]]
-  }
+  # The routed SPEF has a gate's new clock net without the gate's pin, and
+  # the changed nets with their old pins
+  eco3_estimate_changed $unclocked [concat $detour_nets $splice_nets]
   eco3_pins::report "after the edits, the routed SPEF read again"
 }
 
@@ -569,9 +1061,7 @@ if {[llength $trimmed]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
   }
-  foreach gate $unclocked {
-    est::estimate_parasitic_net [get_nets [[[$gate findITerm CLK] getNet] getName]]
-  }
+  eco3_estimate_changed $unclocked [concat $detour_nets $splice_nets]
   foreach name [lsort -unique $trim_nets] {
     set net [get_nets -quiet $name]
     if {$net eq ""} {
@@ -605,3 +1095,6 @@ foreach inst [$block getInsts] {
 if {[llength $open_clocks]} {
   utl::error FLW 835 "eco3: [llength $open_clocks] clock pins on no net: [lrange $open_clocks 0 9]"
 }
+
+# The chains again, after every edit of the step
+eco3_scan::trace "end of the own step"
