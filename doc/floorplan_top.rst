@@ -392,13 +392,12 @@ the regions by up to 86 ps against the route that the balance had read
 (``runs/fourth_pass.rst`` 2.1).
 
 The partitions' clock pins come last, in the top's third ECO round
-(``flow/cpe_top/eco3_args``), on the partitions' final views: the
-combiner's ECO round puts a buffer at its tree's root, which raises its
-clock latency by about 25 ps at SS and 15 ps at FF, so the round takes
-one delay buffer out ahead of the combiner's pin. The same round gives the
-eight delay buffers ahead of ``u_lane0``'s and of ``u_lane1``'s pin the
-BUFx4 LVT master: a BUFx2 RVT is twice as fast at FF as at SS, where the
-spine's wire is not, and those pins stood 34.6 ps before ``u_lane3``'s at
-FF, which the long spine feeds. The five pins then spread 21.9 ps at SS
-and 18.2 ps at FF against the project's own limit of 30 ps (Run record:
-the combiner's ECO round and the top's third ECO round, section 2).
+(``flow/cpe_top/eco3_args``), on the partitions' final views. A BUFx2 RVT
+delay cell is about twice as fast at FF as at SS, where the spine's wire
+is not, so the pins behind many delay cells stand early at FF against the
+pin that the long spine feeds: ``u_lane0`` and ``u_lane1`` sit behind
+twelve each and ``u_lane3`` behind three. The round gives six of the
+twelve ahead of ``u_lane0`` and of ``u_lane1`` the BUFx4 LVT master, which
+keeps their arrival at SS and brings it about 12 ps later at FF. The five
+pins then spread 24.1 ps at SS and 20.9 ps at FF (late arrivals) against
+the project's own limit of 30 ps (RTL Repair Record, section 3.7).

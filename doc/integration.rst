@@ -18,20 +18,19 @@ Specification. This document gives what the chip needs to place, supply,
 clock, time and test the block.
 
 Every level gives SIGNOFF PASS. Figures of the top's layout are taken from
-a named run, given in a Run column or named beside the table. Run 16 after
-its third ECO round is the top's final and its latest full sign-off
-(SIGNOFF PASS, setup +13.3 ps at SS, hold +4.2 ps at FF). Its stages and
-first two rounds were built with the flow of commit 17a175f on the views of
-the lane of commit 84c5699 and of the combiner's base final of commit
-63601d8; its third round (flow of commit 257e411) reads the final views of
-the lane and of the combiner after its ECO round (commit 62a1ea7), and
-sets the partitions' clock pins on them. It routes every top signal on M2
-to M7 within the layer rule. Run 14, whose floorplan, pins and grid run
-16 keeps, is named where a figure was read from its database. Both
-partitions pass their own sign-off, the lane at commit 84c5699 with a
-setup slack of +77.0 ps at SS and a hold slack of +12.8 ps at FF, and the
-combiner at commit 62a1ea7 with +23.8 ps and +7.1 ps. Flat timing across
-both levels meets; the items still open are given in section 11.
+a named run, given in a Run column or named beside the table. Run e9649d9
+after its third ECO round is the top's final and its latest full sign-off
+(commit 4af7745, SIGNOFF PASS, setup +9.2 ps at SS, hold +6.5 ps at FF),
+built from the RTL of commit 33d5065 with the committed flow on the views
+of the lane and of the combiner of commit 95c90d4; its third round reads
+the partitions' final views and sets the partitions' clock pins on them.
+It routes every top signal on M2 to M7 within the layer rule. Run 14,
+whose floorplan and grid the later runs keep, is named where a figure was
+read from its database. Both partitions pass their own sign-off at commit
+4af7745 on their databases of 95c90d4, the lane with a setup slack of
++62.8 ps at SS and a hold slack of +13.5 ps at FF, and the combiner with
++32.8 ps and +7.6 ps. Flat timing across both levels meets (setup +1.8
+ps, hold +6.8 ps); the items still open are given in section 11.
 
 2 Outline and notch
 ===================
@@ -204,21 +203,21 @@ rail by rail (``flow/checks/ir_split.py``).
 ================  ========  =========  ===============================  ===============
 Level             Share     Drop (mV)  Measured, worst rail             Run
 ================  ========  =========  ===============================  ===============
-``cpe_top``       2.2%      13.9       1.951% (VSS)                     run 16 ECO 3
-``cpe_lane``      0.8%      5.0        0.44% (VDD)                      lane 84c5699
-``cpe_combiner``  0.8%      5.0        0.33% (VDD)                      combiner 62a1ea7
-Top with a share  3.0%      18.9       2.36% (VSS)                      run 16 ECO 3
+``cpe_top``       2.2%      13.9       1.954% (VSS)                     e9649d9 ECO 3
+``cpe_lane``      0.8%      5.0        0.662% (VDD)                     lane 95c90d4
+``cpe_combiner``  0.8%      5.0        0.332% (VDD)                     combiner 95c90d4
+Top with a share  3.0%      18.9       2.586% (VSS)                     e9649d9 ECO 3
 ================  ========  =========  ===============================  ===============
 
-In run 16 after its third ECO round the top reads 1.679% (11.8 mV) on
-VDD, at ``u_combiner``'s supply pins, and 1.951% (13.7 mV) on VSS, at
-``u_lane1``'s; adding the lane's 0.41% on VSS gives 2.36% for the top with
-a share. Run 14's worst point, the clock spine buffer ``clkbuf_spine_1`` at
-the row channel's cut rails (2.209% on VDD), stands 10 um inside its row
-since run 15. The sign-off's power check gives 192.7 mW for the block in
-run 16 after its third ECO round, each lane counted with the 35.56 mW and the combiner with the
-35.93 mW of its own run. The activity comes from a simulation without cell
-delays, so glitch power is left out.
+In run e9649d9 after its third ECO round (commit 4af7745) the top reads
+1.682% (11.8 mV) on VDD, at ``u_combiner``'s supply pins, and 1.954% (13.7
+mV) on VSS, at ``u_lane1``'s; adding the lane's 0.633% on VSS gives 2.586%
+for the top with a share. Run 14's worst point, the clock spine buffer
+``clkbuf_spine_1`` at the row channel's cut rails (2.209% on VDD), stands
+10 um inside its row since run 15. The sign-off's power check gives 196.3
+mW for the block in that run, each lane counted with the 35.58 mW and the
+combiner with the 35.97 mW of its own run. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 5 Clocks
 ========
@@ -240,24 +239,27 @@ The latency and skew at the block's clock pins are given in the following
 table. Latency is the mean clock arrival at the top's own registers of the
 clock, from the clock pin, and port skew is the worst port register's
 distance from that mean (limit 5% of the ``func`` period for
-``clk_core``). The figures are those of the sign-off's clock check, and
-``shift`` mode reads the same.
+``clk_core``). The figures are those of the sign-off's clock check. In
+``shift`` mode two more registers count as port registers of ``clk_core``
+(535 against 533; the worst is ``u_core_reset_sync.stage1``), and its port
+skew reads 32.1, 24.2 and 22.4 ps at SS, TT and FF against a limit of 500
+ps; ``clk_reg`` reads the same.
 
-============  ======  ============  ===============  ==========  ============
+============  ======  ============  ===============  ==========  ==============
 Clock         Corner  Latency (ps)  Port skew (ps)   Limit (ps)  Run
-============  ======  ============  ===============  ==========  ============
-``clk_core``  SS      507.9         19.6             47.2        run 16 ECO 3
-``clk_core``  TT      378.3         25.0             47.2        run 16 ECO 3
-``clk_core``  FF      304.0         27.8             47.2        run 16 ECO 3
-``clk_reg``   SS      73.5          1.9              250         run 16 ECO 3
-``clk_reg``   TT      56.3          1.9              250         run 16 ECO 3
-``clk_reg``   FF      46.4          2.0              250         run 16 ECO 3
-============  ======  ============  ===============  ==========  ============
+============  ======  ============  ===============  ==========  ==============
+``clk_core``  SS      568.6         20.7             47.2        e9649d9 ECO 3
+``clk_core``  TT      423.1         21.8             47.2        e9649d9 ECO 3
+``clk_core``  FF      339.5         22.4             47.2        e9649d9 ECO 3
+``clk_reg``   SS      71.4          0.8              250         e9649d9 ECO 3
+``clk_reg``   TT      54.5          0.8              250         e9649d9 ECO 3
+``clk_reg``   FF      44.7          0.8              250         e9649d9 ECO 3
+============  ======  ============  ===============  ==========  ==============
 
 In run 14 the ingress capture registers read their clock up to 56.1 ps
 before the mean at SS; since run 15 the global-route stage balances their
-gates against the mean. The worst clock pin slew at TT is 36.6 ps in run 16
-after its third ECO round against a limit of 60 ps. In ``shift`` mode both clocks run in phase at
+gates against the mean. The worst clock pin slew at TT is 45.1 ps in run
+e9649d9 after its third ECO round against a limit of 60 ps. In ``shift`` mode both clocks run in phase at
 100 MHz.
 
 6 Resets
@@ -303,27 +305,27 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz. Every flop is an ``SDFH`` scan flop, which has only an inverted
 output, so a chain inverts when it holds an odd number of stages. The chains
 are given in the following table. Lengths and inversion were traced from
-run 14's final netlists by the scan flush check, which flushed all 12
-chains (15,654 flops).
+the final netlists of commit 4af7745 by the scan flush check, which flushed
+all 12 chains (18,781 flops).
 
 =====  ====================================  ============  ======  =======  ================
 Chain  Runs through                          Clock         Flops   Inverts  Shift at 100 MHz
 =====  ====================================  ============  ======  =======  ================
-0      ``u_lane0``                           ``clk_core``  623     yes      6.23 us
-1      ``u_lane0``                           ``clk_core``  622     no       6.22 us
-2      ``u_lane1``                           ``clk_core``  623     yes      6.23 us
-3      ``u_lane1``                           ``clk_core``  622     no       6.22 us
-4      ``u_lane2``                           ``clk_core``  623     yes      6.23 us
-5      ``u_lane2``                           ``clk_core``  622     no       6.22 us
-6      ``u_lane3``                           ``clk_core``  623     yes      6.23 us
-7      ``u_lane3``                           ``clk_core``  622     no       6.22 us
+0      ``u_lane0``                           ``clk_core``  630     no       6.30 us
+1      ``u_lane0``                           ``clk_core``  630     no       6.30 us
+2      ``u_lane1``                           ``clk_core``  630     no       6.30 us
+3      ``u_lane1``                           ``clk_core``  630     no       6.30 us
+4      ``u_lane2``                           ``clk_core``  630     no       6.30 us
+5      ``u_lane2``                           ``clk_core``  630     no       6.30 us
+6      ``u_lane3``                           ``clk_core``  630     no       6.30 us
+7      ``u_lane3``                           ``clk_core``  630     no       6.30 us
 8      ``u_combiner``                        ``clk_core``  1,687   yes      16.87 us
 9      ``u_combiner``                        ``clk_core``  1,687   yes      16.87 us
-10     the top's core-domain flops           ``clk_core``  7,239   yes      72.39 us
+10     the top's core-domain flops           ``clk_core``  10,306  no       103.06 us
 11     the top's register-port flops         ``clk_reg``   61      yes      0.61 us
 =====  ====================================  ============  ======  =======  ================
 
-Chain 10 sets the time of a full load, 7,239 shift cycles. No chain crosses
+Chain 10 sets the time of a full load, 10,306 shift cycles. No chain crosses
 from one clock to the other, and no chain ends on the first stage of a
 synchronizer. The scan ports stand on the south edge (section 3.1) and are
 timed in ``func`` mode too (section 3.2).
@@ -519,8 +521,8 @@ on long pages.
 =================================  =============================================================
 Item                               State
 =================================  =============================================================
-Margins into the combiner          flat setup +1.2 ps at SS in ``func`` from ``egress_tready``
-                                   into ``u_combiner``, and sign-off hold +4.2 ps at FF on the
+Margins into the combiner          flat setup +1.8 ps at SS in ``func`` from ``egress_tready``
+                                   into ``u_combiner``, and sign-off hold +6.5 ps at FF on the
                                    same port; both paths share every cell at the top
 Block Liberty, scalar arcs         setup, hold and clock-to-output arcs are measured at an ideal
                                    input transition. With 30 ps at every input, the clock's
@@ -540,10 +542,11 @@ Four lanes on long pages           pages of 4,096 rows read at most 2.58 codes a
                                    headers a cycle a lane, against 4 and 1 (section 10). Such
                                    pages lie outside the ingress contract, and the architecture
                                    is not changed for them
-Top of the repaired RTL            the three RTL repairs (Fellah-CPE RTL Repair Record, section
-                                   1) reach the top and the combiner. The combiner of the
-                                   repaired RTL signs off; the top is routed but not yet
-                                   through its ECO rounds or signed off, so the figures of
-                                   this document are of the levels built before the repairs
+Top tree stage                     the tree builder dropped a clock gate, and the scan
+                                   restitch left its flops off their chain; the top's third
+                                   ECO round mends both on the routed database (Fellah-CPE RTL
+                                   Repair Record, sections 3.6, 3.7), and the tree stage is
+                                   unchanged. No clean-checkout build of the repaired RTL has
+                                   been made
 Figures from a named run           sections 2, 3.1, 4.1, 4.2, 4.3, 5, 7 and this table
 =================================  =============================================================

@@ -341,15 +341,211 @@ route stopped on DRT-1231 (``g_path[2].u_queue.g_entry[2].stored[201]/SE``)
 and went on in a session of its own, which had not ended when the
 session's work was committed; the run ends with the session.
 
-The rerun of the first round in the checkout's build was stopped with the
-first trial of the third round, as both had been started in one process
-group and the group was ended; that rerun had not finished its detailed
-route. So the checkout's build holds the base final and no finished ECO
-round. What is left: the first round there (``make final-cpe_top``), a
-check that its ``6_final.odb`` equals the copy's first round by SHA-256
-(the copy's later rounds are then taken over with their stamps, whose
-keys are equal), the third round's end, ``signoff run``, ``make
-own-checks`` and ``make handoff``.
+The first round was then run again in the checkout's build (``make
+final-cpe_top``). Its ``6_final.odb``, ``6_final.v`` and ``6_final.sdc``
+equal the copy's by SHA-256 (the SPEF differs in its ``*DATE`` line and the
+GDS in its time stamps), so the copy's second round, whose stamp holds the
+same key, was taken over with its results. The second round run again in
+another copy, from the checkout's first round, gave a ``6_final.odb``
+equal by SHA-256 to the one taken over.
+
+3.6 Top, third ECO round
+------------------------
+
+The third round with c0c12bd's settings ended in the copy of the build
+with 0 route violations and two misses in the flow's figures: -11.6 ps of
+setup at the ingress output clock gate's enable and -0.4 ps of hold on
+``egress_tready`` into ``u_combiner``. The round's hold repair inserted
+131 buffers elsewhere and none on that port's path (RSZ-0064). What-ifs on
+that final (OpenROAD, the routed SPEF, one corner a session) gave the
+enable's slack in the following table.
+
+========================================================  ============
+Change                                                    Enable setup
+========================================================  ============
+None                                                      -11.6 ps
+BUFx6f SLVT beside the enable's driver                    -11.7 ps
+BUFx12f SLVT beside the enable's driver                   -11.5 ps
+BUFx6f SLVT halfway along the 66 um enable net            -17.0 ps
+BUFx4 SLVT beside the gate                                -38.0 ps
+ICGx2 LVT in place of ICGx1 LVT                           -11.5 ps
+ICGx1 SLVT in place of ICGx1 LVT                          -4.9 ps
+ICGx1 SLVT, and ``g_path[3].u_queue.staged`` as SDFHx1    +9.8 ps
+SLVT
+========================================================  ============
+
+A repeater takes from the driver's delay what it adds itself, and the gate
+and the launching register were the path's only cells that were not SLVT.
+With both swaps, and the port's BUFx2 SLVT hold buffer ahead of the two
+mapped buffers as BUFx4 LVT, no endpoint read under 0 ps at either corner:
++4.6 ps of hold and +38.0 ps of setup on ``egress_tready``, +24.2 ps of
+setup at the register's input. Commit b25e81f adds these to the round's
+settings (``ECO_CELL_MASTER`` and ``ECO_PORT_CELL_MAP``); the first trial
+stopped with FLW-0828 because the database escapes the brackets of
+``g_path\[3\]``, which the step now tries. The round with these
+settings, in the copy, read +9.9 ps of setup and +4.9 ps of hold in its
+own routed figures (27 hold buffers taken out, 141 inserted), and was
+taken over into the checkout's build.
+
+Its sign-off failed. ``g_path[2].u_queue.g_entry[1].u_gate.u_icg`` has its
+CLK pin on no net, so its 106 flops are unclocked: ``structure``
+(undriven), ``crossings``, ``constrained``, ``equiv`` and ``rtl`` (106
+clocks differ, and 1,443 registers' next states differ from the RTL),
+and ``gatesim``, ``power`` and ``ir`` (the workload and nine other
+tests fail on the final netlist, such as egress beat 2 of ``fourlane``). ``lock``,
+``placement``, ``size``, ``design``, ``grid``, ``parasitics``,
+``electrical``, ``slack``, ``corners``, ``bench``, ``macros``,
+``coverage``, ``exceptions``, ``clocks``, ``sdc``, ``routing``,
+``mutants`` and ``lvs`` passed. The run was stopped after ``rtl``, so its
+later checks did not run on that final.
+
+The gate's CLK pin is on ``clk_core`` in the placed database and on no
+net from the tree stage's database on, through the route stage and every
+ECO round. The tree stage's own step gives each region's gates their own
+net, and the tree builder then built region ``south_c``'s gate tree
+(6 sinks, CTS-0011) with branches for five gates. The lost gate had been
+placed 0.54 um from entry 4's gate. No stage or round checked that every
+clock pin has a net, and the flow's timing reports do not list unclocked
+flops as misses. Commit fd0996f connects such a gate, in the third round's
+own step, to the clock net of the nearest clocked gate (here entry 4's,
+the last delay cell of its balanced branch), so that its flops meet their
+region's arrival, and stops the round (FLW-0835) when a clock pin of a
+gate or flop is left on no net. Run on the second round's final, that
+check stops, as it must. The tree stage itself is unchanged, since a
+change there would rebuild the top from its tree stage.
+
+The round with fd0996f's settings, run in the checkout's build from the
+second round's final, connected the gate to ``clock_delay_net_96`` (entry
+4's gate, 0.54 um away), took out 27 hold buffers, and its hold repair
+started at -5.0 ps on entry 1's scan and data inputs. Its own figures read
++9.6 ps of setup and +5.0 ps of hold (262 cells added, 27 removed, 5
+resized, 545 nets routed again); the detailed route stopped on DRT-1231 at
+two scan and enable pins of ``g_path[2]``'s queue entries and ended with 0
+violations in a second session. The flow's final report, which loads both
+corners in one session, read -1.1 ps of hold on ``egress_tready``; sign-off
+reads +6.5 ps there, one corner at a time.
+
+``signoff run`` on that final passed every check but ``record``: the wire
+length, 530,725 um, was 2.2% under the 542,761 um that ``runs/signoff.csv``
+held from run b3497b6. Run again with ``--record``, which writes the run's
+figures and does not compare them, it gave SIGNOFF PASS (29 checks passed;
+setup +9.6 ps at SS on the ingress output clock gate's enable, hold +6.5 ps
+at FF on ``egress_tready``, VDD / VSS drop 1.682% / 1.953%, 196.3 mW).
+
+``make own-checks`` on that final missed three checks:
+
+* ``scan:cpe_top``: chain 10 forked after 8,058 flops, and 2,248 scan flops
+  were on no chain. The tree stage's restitch (``cts_scan.tcl``) groups
+  flops by the clock port behind them; behind the gate without a clock it
+  found none, so the 106 flops of ``g_path[2]``'s entry 1 kept the scan
+  nets of the placement's chain order, whose flops the restitch had given
+  new successors. The same fork stands in the base final and in the second
+  round's final, so it comes from the tree stage.
+* Flat timing: -25.2 ps of setup at SS from ``u_records.out_valid`` into
+  ``u_combiner`` (``grp_valid`` to ``u_records.fill[1]``). The net ran
+  through four repair buffers 118 um west of the combiner and back to an
+  inverter at x = 20 um, which drove 118 um of wire to the pin (702 ps of
+  slew there). Sign-off on the partitions' views read +79.6 ps on that path:
+  the view's setup arc does not carry that slew into the combiner's input
+  buffer, which flat timing shows at 332 ps.
+* Partition clock pins at FF: a late spread of 33.3 ps against 30 ps
+  (``u_lane1`` 243.9 ps, ``u_lane3`` 277.2 ps; early 28.7 ps; SS 26.0 /
+  21.9 ps). c0c12bd had judged the pins on the early arrivals at FF only.
+  ``u_lane0`` and ``u_lane1`` sit behind twelve BUFx2 RVT delay cells each,
+  which are twice as fast at FF as at SS, and ``u_lane3`` behind three and
+  the spine's long wire.
+
+3.7 Top, third ECO round with the chain and pin edits
+-----------------------------------------------------
+
+Commit 4af7745 adds three edits to the third round's own step, each read
+first in a what-if on fd0996f's final (OpenROAD, the routed SPEF, one
+corner a session) where it could be:
+
+* The flops behind a gate that had no clock leave their old scan nets and
+  join their clock port's chain in the order of a nearest-neighbour walk,
+  ahead of the chain flop nearest to them. The step then traces every
+  chain from ``scan_in`` to ``scan_out`` and stops the round on a fork, a
+  break, a loop or a scan flop on no chain (FLW-0845 to FLW-0849). Run on
+  the second round's final, the trace stops with FLW-0846 (chain 10 reaches
+  2 scan inputs after 8,058 flops).
+* ``ECO_DETOUR_PINS=u_combiner/grp_valid``: the four one-load buffers ahead
+  of the inverter that drives the pin are taken out, and the inverter
+  takes their input net and moves beside the pin.
+* ``ECO_PIN_DELAY_CELLS``: six of the twelve delay cells ahead of
+  ``u_lane0`` and of ``u_lane1``, those nearest each partition's clock
+  buffer, take BUFx4 LVT.
+
+The what-ifs of the delay cells (``runs/whatif/top_pin_delay_cells.tcl``)
+gave the figures in the following table
+(late arrivals, spread over the five partition pins; hold is the worst
+into the partition at FF on the views).
+
+======================  ===============  ===============  =============  =============
+Delay cells as BUFx4    Spread FF        Spread SS        Hold into      Hold into
+LVT, each lane          late / early     late / early     ``u_lane0``    ``u_lane1``
+======================  ===============  ===============  =============  =============
+None                    33.3 / 28.7 ps   26.0 / 21.9 ps   not read       not read
+6 of 12                 21.2 / 16.4 ps   23.8 / 24.2 ps   +8.1 ps        +11.9 ps
+12 of 12                17.4 / 15.0 ps   22.9 / 26.3 ps   -4.8 ps        -2.6 ps
+======================  ===============  ===============  =============  =============
+
+The round ran in a copy of the build from the second round's final and
+was taken over with its stamp, whose key ``flow/eco.sh`` computes equal in
+the checkout's build. Its step stitched the 106 flops into chain 10 ahead
+of ``g_path[2].u_queue.staged_entry[76]`` with no link buffer, and the
+trace found 12 chains holding every scan flop (10,306 top flops on chain
+10, 61 on chain 11). It took out ``wire9901``, ``wire14089``,
+``wire14090`` and ``wire9902`` and moved ``_27595_`` from (20.0, 163.9)
+to (134.5, 156.1) um, and set the pins at 455.2 / 229.2 (``u_lane0``) and
+447.5 / 226.2 ps (``u_lane1``), late at SS and early at FF, as the
+what-if had read. Its own figures read +9.2 ps of setup and +5.0 ps of
+hold routed (188 cells added, 31 removed, 17 resized, 595 nets routed
+again), and the detailed route ended with 0 violations in a second
+session, after the first stopped on DRT-1231.
+
+``make own-checks`` on this final (commit 4af7745):
+
+* Scan flush: 12 chains, 18,781 of 18,781 scan flops, every chain passes.
+* Flat timing: setup +1.8 ps at SS (``egress_tready`` into ``u_combiner``,
+  ``u_egress.skid_data[17]``), hold +6.8 ps at FF. The path from
+  ``u_records.out_valid`` is not among the 60 worst; on the views it
+  reaches ``u_combiner/grp_valid`` at 740.1 ps with 17.6 ps of slew
+  (1,218.7 ps and 702.4 ps before) and reads +542.0 ps.
+* Partition clock pins: spread 24.1 / 24.4 ps at SS and 20.9 / 16.1 ps at
+  FF (late / early), against 30 ps.
+* Utilization and SLVT share, rail vias, channels, channel cuts and the
+  credit loop pass as before.
+* The levels' IR drops (``ir_split.py``, read once every level's sign-off
+  report stood): 2.343% on VDD and 2.586% on VSS for the top with the
+  lane's drop added, against 3.0%.
+
+``signoff run`` on this final with ``--record`` (commit 4af7745) gives
+SIGNOFF PASS: 29 checks passed, and ``record`` wrote the run's figures to
+``runs/signoff.csv`` (wire length 530,319 um, 0.07% under fd0996f's
+final). Its figures: setup +9.2 ps at SS on the ingress output clock
+gate's enable, hold +6.5 ps at FF on ``egress_tready`` into
+``u_combiner`` (``func`` and ``shift``), 0 route violations and 0 opens,
+VDD / VSS drop 1.682% / 1.954% against 2.2%, 196.3 mW at TT on the bench
+workload, port skew of ``clk_core`` 20.7 / 21.8 / 22.4 ps at SS / TT / FF
+against 47.2 ps, clock slew 45.1 ps at TT against 60 ps, and a worst data
+slew of 275.3 ps at SS against 320 ps. The deck of ``drc`` ran on 185 of the
+die's 925 windows (the command's draw), and 196,344 markers lie in 18
+rules that the command does not judge. The lane (``signoff run`` at
+4af7745, every check, 29 passed) and the combiner (the same, 29 passed, setup +32.8 ps, hold +7.6 ps) give
+SIGNOFF PASS on their unchanged databases.
+
+``make handoff`` on these finals (``HANDOFF_BUILD=``, the databases as
+they stand) passed: the hand-off SDCs' worst port slacks equal the
+project's constraints' within 0.001 ps at every level, mode and corner,
+and no figure of the block's Liberty reads more optimistic than flat
+timing by over 0.05 ps. ``make pin-orders``
+wrote ``doc/pins/cpe_combiner.csv`` again: the combiner's 85 west-edge
+pins (group records, reset, test and event pins) stand at y = 34.0 to
+42.1 um (14.8 to 22.9 um in the table of commit 6e000db). The pin placer puts them anywhere in their
+band of the west edge (0.05 to 0.60 of the height), and the combiner of
+this RTL was placed anew; the committed table had not been written again
+since, and the hand-off's own check of it failed until it was.
 
 4 Open
 ======
@@ -359,21 +555,26 @@ The items left open by this pass are given in the following table.
 ================================  ============================================================
 Item                              State
 ================================  ============================================================
-Top of the repaired RTL           routed (section 3.5) and not signed off. The partitions
-                                  sign off. The ECO rounds in the checkout's build (the
-                                  second ran ahead in a copy, the third was running there),
-                                  ``signoff run``,
-                                  ``make own-checks`` (flat timing in every lane context
-                                  among them) and ``make handoff`` have still to run on it.
-                                  Every top sign-off figure of the README and the integration
-                                  notes is of a top built before the repairs
-Ingress clock gate                ``u_ingress.u_out_gate.u_icg/ENA`` misses setup by 11.8 ps
-                                  after the second round (flow's report, base views), from
-                                  ``g_path[3]``'s queue; the third round repairs no setup
-ECO round settings                ``flow/cpe_top/eco3_args`` no longer edits the pins' delay
-                                  cells (c0c12bd); it still maps the buffers after
-                                  ``egress_tready`` to BUFx4 LVT, as read from run b3497b6,
-                                  which this run's sign-off has to confirm
+Top tree stage                    the tree builder dropped one clock gate of region
+                                  ``south_c`` from its tree (CTS-0011, five branches for six
+                                  gates), and the restitch (``cts_scan.tcl``) leaves the flops
+                                  of a gate without a clock off their chain. The third ECO
+                                  round's own step mends both on the routed database (sections
+                                  3.6, 3.7); the tree stage is unchanged, since a change there
+                                  rebuilds the top from that stage. The next layout run of the
+                                  top needs a check of every clock pin after the tree builder,
+                                  and the connection ahead of the restitch
+Top margins                       setup +9.2 ps at SS on the ingress output clock gate's
+                                  enable, hold +6.5 ps at FF on ``egress_tready`` (sign-off);
+                                  flat timing +1.8 ps of setup at SS on ``egress_tready`` into
+                                  ``u_combiner``, the port whose hold the round's buffers hold
+Flow's final report               it loads both corners in one session and read -1.1 ps of
+                                  hold on ``egress_tready`` on fd0996f's final where sign-off,
+                                  one corner at a time, read +6.5 ps; the rounds judge hold by
+                                  their own step's figures and by sign-off
+Clean-checkout build              no build of the repaired RTL from a clean checkout (``make
+                                  signoff``) has been made; the figures are of the working
+                                  build, whose stages and rounds ran on the committed flow
 Fault tests                       they cover the rated clocks, one reset length and bitmap
                                   mode only (section 2); ``make fault-mutants`` reruns them on
                                   the RTL with each repair undone, and ``make ci`` does not

@@ -77,7 +77,13 @@ was stopped in the repair after it), and row 97 the trial of the row
 channel held to a fifth under the combiner. Rows 98 and 99 are that
 trial's routed base and first ECO round, in the flow's own figures
 (``6_finish.rpt``), and row 100 its second round, run ahead in a copy of
-the build on the first round's database (same figures).
+the build on the first round's database (same figures). Rows 101 to 106
+are that run's third round (``eleventh_pass.rst`` 3.6, 3.7): rows 101 and
+102 with the settings of c0c12bd and b25e81f in a copy of the build, row
+103 with those of fd0996f in the checkout's build (each the round's own
+routed figures), row 104 that final's sign-off run with ``--record``
+(SIGNOFF PASS, three own checks missed), row 105 the round with 4af7745's
+settings (the round's own routed figures) and row 106 its full sign-off.
 
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================
 Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overflow  DRC    Utilization      Record
@@ -182,4 +188,10 @@ Run  Commit      Level           Stage        WNS (ps)   TNS     Hold      Overf
 98   e9649d9     cpe_top         finish       -96.5      -300    +0.9      0         0      66.0%            ``eleventh_pass.rst`` 3.5
 99   e9649d9     cpe_top         ECO 1        -143.9     -279    -2.4      0         0      n/a              ``eleventh_pass.rst`` 3.5
 100  0d90fee     cpe_top         ECO 2 copy   -40.6      -135    +3.0      0         0      n/a              ``eleventh_pass.rst`` 3.5
+101  c0c12bd     cpe_top         ECO 3 copy   -11.6      -12     -0.4      0         0      n/a              ``eleventh_pass.rst`` 3.6
+102  b25e81f     cpe_top         ECO 3 copy   +9.9       0       +4.9      0         0      n/a              ``eleventh_pass.rst`` 3.6
+103  fd0996f     cpe_top         ECO 3        +9.6       0       +5.0      0         0      n/a              ``eleventh_pass.rst`` 3.6
+104  fd0996f     cpe_top         sign-off     +9.6       0       +6.5      0         0      79.6%            ``eleventh_pass.rst`` 3.6
+105  4af7745     cpe_top         ECO 3 copy   +9.2       0       +5.0      0         0      n/a              ``eleventh_pass.rst`` 3.7
+106  4af7745     cpe_top         sign-off     +9.2       0       +6.5      0         0      79.6%            ``eleventh_pass.rst`` 3.7
 ===  ==========  ==============  ===========  =========  ======  ========  ========  =====  ===============  ==========================

@@ -35,16 +35,16 @@ cpe_top,bench_four_lane_codes_per_cycle,4.8
 cpe_top,bench_four_lane_runs_per_cycle,0.98
 cpe_top,bench_lane_codes_per_cycle,5.97
 cpe_top,bench_lane_runs_per_cycle,1
-cpe_top,cell_area_um2,7303.31
+cpe_top,cell_area_um2,7238.9
 cpe_top,core_area_um2,88049.2
 cpe_top,die_area_um2,89304
 cpe_top,excepted_endpoints,712
 cpe_top,exceptions,16
-cpe_top,hold_slack_ns,0.003743
+cpe_top,hold_slack_ns,0.006533
 cpe_top,max_delays_ns,15.9434
 cpe_top,period_ns,0.9434
-cpe_top,power_mw,196.507
-cpe_top,setup_slack_ns,0.005587
-cpe_top,synth_cells,27963
-cpe_top,timed_endpoints,43904
-cpe_top,wire_length_um,542761
+cpe_top,power_mw,196.284
+cpe_top,setup_slack_ns,0.009177
+cpe_top,synth_cells,27837
+cpe_top,timed_endpoints,43908
+cpe_top,wire_length_um,530319

@@ -16,7 +16,7 @@ returns bitmaps or packed row IDs on a 256-bit AXI4-Stream to the host DMA.
 The block has three levels: `cpe_top`, four copies of the hardened
 `cpe_lane` and one hardened `cpe_combiner`.
 
-![Routed cpe_top of run 16 after its third ECO round, the final of release 1.1 (runs/tenth_pass.rst), the L-shaped die with its five partitions; M7 to M9 are hidden, so the channels' routing shows](runs/img/cpe_top_run16_eco3.png)
+![Routed cpe_top of run e9649d9 after its third ECO round at commit 4af7745, the working build of the repaired RTL (runs/eleventh_pass.rst 3.7), the L-shaped die with its five partitions; M7 to M9 are hidden, so the channels' routing shows](runs/img/cpe_top_repair_eco3.png)
 
 ## Status
 
@@ -26,16 +26,20 @@ register access no longer ends it with a cleared reply, the packet events
 (PACKET_COUNT, `packet_done`, `lane_error`) are raised when the trailer is
 transferred at the egress, and a bitmap chunk with no payload beat records
 reject code 11. Each has a directed test in `make ci` that fails on the RTL
-before the repairs. On this RTL the lane and the combiner give SIGNOFF PASS
-(lane +62.8 / +13.5 ps, combiner +32.8 / +7.6 ps). The top of this RTL is
-routed with 0 violations (run e9649d9, base final -96.5 ps of setup on the
-scan link into `u_combiner/scan_in[1]` and +0.9 ps of hold in the flow's
-report), but its ECO rounds have not all run (the second, run ahead in a
-copy of the build, leaves -40.6 ps on ingress registers, which the third
-round's hold-buffer trim addresses, and -11.8 ps at the ingress clock gate,
-which no round repairs yet), so no top of the current RTL is signed off, and the own checks and the hand-off have not run on it
-(`runs/eleventh_pass.rst` 3.5). Every top sign-off figure below is of a top
-built from the RTL before the repairs.
+before the repairs. The combiner and the top were laid out again from this
+RTL in one run of the committed flow (run e9649d9) and its three ECO rounds
+on the top. In the working build every level gives SIGNOFF PASS at commit
+4af7745: the lane (+62.8 / +13.5 ps) and the combiner (+32.8 / +7.6 ps) on
+their databases of 95c90d4, and the top after its third ECO round (setup
++9.2 ps at SS, hold +6.5 ps at FF, `runs/eleventh_pass.rst` 3.7). Every own
+check passes on that build: the scan flush of all 12 chains (18,781
+flops), flat timing across both levels in every lane context (setup +1.8
+ps, hold +6.8 ps), the partitions' clock pins (24.1 ps at SS, 20.9 ps at
+FF), and the rest; `make handoff` passes. The third round's own step mends
+two faults of the top's tree stage on the routed database (a clock gate
+that the tree builder dropped, and its 106 flops left off their scan
+chain); the tree stage itself is unchanged and stays open for the next
+layout run. No build of this RTL from a clean checkout has been made yet.
 
 Release 1.2, a functional ECO on the ingress path, is in progress
 (`runs/release_1_2.rst`). A per-cycle trace named three causes of lost
@@ -95,18 +99,22 @@ rebuilt the top on the combiner's new views (run 17), which did not close;
 its flow commits were reverted.
 
 Open items, each with its reason, stand in `runs/eleventh_pass.rst` 4,
-`runs/release_1_2.rst` 9 and `runs/release_1_1.rst` 9: the top of the
-repaired RTL is routed but not yet through its ECO rounds or signed off, no release 1.2 build has been made, the top's
-setup margin is +5.6 ps against release 1.1's +13.3 ps, four lanes miss the rates on pages
-shorter than the contract, four lanes fall far short of the rates on 4,096-row pages
-(at most 2.58 codes and 0.4588 run headers a cycle a lane, `runs/release_1_2.rst` 10), the top's tree stage inserts 3,812 hold buffers
-against "hundreds", the margins into the combiner are thin, ten mutants
-survive in the partitions' mutation runs, and the block Liberty's arcs are
-scalar. The RTL is frozen at commit 0343c03; the changes since then each
+`runs/release_1_2.rst` 9 and `runs/release_1_1.rst` 9: the top's tree
+stage drops a clock gate and leaves its flops off their chain, which only
+the third ECO round mends; no clean-checkout build of the repaired RTL and
+no release 1.2 build has been made; the top's setup margin is +9.2 ps
+against release 1.1's +13.3 ps, and flat timing into the combiner from
+`egress_tready` has +1.8 ps; four lanes miss the rates on pages shorter
+than the contract, four lanes fall far short of the rates on 4,096-row
+pages (at most 2.58 codes and 0.4588 run headers a cycle a lane,
+`runs/release_1_2.rst` 10), the top's tree stage inserts 3,882 hold
+buffers against "hundreds", ten mutants survive in the partitions'
+mutation runs, and the block Liberty's arcs are scalar. The RTL is frozen at commit 0343c03; the changes since then each
 name their reason (fa1dce8, the ingress skid register's enable; dcafdf2,
 the combiner's read rate; c79221d, 6225725, 03f192a, 71d615d and 7a12b17,
 release 1.2's four-lane rates and the top's tree stage; a966483, 86c7137
-and 92b583d, the top's queue read path at six entries).
+and 92b583d, the top's queue read path at six entries; 33d5065, the three
+fault repairs).
 
 The outline is the one fixed at RTL freeze. The die is the L-shaped polygon
 (0, 0), (366, 0), (366, 122), (244, 122), (244, 244), (0, 244) um, in a
@@ -116,10 +124,12 @@ um. The partition origins are given in the top floorplan, section 3.
 
 ## Targets and measured results
 
-Each figure names the commit and the run behind it. "Release 1.1 build"
-is the clean checkout's `make signoff` at b5e37f1 (`runs/release_1_1.rst` 1);
-its sign-off figures equal those of each level's `signoff run --release`
-in the same build and of `runs/signoff.csv`.
+Each figure names the commit and the run behind it. "Working build" is
+this machine's build of the repaired RTL, whose top is run e9649d9 after
+its third ECO round at 4af7745 (`runs/eleventh_pass.rst` 3.7);
+`runs/signoff.csv` holds its levels' sign-off figures. "Release 1.1 build"
+is the clean checkout's `make signoff` at b5e37f1 (`runs/release_1_1.rst`
+1).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -129,37 +139,37 @@ in the same build and of `runs/signoff.csv`.
 | Run headers a cycle a lane, four lanes, 64-row runs on 2,048-row pages | 0.95 | 0.98 in the bench's FIGURE line, 0.9697 steady (0.9486 in release 1.1) | 92b583d, sign-off `bench`; `make rates-full` (`runs/release_1_2.rst` 3, 6) |
 | Four lanes inside the ingress contract (Interface Specification 7.2), widths 1, 4 and 10 | 0.95 run headers, 3.9 codes | at least 0.9545 run headers and 4.00 codes a cycle a lane (39 points); shortest pages outside it miss (open) | 7a12b17 and 99a05a2 (RTL of 92b583d, the same at every point), `make rates-full` (`runs/release_1_2.rst` 3, 4, 6) |
 | Four lanes on 4,096-row pages (256 repeated 16-row runs, or one bit-packed run), widths 1, 4 and 10 | 4 codes, 1 run header | 2.58 / 1.65 / 1.54 codes and 0.4588 / 0.4588 / 0.3516 run headers a cycle a lane, steady; miss (open) | RTL of 33d5065, `tests/run_chunk_sweep.sh --long-pages` (`runs/release_1_2.rst` 10) |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS on the repaired RTL, rebuilt, figures equal to the recorded ones (+62.8 / +13.5 ps); SIGNOFF PASS (release 1.2 working build, +62.8 / +13.5 ps, run again on the checkout at e0400d4); release 1.1: SIGNOFF PASS, `--release` PASS | 95c90d4, `signoff run` (`runs/eleventh_pass.rst` 3.1); 03f192a databases, working build, sign-off at e0400d4 (`runs/release_1_2.rst` 7.1, 7.8); b5e37f1, release 1.1 build |
-| Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS on the repaired RTL; release 1.1: SIGNOFF PASS, `--release` PASS | 95c90d4, `signoff run` (`runs/eleventh_pass.rst` 3.2); b5e37f1, release 1.1 build |
-| Top sign-off | SIGNOFF PASS | Repaired RTL: routed, ECO rounds not finished, not signed off (open). Release 1.1: SIGNOFF PASS; `--release` PASS. Release 1.2's top at six queue entries: SIGNOFF PASS in the working build, every check (30 passed); no release 1.2 build from a clean checkout yet (open) | b5e37f1, release 1.1 build; b3497b6, working build, `signoff run` (`runs/release_1_2.rst` 7.8); 95c90d4 and e9649d9, `make final-cpe_top` (`runs/eleventh_pass.rst` 3.3 to 3.5) |
-| Lane setup / hold WNS, SS / FF | 0 ps or more | +77.0 / +12.8 ps | b5e37f1, release 1.1 build, sign-off `slack` |
-| Combiner setup / hold WNS, SS / FF | 0 ps or more | +32.8 / +7.6 ps on the repaired RTL; +23.8 / +7.1 ps in release 1.1 | 95c90d4 (`runs/eleventh_pass.rst` 3.2); b5e37f1, release 1.1 build; sign-off `slack` |
-| Top setup WNS / TNS, func, SS | 0 ps or more | +13.3 ps / 0; release 1.2 working build +5.6 ps / 0 | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `slack` |
-| Top hold WNS, func / shift, FF | 0 ps or more | +4.2 / +4.2 ps (`egress_tready` into `u_combiner`); release 1.2 working build +3.7 / +3.7 ps, same port | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `slack` |
-| Top slew and min pulse width | 320 ps; met | 289.9 ps at SS; met; release 1.2 working build 316.0 ps at FF, met | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `electrical`, `slack` |
-| Top port skew, SS / TT / FF | at most 47.2 ps | 19.6 / 25.0 / 27.8 ps; clock slew 36.6 ps at TT (60 ps); release 1.2 working build 34.0 / 26.9 / 30.0 ps, clock slew 55.8 ps | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `clocks` |
-| Top detailed route violations | 0 | 0 | b5e37f1, release 1.1 build, sign-off `routing` |
-| Static IR drop, top, VDD / VSS | at most 2.2% | 1.679% / 1.951%; release 1.2 working build 1.683% / 1.952% | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `ir` |
-| Top DRC (sign-off deck) | 0 | 0 | b5e37f1, release 1.1 build, sign-off `drc` |
-| Top power (TT, bench workload) | none given | 192.7 mW; release 1.2 working build 196.5 mW | b5e37f1, release 1.1 build; b3497b6, working build; sign-off `power` |
-| Static IR drop, lane / combiner | at most 0.8% | 0.44% / 0.33% | b5e37f1, release 1.1 build, sign-off `ir` |
-| Placed cells over every copy (4 lanes, 1 combiner, top) | about 115,000, corrected to the build's count | 93,674 standard cells (lane 10,387 each, combiner 21,540, top 30,586), of which 9,226 hold buffers; 14,841 tap and end-cap and 180,943 fill cells apart | b5e37f1, release 1.1 build, `flow/checks/usage.py` |
-| SRAM macros | 20, corrected to 28 | 28: 24 `fakeram_256x64`, 4 `fakeregfile_128x64` (`CODES_PER_CYCLE` = 6, the upper end) | b5e37f1, release 1.1 build, `flow/checks/usage.py` |
-| Lane utilization (routed) | 54% | 54.8% | b5e37f1, release 1.1 build, `flow/checks/usage.py` |
-| Combiner utilization (routed) | 52% | 53.9%, 1.9 points over; the own check allows 2 points either way | b5e37f1, release 1.1 build, `flow/checks/usage.py` |
-| SLVT share, lane / combiner / top | at most 35% | 18.6% / 6.1% / 7.5% | b5e37f1, release 1.1 build, `flow/checks/usage.py` |
-| Rail reach to a via up | at most 15 um (own check) | lane 4.81, combiner 2.68, top 5.08 um | b5e37f1, release 1.1 build, `flow/checks/rail_vias.py` |
-| Top hold buffers at the tree stage | hundreds | 3,012, open (10,104 in run 10) | b5e37f1, release 1.1 build (run 16's tree stage), `runs/sixth_pass.rst` 4 |
-| Channels between partitions | at most 12 um | 9.98 to 10.56 um | b5e37f1, release 1.1 build, `flow/scripts/check_channels.py` |
-| Scan chains flushed | every chain | 12 of 12, 15,654 flops (final netlists) | b5e37f1, release 1.1 build, `tests/scan/run_scan_flush.sh` |
-| Credit round trip | at most 8 cycles | 5 | b5e37f1, release 1.1 build, `tests/run_credit_loop.sh` |
-| Partition clock pins, spread | at most 30 ps | 21.9 ps SS, 18.2 ps FF; release 1.2 working build 26.0 ps SS, 24.6 ps FF | b5e37f1, release 1.1 build; b3497b6, working build; `flow/checks/run_clock_ports.sh` |
-| Flat timing, whole block | met | setup +1.2 ps (func SS, into `u_combiner`); hold +8.5 ps (func and shift FF); release 1.2 working build +5.6 / +3.4 ps | b5e37f1, release 1.1 build; b3497b6, working build; `flow/checks/run_flat_timing.sh` |
-| Hand-off SDCs against the project's constraints, worst port slack | within 1 ps | within 0.001 ps, every level, mode, SS and FF; release 1.2 working build the same at SS, TT and FF | b5e37f1, release 1.1 build; b3497b6 and 1889de1, working build; `flow/checks/handoff_sdc_compare.sh` |
-| Block Liberty against flat timing, ports at the partitions | never more optimistic | at most 0.00 ps (was up to +114.2 ps setup at `scan_in[8]`, +44.4 ps at `egress_tready`); release 1.2 working build met (no figure over 0.05 ps) | b5e37f1, release 1.1 build; b3497b6, working build; `flow/checks/block_lib_compare.sh` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS on the repaired RTL (+62.8 / +13.5 ps), run again at 4af7745 with figures equal to the recorded ones; release 1.1: SIGNOFF PASS, `--release` PASS | 95c90d4 databases, `signoff run` at 4af7745 (`runs/eleventh_pass.rst` 3.1, 3.7); b5e37f1, release 1.1 build |
+| Combiner sign-off | SIGNOFF PASS | SIGNOFF PASS on the repaired RTL, run again at 4af7745 with figures equal to the recorded ones; release 1.1: SIGNOFF PASS, `--release` PASS | 95c90d4 databases, `signoff run` at 4af7745 (`runs/eleventh_pass.rst` 3.2, 3.7); b5e37f1, release 1.1 build |
+| Top sign-off | SIGNOFF PASS | Repaired RTL: SIGNOFF PASS, every check (29 passed; `record` written with `--record`). Release 1.1: SIGNOFF PASS; `--release` PASS. No clean-checkout build of the repaired RTL or of release 1.2 yet (open) | 4af7745, run e9649d9 ECO 3, working build, `signoff run` (`runs/eleventh_pass.rst` 3.7); b5e37f1, release 1.1 build |
+| Lane setup / hold WNS, SS / FF | 0 ps or more | +62.8 / +13.5 ps; release 1.1 +77.0 / +12.8 ps | 95c90d4 databases, sign-off at 4af7745 (`runs/eleventh_pass.rst` 3.1, 3.7); b5e37f1, release 1.1 build; sign-off `slack` |
+| Combiner setup / hold WNS, SS / FF | 0 ps or more | +32.8 / +7.6 ps on the repaired RTL; +23.8 / +7.1 ps in release 1.1 | 95c90d4 databases, sign-off at 4af7745 (`runs/eleventh_pass.rst` 3.2, 3.7); b5e37f1, release 1.1 build; sign-off `slack` |
+| Top setup WNS / TNS, func, SS | 0 ps or more | +9.2 ps / 0 (ingress output clock gate's enable); release 1.1 +13.3 ps / 0 | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; sign-off `slack` |
+| Top hold WNS, func / shift, FF | 0 ps or more | +6.5 / +6.5 ps (`egress_tready` into `u_combiner`); release 1.1 +4.2 / +4.2 ps, same port | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; sign-off `slack` |
+| Top slew and min pulse width | 320 ps; met | 275.3 ps at SS; met; release 1.1 289.9 ps at SS | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; sign-off `electrical`, `slack` |
+| Top port skew, SS / TT / FF | at most 47.2 ps | 20.7 / 21.8 / 22.4 ps; clock slew 45.1 ps at TT (60 ps); release 1.1 19.6 / 25.0 / 27.8 ps, 36.6 ps | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; sign-off `clocks` |
+| Top detailed route violations | 0 | 0; release 1.1 0 | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; sign-off `routing` |
+| Static IR drop, top, VDD / VSS | at most 2.2% | 1.682% / 1.954%; release 1.1 1.679% / 1.951% | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; sign-off `ir` |
+| Top DRC (sign-off deck) | 0 | 0 on the 185 of 925 windows that the command drew (markers of 18 unjudged rules aside); release 1.1 0 | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; sign-off `drc` |
+| Top power (TT, bench workload) | none given | 196.3 mW; release 1.1 192.7 mW | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; sign-off `power` |
+| Static IR drop, lane / combiner | at most 0.8% | 0.662% / 0.332% (VDD); release 1.1 0.44% / 0.33% | 95c90d4 databases, sign-off at 4af7745, `flow/checks/ir_split.py`; b5e37f1, release 1.1 build; sign-off `ir` |
+| Placed cells over every copy (4 lanes, 1 combiner, top) | about 115,000, corrected to the build's count | 102,008 standard cells (lane 10,537 each, combiner 21,227, top 38,633), of which 9,930 hold buffers; 14,841 tap and end-cap and 179,207 fill cells apart; release 1.1 93,674 | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; `flow/checks/usage.py` |
+| SRAM macros | 20, corrected to 28 | 28: 24 `fakeram_256x64`, 4 `fakeregfile_128x64` (`CODES_PER_CYCLE` = 6, the upper end) | 4af7745, run e9649d9 ECO 3, working build, `flow/checks/usage.py` |
+| Lane utilization (routed) | 54% | 54.9%; release 1.1 54.8% | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; `flow/checks/usage.py` |
+| Combiner utilization (routed) | 52% | 53.5%, 1.5 points over; the own check allows 2 points either way; release 1.1 53.9% | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; `flow/checks/usage.py` |
+| SLVT share, lane / combiner / top | at most 35% | 9.6% / 6.2% / 5.1%; release 1.1 18.6% / 6.1% / 7.5% | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; `flow/checks/usage.py` |
+| Rail reach to a via up | at most 15 um (own check) | lane 4.81, combiner 2.68, top 5.08 um | 4af7745, run e9649d9 ECO 3, working build, `flow/checks/rail_vias.py` |
+| Top hold buffers at the tree stage | hundreds | 3,882, open (3,012 in release 1.1, 10,104 in run 10) | 95c90d4, run e9649d9's tree stage (`runs/eleventh_pass.rst` 3.3); b5e37f1, release 1.1 build |
+| Channels between partitions | at most 12 um | 9.9 to 10.56 um | 4af7745, run e9649d9 ECO 3, working build, `flow/top_scripts` channel check in `make own-checks` |
+| Scan chains flushed | every chain | 12 of 12, 18,781 flops (final netlists); fd0996f's final failed (chain 10 forked, 2,248 flops on no chain) | 4af7745, run e9649d9 ECO 3, working build, `tests/scan/run_scan_flush.sh` (`runs/eleventh_pass.rst` 3.6, 3.7) |
+| Credit round trip | at most 8 cycles | 5 | 4af7745, run e9649d9 ECO 3, working build, `tests/run_credit_loop.sh` |
+| Partition clock pins, spread | at most 30 ps | 24.1 ps SS, 20.9 ps FF (late arrivals; early 24.4 / 16.1 ps); release 1.1 21.9 / 18.2 ps | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; `flow/checks/run_clock_ports.sh` |
+| Flat timing, whole block | met | setup +1.8 ps (func SS, `egress_tready` into `u_combiner`); hold +6.8 ps (func and shift FF); release 1.1 +1.2 / +8.5 ps | 4af7745, run e9649d9 ECO 3, working build; b5e37f1, release 1.1 build; `flow/checks/run_flat_timing.sh` |
+| Hand-off SDCs against the project's constraints, worst port slack | within 1 ps | within 0.001 ps, every level, mode, SS, TT and FF | 4af7745, run e9649d9 ECO 3, working build, `make handoff` (`flow/checks/handoff_sdc_compare.sh`) |
+| Block Liberty against flat timing, ports at the partitions | never more optimistic | met (no figure over 0.05 ps); release 1.1 at most 0.00 ps (was up to +114.2 ps setup at `scan_in[8]` before the block Liberty came from flat timing) | 4af7745, run e9649d9 ECO 3, working build, `make handoff` (`flow/checks/block_lib_compare.sh`); b5e37f1, release 1.1 build |
 | Boundary slack, view-based against flat, worst difference | none given | +96.4 ps setup into `u_combiner` (shift; func +90.8 ps into `u_lane0`), +7.0 ps hold | 257e411 run 16 ECO 3, `flow/checks/run_boundary_timing.sh` |
-| RTL line and branch coverage | at least 90% | sign-off `coverage` passes | b5e37f1, release 1.1 build |
-| Mutants caught, top, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20); lane 90.0% and 85.0%, combiner 86.7% and 100%; survivors listed as open | b5e37f1, release 1.1 build, sign-off `mutants` |
+| RTL line and branch coverage | at least 90% | lines 99.1%, branches 98.4% | 4af7745, run e9649d9 ECO 3, working build, sign-off `coverage` |
+| Mutants caught, top, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20); lane 90.0% and 85.0%, combiner 86.7% and 100%; survivors listed as open | 4af7745, run e9649d9 ECO 3, working build (top), sign-off `mutants`; b5e37f1, release 1.1 build (partitions) |
 
 ## Building and testing
 
